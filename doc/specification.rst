@@ -1,0 +1,439 @@
+Andijan-CT specification
+========================
+
+Andijan-CT is the connection table of the switch load balancer. It serves four
+ingress pipes. For every lookup it hashes the flow key, reads four ways of
+digest buckets and returns whether the flow has a live entry and which pool
+version it uses. A flow without a live entry is offered to a learning filter,
+and a new flow is queued to the control plane, which writes entries back with
+inserts and deletes. The block is built in ASAP7 at 1.0 GHz.
+
+The ports, registers and every ordering rule that you can observe from outside
+are given in :doc:`interface`. This document gives the function behind them,
+the pipeline, the memories, clocks and resets, and the floorplan.
+
+Levels
+------
+
+=============== ===================== ======================== ==========================
+Level           Module                Instances                Planned size
+=============== ===================== ======================== ==========================
+partition       ``lookup_pipe``       ``pipe0`` to ``pipe3``   22,000 cells, 9 macros
+top             ``connection_table``                           15,000 own cells, 11 macros
+=============== ===================== ======================== ==========================
+
+One partition is hardened once and placed four times. Its RTL is the same for
+every pipe, and the top passes the pipe number with each candidate. The number
+of ways is the parameter ``WAYS`` of ``lookup_pipe`` (3 to 5). The top
+instantiates the partition with no parameter override, so the default is the
+hardened value. The default is 4: the first synthesis (see ``runs/``) decides
+whether it stays.
+
+Partition ports
+---------------
+
+The partition's ``lookup_`` and ``result_`` ports sit on its south edge in the
+same order as the top pins below them. ``candidate_``, ``update_``, ``stat_``,
+clock, reset and test ports sit on the north edge. The partition's ``rst_n`` is
+the top's synchronized core reset and acts synchronously.
+
+================================== ===== ===============================================
+Port                               Dir   Function
+================================== ===== ===============================================
+``clk``, ``rst_n``                 in    core clock, synchronized core reset
+``scan_enable``, ``test_mode``     in    test controls
+``scan_in[7:0]``, ``scan_out[7:0]``      scan chains
+``lookup_valid``, ``lookup_key``,  in    lookup, as at the top
+``lookup_vip``, ``lookup_tag``
+``lookup_ready``                   out   lookup accepted
+``lookup_enable``                  in    ``CONTROL`` bit 0, held in the top
+``result_valid``, ``result_tag``,  out   result, as at the top
+``result_hit``, ``result_version``
+``candidate_valid``                out   one-cycle candidate, no ready
+``candidate_key[295:0]``,          out   key, VIP, current version, hint
+``candidate_vip[9:0]``,
+``candidate_version[5:0]``,
+``candidate_hint[5:0]``
+``candidate_position0..2[12:0]``   out   filter positions
+``update_valid``,                  in    update word, pipe field ignored; sent only
+``update_data[63:0]``                    against a credit
+``update_credit``                  out   one-cycle pulse, one intake entry freed
+``update_version_valid``,          in    version write, one-cycle pulse
+``update_version_address[7:0]``,
+``update_version_data[63:0]``
+``stat_lookup``, ``stat_hit``,     out   one-cycle event pulses for the counters
+``stat_update``, ``stat_malformed``
+``stat_clear_done``                out   level, high once the clear is done
+================================== ===== ===============================================
+
+Hashing
+-------
+
+Two CRCs are computed over the 296-bit key, CRC-32 with polynomial
+``0x04C11DB7`` (called ``c``) and CRC-32C with polynomial ``0x1EDC6F41``
+(called ``d``). Both start from zero, take key bit 295 first, are not reflected
+and have no final inversion, so every CRC bit is the XOR of a fixed set of key
+bits. One step of the register for key bit ``k`` is::
+
+    feedback = crc[31] ^ k
+    crc      = {crc[30:0], 1'b0} ^ (feedback ? POLY : 32'h0)
+
+The fields below are cut from the two CRCs. The digest shares no bit with any
+way index.
+
+================= ======================================= ==========================
+Field             Bits                                    Use
+================= ======================================= ==========================
+``index0``        ``c[8:0]``                              bucket of way 0
+``index1``        ``c[17:9]``                             bucket of way 1
+``index2``        ``c[26:18]``                            bucket of way 2
+``index3``        ``{c[31:27], d[3:0]}``                  bucket of way 3
+``index4``        ``c[8:0] ^ c[26:18]``                   bucket of way 4 (``WAYS`` = 5)
+``digest``        ``d[23:4]``                             entry tag (20 bits)
+``position0``     ``c[12:0]``                             filter bit in macro 0
+``position1``     ``c[25:13]``                            filter bit in macro 1
+``position2``     ``{c[31:26], d[30:24]}``                filter bit in macro 2
+================= ======================================= ==========================
+
+Table
+-----
+
+Each way holds 512 buckets in two 256 x 128 banks. Bit 8 of the way's index
+selects the bank (bank 1 when it is 1), and bits 7 to 0 are the macro address.
+A bucket is one 128-bit word of four 32-bit entries, entry ``e`` in bits
+``32e+31`` to ``32e``.
+
+============ ========= ===================================
+Entry bits   Field     Meaning
+============ ========= ===================================
+19:0         digest    digest of the stored flow
+25:20        version   pool version of the stored flow
+26           valid     entry is in use
+31:27        reserved  written as zero, ignored on read
+============ ========= ===================================
+
+The version table is one 256 x 64 macro. Word ``vip[9:2]`` holds four VIPs,
+VIP ``v`` in bits ``16(v mod 4)+15`` to ``16(v mod 4)``, with the current
+version in the low 6 bits of that field, the previous version in the next 6
+bits and 4 reserved bits.
+
+Lookup
+------
+
+A lookup reads the version word of its VIP and the bucket of every way. An
+entry matches when it is valid, its digest equals the lookup's digest, and its
+version equals the current or the previous version of the lookup's VIP. Of the
+matching entries the lowest way wins, then the lowest entry. A match gives hit
+1 with the entry's version. Without a match the result is hit 0 with the
+current version, and the lookup becomes a learn candidate.
+
+A candidate carries the key, VIP, current version, the three filter positions
+and a 6-bit hint (bit 5 valid, bits 4 to 2 way, bits 1 to 0 entry). The hint
+names the first entry, by way and then entry, whose digest matches but whose
+version is dead. Without one it names the first invalid entry of the buckets
+read, and without one of those it is zero. An entry stores no VIP, so no valid
+entry with another digest is ever named. The hint can be stale by the time the
+control plane reads it.
+
+Pipeline
+--------
+
+A lookup is accepted at edge ``n`` and its result is on the pins after edge
+``n+9``. The latency is 9 cycles for every lookup, and a result has no ready.
+
+======= ========================================================================
+Stage   Work
+======= ========================================================================
+L0      input register at the south edge (key, VIP, tag, slot kind)
+L1      CRC partial sums registered, version macro read (address from L0)
+L2      CRC sums complete, way indices, digest and positions registered,
+        version word registered
+L3      index registers duplicated beside each way, bank enable from bit 8
+(RAM)   bank macros capture the address on the edge that ends L3
+L4      bank mux on the read data, registered (``WAYS`` x 128 bits)
+L5      16 digest compares and live checks, registered as match and live vectors
+L6      priority select, hit, result version and hint, registered
+L7      result and candidate registers in the logic
+L8      result register at the south edge, candidate register at the north edge
+======= ========================================================================
+
+The 296-bit key travels with the lookup to the candidate register. Its stages
+are clock gated by the stage valid, and the key registers at L0 and L1 are
+duplicated to split the fanout into the two CRC trees.
+
+Slots
+-----
+
+Every cycle the partition fills its L0 slot with one of, in this priority:
+a write-buffer flush, a version write, an update, or a lookup. ``lookup_ready``
+is low in every cycle that a higher-priority slot is taken, before the clear
+after reset is done, and while the lookup enable is 0.
+
+An update (insert or delete) is a read-modify-write of one bucket, because the
+bank macros have no write mask. Its slot reads the bucket at L3 like a lookup.
+At L4 the entry is merged into the read word, and the merged word, its way,
+bank and bucket are held in a one-entry write buffer. The buffer is written to
+its macro in the first cycle in which that bank is idle: the lookup at L3
+enables the other bank of that way, or the slot at L3 is empty or belongs to
+another way. While the buffer is full, every lookup that reads the same bucket
+takes the buffer's word in place of the macro data. A later update of the same
+bucket merges into the buffer. An update of another bucket waits at the intake
+until the buffer is empty. A buffer that is still full 8 cycles after it was
+filled takes the next slot as a flush, which writes it.
+
+A version write takes one slot. It writes the whole 64-bit word in the cycle
+in which its slot is at L1, in place of that slot's read.
+
+A malformed update (opcode 0 or 3, or a way not below ``WAYS``) is dropped at
+the intake without a slot and counted. Its credit is returned.
+
+Clear
+-----
+
+After the partition's reset it writes zero to every address of every bank
+macro and of the version macro, one address a cycle for 256 cycles. Until the
+clear is done the partition takes no slot, so no lookup, update or version
+write is accepted, and ``clear_done`` is low.
+
+Learning filter
+---------------
+
+Each pipe's candidate crosses the north strip through one transport register
+into a holding register at the arbiter. The holding register keeps the newest
+candidate: a candidate that arrives before the older one was granted replaces
+it, and the older one is counted as overwritten. Every cycle the arbiter grants
+one pipe with a full holding register, round robin starting after the pipe
+granted last. A holding register that is granted and written on the same edge
+keeps the new candidate.
+
+The filter has two generations, each of three ``128 x 64`` macros, one per
+filter position. For position ``p`` of a candidate from pipe ``q`` the word is
+``p[12:6] ^ {5'b0, q}`` and the bit is ``p[5:0]``, so one flow is learned
+separately for each pipe. A flow is seen when its three bits are all set in
+the current generation or all set in the previous generation.
+
+A candidate granted at edge ``g`` is registered with its word addresses and its
+three one-hot bit masks. Its words are read from all six macros at edge
+``g+1``, and the admission decision is registered at edge ``g+2``. It is
+admitted when it is not seen, the learn enable is 1 and the learn queue has
+room. The decision register issues the three filter writes (one-hot masks) to
+the current generation and the queue write at edge ``g+3``.
+
+The writes of the two admissions decided just before a candidate are not in
+its read data: one lands after its read, the other on the same edge. For each
+macro the decision therefore compares the candidate's word address with those
+two admissions' words, and on a match takes the newest one's read word with
+its bit set. A flow that repeats on the next cycle, or two cycles later, or
+that shares a word with a flow just before it, is so decided on current bits.
+
+Every word has a valid bit, kept in flops beside the macros and sampled with
+the read. A word without it reads as zero, and a write to it writes the whole
+word (the new bit alone), chosen from the valid bit at the write edge. The
+generation interval counts core cycles. When it expires the two generations
+swap roles, and every valid bit of the new current generation is cleared on
+that edge. The interval is at least 256 cycles, and every write of the interval
+register restarts the count.
+
+A candidate's seen test and its writes use the roles in force just before its
+read edge, so a swap never splits one decision, and its writes always land in a
+generation that the swap did not clear. Forwarding compares per macro,
+whichever role the macro has.
+
+Learn queue
+-----------
+
+The queue holds 64 records of 320 bits in five ``64 x 64`` macros (record
+``i`` is word ``i`` of all five). Room means that the records stored plus the
+admissions decided but not yet written are fewer than 64. Records leave in the
+order they were admitted, as three 128-bit beats each.
+
+======== ======= =================================
+Record   Width   Field
+======== ======= =================================
+295:0    296     key
+305:296  10      VIP
+311:306  6       current version
+313:312  2       pipe
+319:314  6       hint
+======== ======= =================================
+
+Beat ``b`` carries its number in bits 127 and 126 and record bits
+``126b+125`` to ``126b`` in bits 125 to 0. Beat 2 carries record bits 319 to
+252 in bits 67 to 0, and bits 125 to 68 are zero. A receiver that sees beat 0
+where it expects beat 1 or 2 drops the record that it had begun.
+
+Inserts
+-------
+
+The 64-bit insert stream enters a register at the south-east pins. The router
+sends the insert at the head to its pipe over the north strip through one
+transport register, when it holds a credit for that pipe. Each partition has a
+four-entry update intake and starts with four credits at the router. A credit
+is returned when an update leaves the intake, into a slot or dropped as
+malformed. An insert to a pipe without credit waits in the input register, so
+inserts to every pipe wait behind it.
+
+Clocks and resets
+-----------------
+
+================ ======== =========== ==========================================
+Clock            Port     Frequency   Domain
+================ ======== =========== ==========================================
+``core_clk``     ``clk``  1.0 GHz     partitions, filter, queue, router, registers
+``apb_clk``      ``apb_clk`` 100 MHz  APB slave side, asynchronous to ``core_clk``
+================ ======== =========== ==========================================
+
+In scan shift (mode ``shift``) ``scan_enable`` and ``test_mode`` are 1 and both
+clocks run at 100 MHz.
+
+Both resets are active low, assert asynchronously and are released through a
+two-flop synchronizer in their own domain. These synchronizers are the only
+flops with an asynchronous reset, and ``test_mode`` bypasses them. Every other
+flop has a synchronous reset or none. Every ready output and ``learn_valid`` is
+gated by the synchronized reset of its domain, so no transfer is accepted on
+the edge at which reset asserts.
+
+The core's readiness crosses into ``apb_clk`` as one flag, ``core_ready``. It
+is low while ``rst_n`` is low or any partition's clear is not done. The flag is
+taken through a two-flop synchronizer whose flops are cleared asynchronously by
+``rst_n``, followed by two more ``apb_clk`` flops that no reset clears, so the
+APB logic only sees it change on a clock edge. While the flag is low, an access
+to a core register completes with ``PSLVERR`` and the pending request to the
+core is dropped.
+
+Access handshake
+~~~~~~~~~~~~~~~~
+
+An access to a core register crosses as a four-phase request and acknowledge,
+each through a two-flop synchronizer. The APB side raises the request only when
+its synchronized acknowledge is low. Address, write data, read data and the
+error bit are held in registers without reset while they cross. The core side
+answers every request within 14 core cycles.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+``rst_n`` must be low for at least 40 ns (4 ``apb_clk`` periods). The flag's
+first two flops clear at once, the third and fourth take it on the next two
+``apb_clk`` edges (at most 20 ns), and the request register drops on the edge
+after (at most 30 ns). The core's request synchronizer is held in reset
+meanwhile, so it samples a low request when the core leaves reset, 10 ns of
+margin later at the shortest reset.
+
+``apb_rst_n`` must be low for at least 20 ns (2 ``apb_clk`` periods), so that
+both flops of the APB reset synchronizer are cleared in every phase of
+``apb_clk``. An access abandoned by the reset still completes in the core within
+14 core cycles. Its acknowledge then falls once the core sees the request low,
+and the APB side raises no new request until it sees the acknowledge low.
+
+=================== =========================================================
+Reset alone         Result
+=================== =========================================================
+``rst_n``           Core registers, counters, pipelines, holding registers,
+                    filter valid bits, queue pointers and credits are reset.
+                    ``lookup_ready``, ``insert_ready`` and ``learn_valid`` drop
+                    at once, cutting any record in flight. Every partition
+                    clears its tables (256 cycles). APB accesses to core
+                    registers complete with ``PSLVERR`` until ``core_ready`` is
+                    seen again, about 260 core cycles after release.
+``apb_rst_n``       The APB side and its handshake registers are reset and
+                    ``apb_pready`` is low. A pending access is abandoned, and
+                    the core finishes it (a write still lands). Core registers,
+                    tables and traffic are not touched.
+=================== =========================================================
+
+Scan and clock gating
+---------------------
+
+Every flop is replaced by a scan flop after synthesis and stitched by location
+into chains of at most 1,000 flops, each in one clock domain, none ending on a
+synchronizer's first stage. The partition has 8 chains (``scan_in[7:0]``,
+``scan_out[7:0]``). The top has 40: chains 0 to 31 pass through the partitions,
+8 for each, and chains 32 to 39 are the top's own. The scan ports stand in the
+RTL, outputs tied low until the chains are stitched. Clock gates are
+``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate`` wrapper, with the test
+enable on ``scan_enable``. Leaving shift needs both resets, because shifting
+leaves handshakes, pointers and the clear state random.
+
+Floorplan
+---------
+
+Top
+~~~
+
+The die is about 690 x 285 um. The four partitions sit in a row along the
+south edge, pipe 0 in the west, with 10 um plain channels between them, their
+south pins straight above the top's lookup and result pins. Over a partition
+the top routes only on M7, so no east-west wire crosses one. A strip of about
+75 um along the north carries the east-west buses on M4 and M6, with the
+arbiter and filter macros in its middle above the channel between pipes 1 and
+2. The east column, about 50 um wide, holds the learn queue and the learn and
+insert logic beside their pins at the east end of the south edge. The APB block
+is at the west end of the strip. The clock enters at the north edge centre.
+Partition origins are multiples of 0.144 um in x and 0.96 um in y, so the
+tracks of every pin layer and the reserved M6 tracks line up across levels.
+
+Partition
+~~~~~~~~~
+
+About 150 x 200 um at 52% starting utilization. Each way is one column of its
+two banks stacked, pins facing the logic. Columns sit at the west edge
+(mirrored, pins east), back to back in the middle, and at the east edge, which
+leaves two logic aisles that each serve two ways. A south band holds the input
+registers and both CRC trees next to the lookup pins. The version macro stands
+upright (no rotation, mirroring only) at the south end of a logic aisle,
+because turning a macro by 90 degrees puts its gates across the gate direction
+of every other cell. The clock pin is at the north edge centre, and the trunk
+runs on M5 and M6.
+
+Manufacturability rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A flow script builds a run-time copy of the kit's settings outside the
+repository and applies three rules.
+
+* Every fifth M6 and M7 track is left out, so no wire is ever drawn on it.
+* Every cell master with five or more signal pins gets one empty site of
+  placement padding on each side, before every legalization.
+* Clock nets above the leaf level are routed on M5 and M6 in the partition and
+  on M6 and M7 at the top.
+
+A project script reads each routed database and reports each rule with its
+violation count.
+
+Timing budget
+-------------
+
+At SS the usable cycle is 1000 ps less 30 ps of uncertainty, the flop's setup
+and the 5% derate on the path. The bank read is 218 ps from clock to output
+(240 ps with the 10% derate of a typical-only view) plus the bank mux, so it
+ends in a register at L4. The filter loop is the read data through a 64-bit
+AND-OR bit select, the seen and room tests and the forwarding mux into the
+decision register, and it is budgeted in LVT and SLVT from the start.
+
+Port budgets
+~~~~~~~~~~~~
+
+The partition's port delays are the top's plus the top's wire and buffer
+allowance, because its lookup and result pins sit straight above the top pins.
+
+============================= ================ =================== ====================
+Port group                    Top budget       Top allowance       Partition budget
+============================= ================ =================== ====================
+``lookup_*`` in               400 ps           30 ps               430 ps
+``lookup_ready`` out          400 ps           30 ps               430 ps
+``result_*`` out              450 ps           30 ps               480 ps
+``candidate_*`` out           register in top  north strip wire    500 ps
+``update_*`` in               register in top  north strip wire    500 ps
+``stat_*``, ``clear_done``    register in top  north strip wire    500 ps
+============================= ================ =================== ====================
+
+Power
+-----
+
+IR drop is shared as 0.5% in the partition and 2.5% at the top. Macro power
+for IR is 5 mW per 256 x 128, 3 mW per 256 x 64 and 128 x 64, and 2 mW per
+64 x 64, so a partition draws 43 mW in its macros alone. The partition has M1
+and M2 rails, M5 straps and M6 bundles of minimum-width wires on free tracks as
+its supply pins. The top adds M7 bundles and wide M8 and M9 straps, fed at
+bumps on a 40 um grid for each rail.
