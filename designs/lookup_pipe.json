@@ -1,6 +1,6 @@
 {
   "top": "lookup_pipe",
-  "files": ["rtl/lookup_*.v", "rtl/clock_gate.v", "rtl/sram_*.v"],
+  "files": ["rtl/lookup_*.v", "rtl/crc_partial.v", "rtl/clock_gate.v", "rtl/sram_*.v"],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}

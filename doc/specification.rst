@@ -167,7 +167,10 @@ Slots
 Every cycle the partition fills its L0 slot with one of, in this priority:
 a write-buffer flush, a version write, an update, or a lookup. ``lookup_ready``
 is low in every cycle that a higher-priority slot is taken, before the clear
-after reset is done, and while the lookup enable is 0.
+after reset is done, and while the lookup enable is 0. The partition registers
+``lookup_enable`` and decides ``lookup_ready`` one cycle ahead, so that both
+ports keep their budgets, and a change of the enable shows on ``lookup_ready``
+two cycles later.
 
 An update (insert or delete) is a read-modify-write of one bucket, because the
 bank macros have no write mask. Its slot reads the bucket at L3 like a lookup.
@@ -178,11 +181,17 @@ enables the other bank of that way, or the slot at L3 is empty or belongs to
 another way. While the buffer is full, every lookup that reads the same bucket
 takes the buffer's word in place of the macro data. A later update of the same
 bucket merges into the buffer. An update of another bucket waits at the intake
-until the buffer is empty. A buffer that is still full 8 cycles after it was
-filled takes the next slot as a flush, which writes it.
+until the buffer is empty and no update of the buffered bucket is still in the
+pipeline. A buffer that is still full 8 cycles after it was
+filled takes the next slot as a flush, which writes it. A merge into a full
+buffer does not restart that count. Under traffic that keeps the bank busy an
+update therefore costs two slots, and otherwise one.
 
-A version write takes one slot. It writes the whole 64-bit word in the cycle
-in which its slot is at L1, in place of that slot's read.
+A version write takes one slot. Its address and word are held in a register,
+and the macro writes the whole 64-bit word on the edge that ends the slot's L0,
+in place of that slot's read, so the lookup in the next slot reads the new
+word. Version writes must be at least 3 cycles apart, which every pair of APB
+accesses is.
 
 A malformed update (opcode 0 or 3, or a way not below ``WAYS``) is dropped at
 the intake without a slot and counted. Its credit is returned.
