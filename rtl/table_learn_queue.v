@@ -1,0 +1,116 @@
+// Learn queue and three-beat drain
+
+module table_learn_queue (
+    input          clk,
+    input          reset_n,
+
+    input          write_enable,
+    input  [319:0] write_record,
+    output         room_below63,
+    output         room_below64,
+    output [6:0]   record_count,
+
+    output         learn_valid,
+    output [127:0] learn_data,
+    input          learn_ready
+);
+
+    reg  [5:0]   tail;
+    reg  [5:0]   head;
+    reg  [1:0]   beat;
+    reg  [6:0]   count;
+    reg          below63;
+    reg          below64;
+    reg          read_valid;
+    reg          out_valid;
+    reg  [1:0]   out_beat;
+    reg  [125:0] out_data;
+    reg  [125:0] beat_data;
+
+    wire [319:0] read_record;
+    wire         load;
+    wire         release_record;
+    wire [5:0]   head_next;
+    wire [5:0]   read_address;
+    wire         readable;
+
+    genvar k;
+
+    // record k of the queue is word k of every macro
+    generate
+        for (k = 0; k < 5; k = k + 1) begin : macro_block
+            regfile_64x64 queue_macro (
+                .clk           (clk),
+                .read_enable   (readable),
+                .read_address  (read_address),
+                .read_data     (read_record[64*k +: 64]),
+                .write_enable  (write_enable),
+                .write_address (tail),
+                .write_data    (write_record[64*k +: 64]),
+                .write_mask    (64'hFFFF_FFFF_FFFF_FFFF)
+            );
+        end
+    endgenerate
+
+    // drain the record at the head beat by beat
+    assign load = read_valid & (~out_valid | learn_ready);
+    assign release_record = load & (beat == 2'd2);
+    assign head_next = head + 6'd1;
+
+    // read the next record ahead so that the beats run back to back
+    assign read_address = release_record ? head_next : head;
+    assign readable = release_record ? (count > 7'd1) : (count != 7'd0);
+
+    always @* begin
+        case (beat)
+            2'd0: beat_data = read_record[125:0];
+            2'd1: beat_data = read_record[251:126];
+            default: beat_data = {58'd0, read_record[319:252]};
+        endcase
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            tail <= 6'd0;
+            head <= 6'd0;
+            beat <= 2'd0;
+            count <= 7'd0;
+            below63 <= 1'b1;
+            below64 <= 1'b1;
+            read_valid <= 1'b0;
+            out_valid <= 1'b0;
+        end else begin
+            read_valid <= readable;
+            if (write_enable) begin
+                tail <= tail + 6'd1;
+            end
+            if (release_record) begin
+                head <= head_next;
+            end
+            if (load) begin
+                beat <= (beat == 2'd2) ? 2'd0 : beat + 2'd1;
+                out_valid <= 1'b1;
+            end else if (learn_ready) begin
+                out_valid <= 1'b0;
+            end
+            count <= count + {6'd0, write_enable} - {6'd0, release_record};
+            below63 <= release_record ? (write_enable ? (count < 7'd63) : (count < 7'd64)) : (write_enable ? (count < 7'd62) : (count < 7'd63));
+            below64 <= release_record ? (write_enable ? (count < 7'd64) : 1'b1) : (write_enable ? (count < 7'd63) : (count < 7'd64));
+        end
+    end
+
+    always @(posedge clk) begin
+        if (load) begin
+            out_beat <= beat;
+            out_data <= beat_data;
+        end
+    end
+
+    // drop the beat the moment the core reset asserts
+    assign learn_valid = out_valid & reset_n;
+    assign learn_data = {out_beat, out_data};
+    assign room_below63 = below63;
+    assign room_below64 = below64;
+    assign record_count = count;
+
+endmodule
