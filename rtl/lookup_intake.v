@@ -101,8 +101,8 @@ module lookup_intake #(
   assign update_accept = clear_done & head_valid & ~head_malformed & ~flush_request & ~version_pending &
                          (~buffer_busy | head_same);
 
-  // Drop readiness at once when reset asserts
-  assign lookup_ready = ready_q & rst_n;
+  // The top gates this with its synchronized reset, so it drops at once there.
+  assign lookup_ready = ready_q;
   wire lookup_accept = lookup_valid & ready_q;
 
   wire pop = head_valid & (head_malformed | update_accept);
