@@ -197,7 +197,7 @@ module lookup_pipe #(
   wire [9:0]   vip_l1;
   wire [11:0]  tag_l1;
 
-  lookup_stage #(.WIDTH(318)) stage_l1 (
+  lookup_stage #(.WIDTH(318), .INVERT(1)) stage_l1 (
     .clk         (clk),
     .test_enable (scan_enable),
     .enable      (lookup_l0 | update_l0),
@@ -205,7 +205,7 @@ module lookup_pipe #(
     .q           ({key_l1, vip_l1, tag_l1})
   );
 
-  lookup_stage #(.WIDTH(148)) stage_l1_copy (
+  lookup_stage #(.WIDTH(148), .INVERT(1)) stage_l1_copy (
     .clk         (clk),
     .test_enable (scan_enable),
     .enable      (lookup_l0),
@@ -274,7 +274,7 @@ module lookup_pipe #(
   wire [5:0]   current_l3;
   wire [5:0]   previous_l3;
 
-  lookup_stage #(.WIDTH(CARRY)) stage_l3 (
+  lookup_stage #(.WIDTH(CARRY), .INVERT(1)) stage_l3 (
     .clk         (clk),
     .test_enable (scan_enable),
     .enable      (lookup_l2 | update_l2),
@@ -383,7 +383,7 @@ module lookup_pipe #(
   wire [5:0]   current_l4;
   wire [5:0]   previous_l4;
 
-  lookup_stage #(.WIDTH(CARRY)) stage_l4 (
+  lookup_stage #(.WIDTH(CARRY), .INVERT(1)) stage_l4 (
     .clk         (clk),
     .test_enable (scan_enable),
     .enable      (lookup_ram),
@@ -456,7 +456,7 @@ module lookup_pipe #(
   wire [11:0]  tag_l6;
   wire [38:0]  positions_l6;
 
-  lookup_stage #(.WIDTH(TRAIL)) stage_l6 (
+  lookup_stage #(.WIDTH(TRAIL), .INVERT(1)) stage_l6 (
     .clk         (clk),
     .test_enable (scan_enable),
     .enable      (lookup_l5),
@@ -481,7 +481,7 @@ module lookup_pipe #(
   );
 
   // L8: result at the south edge
-  lookup_stage #(.WIDTH(18)) result_register (
+  lookup_stage #(.WIDTH(18), .INVERT(1)) result_register (
     .clk         (clk),
     .test_enable (scan_enable),
     .enable      (lookup_l7),
@@ -490,7 +490,7 @@ module lookup_pipe #(
   );
 
   // L8: candidate at the north edge, loaded only for a miss
-  lookup_stage #(.WIDTH(296 + 10 + 6 + 6 + 39)) candidate_register (
+  lookup_stage #(.WIDTH(296 + 10 + 6 + 6 + 39), .INVERT(1)) candidate_register (
     .clk         (clk),
     .test_enable (scan_enable),
     .enable      (lookup_l7 & ~hit_l7),
