@@ -40,13 +40,13 @@ module table_candidate_holding #(
     reg [12:0]  transport_position2;
 
     reg         hold_full;
-    reg [319:0] hold_record;
-    reg [6:0]   hold_word0;
-    reg [6:0]   hold_word1;
-    reg [6:0]   hold_word2;
-    reg [5:0]   hold_bit0;
-    reg [5:0]   hold_bit1;
-    reg [5:0]   hold_bit2;
+    reg [319:0] hold_record_n;
+    reg [6:0]   hold_word0_n;
+    reg [6:0]   hold_word1_n;
+    reg [6:0]   hold_word2_n;
+    reg [5:0]   hold_bit0_n;
+    reg [5:0]   hold_bit1_n;
+    reg [5:0]   hold_bit2_n;
     reg         overwritten_event;
 
     wire        hold_clk;
@@ -78,14 +78,17 @@ module table_candidate_holding #(
         .gated_clk   (hold_clk)
     );
 
+    // Hold the candidate inverted
+    // The kit's scan flops have only an inverted output, so a holding register
+    // of the opposite polarity to the transport stage needs no inverter.
     always @(posedge hold_clk) begin
-        hold_record <= {transport_hint, PIPE_NUMBER, transport_version, transport_vip, transport_key};
-        hold_word0 <= transport_position0[12:6] ^ {5'b00000, PIPE_NUMBER};
-        hold_word1 <= transport_position1[12:6] ^ {5'b00000, PIPE_NUMBER};
-        hold_word2 <= transport_position2[12:6] ^ {5'b00000, PIPE_NUMBER};
-        hold_bit0 <= transport_position0[5:0];
-        hold_bit1 <= transport_position1[5:0];
-        hold_bit2 <= transport_position2[5:0];
+        hold_record_n <= ~{transport_hint, PIPE_NUMBER, transport_version, transport_vip, transport_key};
+        hold_word0_n <= ~(transport_position0[12:6] ^ {5'b00000, PIPE_NUMBER});
+        hold_word1_n <= ~(transport_position1[12:6] ^ {5'b00000, PIPE_NUMBER});
+        hold_word2_n <= ~(transport_position2[12:6] ^ {5'b00000, PIPE_NUMBER});
+        hold_bit0_n <= ~transport_position0[5:0];
+        hold_bit1_n <= ~transport_position1[5:0];
+        hold_bit2_n <= ~transport_position2[5:0];
     end
 
     // full flag, a new arrival beats the grant
@@ -100,13 +103,13 @@ module table_candidate_holding #(
     end
 
     assign full = hold_full;
-    assign record = hold_record;
-    assign word0 = hold_word0;
-    assign word1 = hold_word1;
-    assign word2 = hold_word2;
-    assign bit0 = hold_bit0;
-    assign bit1 = hold_bit1;
-    assign bit2 = hold_bit2;
+    assign record = ~hold_record_n;
+    assign word0 = ~hold_word0_n;
+    assign word1 = ~hold_word1_n;
+    assign word2 = ~hold_word2_n;
+    assign bit0 = ~hold_bit0_n;
+    assign bit1 = ~hold_bit1_n;
+    assign bit2 = ~hold_bit2_n;
     assign overwritten = overwritten_event;
 
 endmodule

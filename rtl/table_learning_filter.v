@@ -34,9 +34,12 @@ module table_learning_filter (
 
     // second stage, loaded at the read
     reg          f2_valid;
-    reg  [319:0] f2_record;
-    reg  [20:0]  f2_words;
-    reg  [191:0] f2_masks;
+    reg  [319:0] f2_record_n;
+    reg  [20:0]  f2_words_n;
+    reg  [191:0] f2_masks_n;
+    wire [319:0] f2_record = ~f2_record_n;
+    wire [20:0]  f2_words = ~f2_words_n;
+    wire [191:0] f2_masks = ~f2_masks_n;
     reg          f2_generation;
     reg  [5:0]   f2_word_valid;
     reg  [5:0]   near_match;
@@ -189,10 +192,13 @@ module table_learning_filter (
         .gated_clk   (f2_clk)
     );
 
+    // Store the second stage inverted
+    // The kit's scan flops have only an inverted output, so alternating the
+    // polarity of the record stages needs no inverter between them.
     always @(posedge f2_clk) begin
-        f2_record <= f1_record;
-        f2_words <= f1_words;
-        f2_masks <= f1_masks;
+        f2_record_n <= ~f1_record;
+        f2_words_n <= ~f1_words;
+        f2_masks_n <= ~f1_masks;
     end
 
     // forwarded bits of the two admissions before
