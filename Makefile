@@ -1,0 +1,125 @@
+# Andijan-CT build
+
+LEVEL ?= lookup_pipe
+include flow/$(LEVEL).mk
+
+SHELL := /bin/bash
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_DIR := build/kit
+LEVEL_DIR := build/$(LEVEL)
+HASH_DIR := $(LEVEL_DIR)/hash
+ABSTRACT_DIR := build/lookup_pipe/abstract
+FLOW_DIR := flow
+THREADS := 8
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+YOSYS := yosys -q
+
+export PLATFORM_DIR KIT_DIR LEVEL_DIR ABSTRACT_DIR FLOW_DIR THREADS
+export TMPDIR := /tmp
+export DESIGN RTL_FILES BLACK_BOXES SDC_FILE CLOCK_PERIOD_PS SYNTH_VT CORNERS PLACE_VT PLACE_DENSITY
+export PLACED_UTILIZATION_MAX CORE_UTILIZATION BANK_MACRO VERSION_MACRO MACRO_HALO PIN_SIDE_HALO PIN_LAYER
+export DIE_WIDTH DIE_HEIGHT PARTITION_CHANNEL NORTH_STRIP EAST_COLUMN FILTER_MACRO QUEUE_MACRO
+export MIN_ROUTING_LAYER TOP_ROUTING_LAYER CLOCK_TRUNK_LAYERS
+
+SETTINGS := $(foreach name,DESIGN RTL_FILES BLACK_BOXES SDC_FILE CLOCK_PERIOD_PS SYNTH_VT CORNERS PLACE_VT \
+	PLACE_DENSITY CORE_UTILIZATION BANK_MACRO VERSION_MACRO MACRO_HALO PIN_SIDE_HALO PIN_LAYER DIE_WIDTH \
+	DIE_HEIGHT PARTITION_CHANNEL NORTH_STRIP EAST_COLUMN MIN_ROUTING_LAYER TOP_ROUTING_LAYER \
+	CLOCK_TRUNK_LAYERS,$(name)=$($(name)))
+
+.PHONY: all kit synth scan floorplan macros pins taps pdn global_place resize place check_floorplan clean_level FORCE
+all: place
+
+# Content stamps
+# A stamp is rewritten only when the hash of its file changes, so a stage reruns on content, never on dates.
+hash = $(addprefix $(HASH_DIR)/,$(addsuffix .sha256,$(1)))
+
+$(HASH_DIR)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@test -f $* || { echo "missing input: $*"; exit 1; }
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+$(HASH_DIR)/settings.sha256: FORCE
+	@mkdir -p $(@D)
+	@echo '$(SETTINGS)' | sha256sum | cmp -s - $@ || { echo '$(SETTINGS)' | sha256sum > $@; }
+
+build/kit/hash/kit.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum flow/kit.tcl | cmp -s - $@ || sha256sum flow/kit.tcl > $@
+
+# Run one stage, with its log and run time
+# $(1) stage, $(2) command
+define run_stage
+	@mkdir -p $(LEVEL_DIR)/logs $(LEVEL_DIR)/reports
+	@echo "$(LEVEL): $(1) started"
+	@start=$$(date +%s); \
+	if ! $(2) > $(LEVEL_DIR)/logs/$(1).log 2>&1; then \
+		tail -n 30 $(LEVEL_DIR)/logs/$(1).log; echo "$(LEVEL): $(1) failed, see $(LEVEL_DIR)/logs/$(1).log"; exit 1; \
+	fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	sed -i '/^$(1) /d' $(LEVEL_DIR)/reports/runtime.txt 2>/dev/null || true; \
+	echo "$(1) $$seconds s" >> $(LEVEL_DIR)/reports/runtime.txt; \
+	echo "$(LEVEL): $(1) done in $$seconds s"
+	@touch $@
+endef
+
+# Kit
+kit: build/kit/kit.done
+build/kit/kit.done: build/kit/hash/kit.sha256
+	@mkdir -p build/kit
+	@echo "kit: set-up started"
+	@$(OPENROAD) flow/kit.tcl > build/kit/kit.log 2>&1 || { tail build/kit/kit.log; exit 1; }
+	@echo "kit: set-up done"
+	@touch $@
+
+# Synthesis
+synth: $(LEVEL_DIR)/synth.done
+$(LEVEL_DIR)/synth.done: build/kit/kit.done $(call hash,$(RTL_FILES) flow/synth.tcl flow/abc.script settings)
+	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
+
+# Floorplan stages
+STAGE_COMMON := $(call hash,flow/common.tcl $(wildcard constraints/$(LEVEL).*.sdc) settings flow/$(LEVEL).mk)
+
+scan: $(LEVEL_DIR)/scan.done
+$(LEVEL_DIR)/scan.done: $(LEVEL_DIR)/synth.done $(STAGE_COMMON) $(call hash,flow/scan.tcl)
+	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
+
+floorplan: $(LEVEL_DIR)/floorplan.done
+$(LEVEL_DIR)/floorplan.done: $(LEVEL_DIR)/scan.done $(STAGE_COMMON) $(call hash,flow/floorplan.tcl flow/$(LEVEL).floorplan.tcl)
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+macros: $(LEVEL_DIR)/macros.done
+$(LEVEL_DIR)/macros.done: $(LEVEL_DIR)/floorplan.done $(STAGE_COMMON) $(call hash,flow/macros.tcl flow/$(LEVEL).macros.tcl)
+	$(call run_stage,macros,$(OPENROAD) flow/macros.tcl)
+
+pins: $(LEVEL_DIR)/pins.done
+$(LEVEL_DIR)/pins.done: $(LEVEL_DIR)/macros.done $(STAGE_COMMON) $(call hash,flow/pins.tcl constraints/pin_order.tcl)
+	$(call run_stage,pins,$(OPENROAD) flow/pins.tcl)
+
+taps: $(LEVEL_DIR)/taps.done
+$(LEVEL_DIR)/taps.done: $(LEVEL_DIR)/pins.done $(STAGE_COMMON) $(call hash,flow/taps.tcl)
+	$(call run_stage,taps,$(OPENROAD) flow/taps.tcl)
+
+pdn: $(LEVEL_DIR)/pdn.done
+$(LEVEL_DIR)/pdn.done: $(LEVEL_DIR)/taps.done $(STAGE_COMMON) $(call hash,flow/pdn.tcl flow/bundles.tcl)
+	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+# Placement stages
+global_place: $(LEVEL_DIR)/global_place.done
+$(LEVEL_DIR)/global_place.done: $(LEVEL_DIR)/pdn.done $(STAGE_COMMON) $(call hash,flow/global_place.tcl)
+	$(call run_stage,global_place,$(OPENROAD) flow/global_place.tcl)
+
+resize: $(LEVEL_DIR)/resize.done
+$(LEVEL_DIR)/resize.done: $(LEVEL_DIR)/global_place.done $(STAGE_COMMON) $(call hash,flow/resize.tcl)
+	$(call run_stage,resize,$(OPENROAD) flow/resize.tcl)
+
+place: $(LEVEL_DIR)/place.done
+$(LEVEL_DIR)/place.done: $(LEVEL_DIR)/resize.done $(STAGE_COMMON) $(call hash,flow/detail_place.tcl flow/picture.tcl)
+	$(call run_stage,place,$(OPENROAD) flow/detail_place.tcl)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(LEVEL_DIR)/logs/picture.log 2>&1
+
+# Floorplan and scan check on the placed database
+check_floorplan: $(LEVEL_DIR)/place.done
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LEVEL_DIR)/reports/check_floorplan.txt; exit $${PIPESTATUS[0]}
+
+clean_level:
+	rm -rf $(LEVEL_DIR)/*.done $(LEVEL_DIR)/hash

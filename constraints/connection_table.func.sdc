@@ -1,0 +1,86 @@
+# connection_table functional mode
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+# The two clocks are asynchronous. Every path between them is a synchronized crossing bounded below.
+create_clock -name core_clk -period 1000 [get_ports clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Test controls
+# Both are 0 in functional operation. The flow reads this file with ::test_controls_free set, so that the
+# shift paths get hold repair as well.
+if {![info exists ::test_controls_free]} {
+    set_case_analysis 0 [get_ports scan_enable]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# Derates
+# The filter and queue macros have a typical view only, so they carry 10% on both sides.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set core [at_mean_arrival core_clk]
+set apb [at_mean_arrival apb_clk]
+
+# Lookup and result, south edge
+set_input_delay {*}$core -max 400 [get_ports {lookup*_valid lookup*_key[*] lookup*_vip[*] lookup*_tag[*]}]
+set_input_delay {*}$core -min 0 [get_ports {lookup*_valid lookup*_key[*] lookup*_vip[*] lookup*_tag[*]}]
+set_output_delay {*}$core -max 400 [get_ports lookup*_ready]
+set_output_delay {*}$core -min 0 [get_ports lookup*_ready]
+set_output_delay {*}$core -max 450 [get_ports result*]
+set_output_delay {*}$core -min 0 [get_ports result*]
+
+# Learn beats, south edge east
+set_output_delay {*}$core -max 550 [get_ports {learn_valid learn_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {learn_valid learn_data[*]}]
+set_input_delay {*}$core -max 550 [get_ports learn_ready]
+set_input_delay {*}$core -min 0 [get_ports learn_ready]
+
+# Inserts, south edge east
+set_input_delay {*}$core -max 500 [get_ports {insert_valid insert_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {insert_valid insert_data[*]}]
+set_output_delay {*}$core -max 500 [get_ports insert_ready]
+set_output_delay {*}$core -min 0 [get_ports insert_ready]
+
+# APB, west edge
+set_input_delay {*}$apb -max 4000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$apb -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+# Test, north edge
+set_input_delay {*}$core -max 500 [get_ports {scan_enable test_mode scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_enable test_mode scan_in[*]}]
+set_output_delay {*}$core -max 500 [get_ports scan_out[*]]
+set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
+
+# Asynchronous resets
+# rst_n and apb_rst_n assert asynchronously and only reach the reset synchronizers and the core_ready
+# flag's first stages, so each gets a bound of one core period from the pin and no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
+set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
+
+# APB access crossing
+# The request and the held address and data cross from apb_clk into two-flop synchronizers and held
+# registers of core_clk; the acknowledge, response and core_ready cross back. A bound of one core period
+# keeps the held words ahead of their synchronized request, and hold is not checked across the clocks.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

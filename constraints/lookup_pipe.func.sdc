@@ -1,0 +1,64 @@
+# lookup_pipe functional mode
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name core_clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Test controls
+# Both are 0 in functional operation. The flow reads this file with ::test_controls_free set, so that the
+# shift paths get hold repair as well.
+if {![info exists ::test_controls_free]} {
+    set_case_analysis 0 [get_ports scan_enable]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# Derates
+# The bank and version macros have a typical view only, so they carry 10% on both sides.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set outside [at_mean_arrival core_clk]
+
+# Lookup and result, south edge
+set_input_delay {*}$outside -max 430 [get_ports {lookup_valid lookup_key[*] lookup_vip[*] lookup_tag[*] lookup_enable}]
+set_input_delay {*}$outside -min 0 [get_ports {lookup_valid lookup_key[*] lookup_vip[*] lookup_tag[*] lookup_enable}]
+set_output_delay {*}$outside -max 430 [get_ports lookup_ready]
+set_output_delay {*}$outside -min 0 [get_ports lookup_ready]
+set_output_delay {*}$outside -max 480 [get_ports result_*]
+set_output_delay {*}$outside -min 0 [get_ports result_*]
+
+# Candidate, update and events, north edge
+set_output_delay {*}$outside -max 500 [get_ports candidate_*]
+set_output_delay {*}$outside -min 0 [get_ports candidate_*]
+set_input_delay {*}$outside -max 500 [get_ports {update_valid update_data[*] update_version_*}]
+set_input_delay {*}$outside -min 0 [get_ports {update_valid update_data[*] update_version_*}]
+set_output_delay {*}$outside -max 500 [get_ports {update_credit stat_*}]
+set_output_delay {*}$outside -min 0 [get_ports {update_credit stat_*}]
+
+# Reset, north edge
+# rst_n comes straight from the top's reset synchronizer above the clock pin and gates lookup_ready
+# on its way to the south edge, so it gets the flop's own delay and no strip wire.
+set_input_delay {*}$outside -max 150 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Test, north edge
+set_input_delay {*}$outside -max 500 [get_ports {scan_enable test_mode scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_enable test_mode scan_in[*]}]
+set_output_delay {*}$outside -max 500 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
