@@ -8,7 +8,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_DIR := build/kit
 LEVEL_DIR := build/$(LEVEL)
 HASH_DIR := $(LEVEL_DIR)/hash
-ABSTRACT_DIR := build/lookup_pipe/abstract
+ABSTRACT_DIR := build/lookup_pipe/views
 FLOW_DIR := flow
 THREADS := 8
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -26,7 +26,7 @@ SETTINGS := $(foreach name,DESIGN RTL_FILES BLACK_BOXES SDC_FILE CLOCK_PERIOD_PS
 	DIE_HEIGHT PARTITION_CHANNEL NORTH_STRIP EAST_COLUMN MIN_ROUTING_LAYER TOP_ROUTING_LAYER \
 	CLOCK_TRUNK_LAYERS,$(name)=$($(name)))
 
-.PHONY: all kit synth scan floorplan macros pins taps pdn global_place resize place check_floorplan clean_level FORCE
+.PHONY: all kit synth scan floorplan macros pins taps pdn global_place resize place abstract check_floorplan clean_level FORCE
 all: place
 
 # Content stamps
@@ -117,9 +117,44 @@ $(LEVEL_DIR)/place.done: $(LEVEL_DIR)/resize.done $(STAGE_COMMON) $(call hash,fl
 	$(call run_stage,place,$(OPENROAD) flow/detail_place.tcl)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(LEVEL_DIR)/logs/picture.log 2>&1
 
+# Partition views for the top
+# The LEF and the port stub come from one session, and each corner's timing model from a session of its own.
+VIEW_CORNERS := SS TT FF
+VIEW_SOURCE := 3_3_placed
+
+abstract: $(ABSTRACT_DIR)/abstract.done
+$(ABSTRACT_DIR)/abstract.done: $(LEVEL_DIR)/place.done $(STAGE_COMMON) $(call hash,flow/abstract.tcl)
+	@mkdir -p $(@D)
+	$(call run_stage,abstract,env VIEW_DIR=$(ABSTRACT_DIR) VIEW_SOURCE=$(VIEW_SOURCE) \
+		VIEW_SDC=constraints/$(LEVEL).func.sdc bash -ec 'for part in lef $(VIEW_CORNERS); do \
+		echo "abstract: $$part"; VIEW_PART=$$part $(OPENROAD) flow/abstract.tcl; done')
+
 # Floorplan and scan check on the placed database
 check_floorplan: $(LEVEL_DIR)/place.done
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LEVEL_DIR)/reports/check_floorplan.txt; exit $${PIPESTATUS[0]}
 
 clean_level:
 	rm -rf $(LEVEL_DIR)/*.done $(LEVEL_DIR)/hash
+
+# Continuous integration
+# Sign-off on sources at both levels, the partition through placement with its
+# floorplan check, and the early sign-off of each level.
+CI_DIR := build/ci
+.PHONY: ci ci_function ci_partition ci_top
+
+ci: ci_function ci_partition ci_top
+	@echo "ci: all steps passed"
+
+ci_function:
+	signoff lock
+	signoff run signoff/lookup_pipe.toml --only lock,design,bench --out $(CI_DIR)/lookup_pipe_function
+	signoff run signoff/connection_table.toml --only lock,design,bench --out $(CI_DIR)/connection_table_function
+
+ci_partition:
+	$(MAKE) place LEVEL=lookup_pipe
+	$(MAKE) check_floorplan LEVEL=lookup_pipe
+	signoff run signoff/lookup_pipe.toml --early build/lookup_pipe/3_3_placed.odb --out $(CI_DIR)/lookup_pipe_early
+
+ci_top:
+	$(MAKE) synth LEVEL=connection_table
+	signoff run signoff/connection_table.toml --early build/connection_table/1_synth.v --out $(CI_DIR)/connection_table_early

@@ -52,9 +52,8 @@ set_output_delay {*}$outside -max 500 [get_ports {update_credit stat_*}]
 set_output_delay {*}$outside -min 0 [get_ports {update_credit stat_*}]
 
 # Reset, north edge
-# rst_n comes straight from the top's reset synchronizer above the clock pin and gates lookup_ready
-# on its way to the south edge, so it gets the flop's own delay and no strip wire.
-set_input_delay {*}$outside -max 150 [get_ports rst_n]
+# rst_n is the top's synchronized reset and only feeds synchronous resets, so it is timed like update_.
+set_input_delay {*}$outside -max 500 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Test, north edge

@@ -31,7 +31,7 @@ reason = "scan flops are swapped in before placement and stitched after it"
 # Port budgets of the partition, derived from the top's in the specification
 [[timing.port]]
 name = "lookup*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.43]
 output_ns = [0.0, 0.43]
 driver = "BUFx4_ASAP7_75t_R"
@@ -39,21 +39,21 @@ load_ff = 10
 
 [[timing.port]]
 name = "result*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.48]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "candidate*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "update*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
@@ -61,7 +61,35 @@ load_ff = 10
 
 [[timing.port]]
 name = "stat*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
