@@ -13,7 +13,8 @@
     "files": ["model/connection_model.sv", "tb/connection_table_tb.sv"],
     "inc": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=updates", "+test=filter", "+test=interval", "+test=hint",
+                 "+test=registers", "+test=reset_core", "+test=reset_apb", "+test=reset_crossing"]
   },
   "spec": "doc/specification.rst",
   "model": "model/connection_model.sv",

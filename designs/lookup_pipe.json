@@ -9,11 +9,12 @@
   "bench": {
     "top": "connection_table_tb",
     "files": ["rtl/connection_table.v", "rtl/table_*.v", "rtl/reset_sync.v", "rtl/bit_sync.v", "rtl/regfile_*.v",
-              "model/connection_model.sv", "tb/connection_table_tb.sv"],
+              "macros/fakeregfile_128x64.v", "macros/fakeregfile_64x64.v", "model/connection_model.sv", "tb/connection_table_tb.sv"],
     "inc": [],
     "instance": "dut.pipe0",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=updates", "+test=filter", "+test=interval", "+test=hint",
+                 "+test=registers", "+test=reset_core", "+test=reset_apb", "+test=reset_crossing"]
   },
   "spec": "doc/specification.rst",
   "model": "model/connection_model.sv",
