@@ -3,6 +3,15 @@
 LEVEL ?= lookup_pipe
 include flow/$(LEVEL).mk
 
+# Stage scripts and outside inputs
+# A level may replace a stage's script and name files from another level that its stages read.
+PINS_SCRIPT ?= flow/pins.tcl
+PDN_SCRIPT ?= flow/pdn.tcl
+RESIZE_SCRIPT ?= flow/resize.tcl
+PICTURE_SCRIPT ?= flow/picture.tcl
+SYNTH_INPUTS ?=
+STAGE_INPUTS ?=
+
 SHELL := /bin/bash
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_DIR := build/kit
@@ -73,11 +82,11 @@ build/kit/kit.done: build/kit/hash/kit.sha256
 
 # Synthesis
 synth: $(LEVEL_DIR)/synth.done
-$(LEVEL_DIR)/synth.done: build/kit/kit.done $(call hash,$(RTL_FILES) flow/synth.tcl flow/abc.script settings)
+$(LEVEL_DIR)/synth.done: build/kit/kit.done $(call hash,$(RTL_FILES) $(SYNTH_INPUTS) flow/synth.tcl flow/abc.script settings)
 	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
 
 # Floorplan stages
-STAGE_COMMON := $(call hash,flow/common.tcl $(wildcard constraints/$(LEVEL).*.sdc) settings flow/$(LEVEL).mk)
+STAGE_COMMON := $(call hash,flow/common.tcl $(wildcard constraints/$(LEVEL).*.sdc) settings flow/$(LEVEL).mk $(STAGE_INPUTS))
 
 scan: $(LEVEL_DIR)/scan.done
 $(LEVEL_DIR)/scan.done: $(LEVEL_DIR)/synth.done $(STAGE_COMMON) $(call hash,flow/scan.tcl)
@@ -92,16 +101,16 @@ $(LEVEL_DIR)/macros.done: $(LEVEL_DIR)/floorplan.done $(STAGE_COMMON) $(call has
 	$(call run_stage,macros,$(OPENROAD) flow/macros.tcl)
 
 pins: $(LEVEL_DIR)/pins.done
-$(LEVEL_DIR)/pins.done: $(LEVEL_DIR)/macros.done $(STAGE_COMMON) $(call hash,flow/pins.tcl constraints/pin_order.tcl)
-	$(call run_stage,pins,$(OPENROAD) flow/pins.tcl)
+$(LEVEL_DIR)/pins.done: $(LEVEL_DIR)/macros.done $(STAGE_COMMON) $(call hash,$(PINS_SCRIPT) constraints/pin_order.tcl)
+	$(call run_stage,pins,$(OPENROAD) $(PINS_SCRIPT))
 
 taps: $(LEVEL_DIR)/taps.done
 $(LEVEL_DIR)/taps.done: $(LEVEL_DIR)/pins.done $(STAGE_COMMON) $(call hash,flow/taps.tcl)
 	$(call run_stage,taps,$(OPENROAD) flow/taps.tcl)
 
 pdn: $(LEVEL_DIR)/pdn.done
-$(LEVEL_DIR)/pdn.done: $(LEVEL_DIR)/taps.done $(STAGE_COMMON) $(call hash,flow/pdn.tcl flow/bundles.tcl)
-	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+$(LEVEL_DIR)/pdn.done: $(LEVEL_DIR)/taps.done $(STAGE_COMMON) $(call hash,$(PDN_SCRIPT) flow/bundles.tcl)
+	$(call run_stage,pdn,$(OPENROAD) $(PDN_SCRIPT))
 
 # Placement stages
 global_place: $(LEVEL_DIR)/global_place.done
@@ -109,13 +118,13 @@ $(LEVEL_DIR)/global_place.done: $(LEVEL_DIR)/pdn.done $(STAGE_COMMON) $(call has
 	$(call run_stage,global_place,$(OPENROAD) flow/global_place.tcl)
 
 resize: $(LEVEL_DIR)/resize.done
-$(LEVEL_DIR)/resize.done: $(LEVEL_DIR)/global_place.done $(STAGE_COMMON) $(call hash,flow/resize.tcl)
-	$(call run_stage,resize,$(OPENROAD) flow/resize.tcl)
+$(LEVEL_DIR)/resize.done: $(LEVEL_DIR)/global_place.done $(STAGE_COMMON) $(call hash,$(RESIZE_SCRIPT))
+	$(call run_stage,resize,$(OPENROAD) $(RESIZE_SCRIPT))
 
 place: $(LEVEL_DIR)/place.done
-$(LEVEL_DIR)/place.done: $(LEVEL_DIR)/resize.done $(STAGE_COMMON) $(call hash,flow/detail_place.tcl flow/picture.tcl)
+$(LEVEL_DIR)/place.done: $(LEVEL_DIR)/resize.done $(STAGE_COMMON) $(call hash,flow/detail_place.tcl $(PICTURE_SCRIPT))
 	$(call run_stage,place,$(OPENROAD) flow/detail_place.tcl)
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(LEVEL_DIR)/logs/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) $(PICTURE_SCRIPT) > $(LEVEL_DIR)/logs/picture.log 2>&1
 
 # Partition views for the top
 # The LEF and the port stub come from one session, and each corner's timing model from a session of its own.
@@ -128,6 +137,11 @@ $(ABSTRACT_DIR)/abstract.done: $(LEVEL_DIR)/place.done $(STAGE_COMMON) $(call ha
 	$(call run_stage,abstract,env VIEW_DIR=$(ABSTRACT_DIR) VIEW_SOURCE=$(VIEW_SOURCE) \
 		VIEW_SDC=constraints/$(LEVEL).func.sdc bash -ec 'for part in lef $(VIEW_CORNERS); do \
 		echo "abstract: $$part"; VIEW_PART=$$part $(OPENROAD) flow/abstract.tcl; done')
+
+# North strip congestion of the placed top
+.PHONY: strip
+strip: $(LEVEL_DIR)/place.done
+	$(OPENROAD) flow/$(LEVEL).strip.tcl 2>&1 | tee $(LEVEL_DIR)/logs/strip.log; exit $${PIPESTATUS[0]}
 
 # Floorplan and scan check on the placed database
 check_floorplan: $(LEVEL_DIR)/place.done
@@ -147,8 +161,8 @@ ci: ci_function ci_partition ci_top
 
 ci_function:
 	signoff lock
-	signoff run signoff/lookup_pipe.toml --only lock,design,bench --out $(CI_DIR)/lookup_pipe_function
-	signoff run signoff/connection_table.toml --only lock,design,bench --out $(CI_DIR)/connection_table_function
+	signoff run signoff/lookup_pipe.toml --only lock,design,bench,mutants --out $(CI_DIR)/lookup_pipe_function
+	signoff run signoff/connection_table.toml --only lock,design,bench,mutants --out $(CI_DIR)/connection_table_function
 
 ci_partition:
 	$(MAKE) place LEVEL=lookup_pipe
