@@ -467,7 +467,8 @@ module connection_table_tb;
       if (control_plane_inserts) install_from_record(record);
     endfunction
 
-    // Control plane: insert a learned flow where its hint points
+    // Control plane: insert a learned flow where its hint points, or anywhere
+    // else half of the time, so that every way and entry is written
     function void install_from_record(record_t record);
       hash_t hash;
       int way;
@@ -479,7 +480,7 @@ module connection_table_tb;
       hash = hash_key(record[295:0]);
       hint = record[319:314];
       pipe = int'(record[313:312]);
-      if (hint[5]) begin
+      if (hint[5] && random_below(2) == 0) begin
         way = int'(hint[4:2]);
         entry = int'(hint[1:0]);
       end else begin
@@ -769,7 +770,7 @@ module connection_table_tb;
       else drive_learn_ready = random_below(100) < learn_ready_percent;
     endtask
 
-    // Waiting helpers
+    // Waiting
 
     task wait_edges(int count);
       repeat (count) @(tick);
@@ -1165,8 +1166,9 @@ module connection_table_tb;
         for (int k = 0; k < 4; k++) begin
           logic [9:0] vip;
           vip = 10'(4 * address + k);
-          version_words[address] = set_vip_versions(version_words[address], vip, 6'(vip % 61 + 2),
-                                                    6'(vip % 61 + 1));
+          version_words[address] = set_vip_versions(version_words[address], vip, 6'((29 * vip + 5) % 64),
+                                                    6'((29 * vip + 6 + 9 * (vip % 7)) % 64));
+          version_words[address][16*k+12+:4] = 4'(random64());
         end
       end
     endfunction
@@ -1300,6 +1302,14 @@ module connection_table_tb;
       return current_version(version_words[vip[9:2]], vip);
     endfunction
 
+    // A version that is neither current nor previous for the VIP
+    function logic [5:0] dead_version(logic [9:0] vip, logic [5:0] start);
+      logic [5:0] version;
+      version = start;
+      while (version == live_version(vip) || version == previous_version(version_words[vip[9:2]], vip)) version++;
+      return version;
+    endfunction
+
     // Wait for the next slot that a pipe loses
     task wait_low(int pipe, output longint now, input int limit = 200);
       longint count_before;
@@ -1326,6 +1336,40 @@ module connection_table_tb;
       react_armed[pipe] = 1;
     endtask
 
+    task sweep_banks();
+      int swept[$];
+      logic [31:0] c;
+      logic [31:0] d;
+      logic [19:0] digest;
+      int id;
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        swept.delete();
+        for (int p = 0; p < PIPES; p++) begin
+          for (int way = 0; way < WAYS; way++) begin
+            for (int bank = 0; bank < 2; bank++) begin
+              for (int entry = 0; entry < 4; entry++) begin
+                c = 32'(random64());
+                d = 32'(random64());
+                place_index(c, d, way, {1'(bank), 8'(37 * p + 11 * way + 101 * pattern)});
+                digest = (pattern ? 20'h55555 : 20'hAAAAA) ^ 20'(entry);
+                d[23:4] = digest;
+                id = designed_flow(c, d, 10'd0);
+                insert_plan.push_back(encode_update(1, p, way, int'(flows[id].hash.index[way]), entry, digest,
+                                                    (pattern ^ entry[0]) ? previous_version(version_words[0], 10'd0) :
+                                                                           live_version(10'd0)));
+                swept.push_back(p);
+                swept.push_back(id);
+              end
+            end
+          end
+        end
+        wait_quiet();
+        for (int i = 0; i < swept.size(); i += 2) plan_lookup(swept[i], swept[i + 1]);
+        wait_quiet();
+      end
+      note("every bank written and read back with both polarities");
+    endtask
+
     task test_updates();
       int target;
       int other_bank;
@@ -1338,6 +1382,8 @@ module connection_table_tb;
       int flows_near[$];
 
       bring_up(1, 32'h1);
+      version_words[0] = set_vip_versions(version_words[0], 10'd0, 6'h2A, 6'h15);
+      write_version_word(0, version_words[0]);
 
       // Update against lookups of its own bucket every cycle (bank always busy)
       bucket = 9'h0A5;
@@ -1476,6 +1522,10 @@ module connection_table_tb;
       wait_quiet();
       note("deletes and routing to every pipe");
 
+      // Every entry of one bucket per bank of every way and pipe, with digests and
+      // versions of both polarities, read back once the buffers are written
+      sweep_banks();
+
       // Burst to one pipe behind which another pipe waits
       for (int k = 0; k < 8; k++) insert_plan.push_back(insert_word(1, flow_in_bucket(0, 9'(k), 10'd0), 0, k % 4, live_version(10'd0)));
       insert_plan.push_back(insert_word(2, flows_near[2], 2, 0, live_version(10'd0)));
@@ -1601,6 +1651,27 @@ module connection_table_tb;
       check_counters();
       note("one key learned on three pipes");
 
+      // Folded words: a flow on pipe q aimed at pipe 0's bits is seen, one that is not aimed is new
+      clear_filter_counters();
+      a = random_flow(10'd9);
+      plan_lookup(0, a);
+      wait_quiet();
+      for (int q = 1; q < PIPES; q++) begin
+        logic [12:0] aimed[3];
+        for (int m = 0; m < 3; m++)
+          aimed[m] = {flows[a].hash.position[m][12:6] ^ 7'(q), flows[a].hash.position[m][5:0]};
+        plan_lookup(q, flow_at_positions(aimed[0], aimed[1], aimed[2], 10'(q)));
+      end
+      wait_quiet();
+      for (int q = 1; q < PIPES; q++)
+        plan_lookup(q, flow_at_positions(flows[a].hash.position[0], flows[a].hash.position[1],
+                                         flows[a].hash.position[2], 10'(q)));
+      wait_quiet();
+      wait_drained();
+      expect_counts(4, 3, 0, 0, "pipe fold of the filter words");
+      check_counters();
+      note("pipe number folded into every filter word");
+
       // Contention: every pipe misses every cycle, with repeats
       clear_filter_counters();
       for (int k = 0; k < 40; k++) begin
@@ -1623,8 +1694,20 @@ module connection_table_tb;
         plan_lookup(0, batch[k]);
       end
       wait_quiet();
+
+      // A dropped candidate sets no bit, so one with its positions 1 or 2 cycles later is not seen
+      a = random_flow(10'd3);
+      b = flow_at_positions(flows[a].hash.position[0], flows[a].hash.position[1], flows[a].hash.position[2], 10'd4);
+      c = random_flow(10'd5);
+      d = flow_at_positions(flows[c].hash.position[0], flows[c].hash.position[1], flows[c].hash.position[2], 10'd6);
+      plan_lookup(0, a);
+      plan_lookup(0, batch[0]);
+      plan_lookup(0, b);
+      plan_lookup(0, c);
+      plan_lookup(0, d);
+      wait_quiet();
       check_status();
-      expect_counts(QUEUE_RECORDS, 0, 6, 0, "queue full");
+      expect_counts(QUEUE_RECORDS, 1, 10, 0, "queue full");
       check_counters();
       learn_ready_percent = 100;
       wait_drained();
@@ -1632,7 +1715,7 @@ module connection_table_tb;
       for (int k = 0; k < 3; k++) plan_lookup(0, batch[k]);
       wait_quiet();
       wait_drained();
-      expect_counts(QUEUE_RECORDS + 6, 3, 6, 0, "after the queue drained");
+      expect_counts(QUEUE_RECORDS + 6, 4, 10, 0, "after the queue drained");
       check_counters();
       check_status();
       note("full queue dropped 6 candidates, which were learned later");
@@ -1683,8 +1766,82 @@ module connection_table_tb;
       end
     endtask
 
+    // Forwarding across a swap, and a word that a swap cleared. The readings
+    // that the streams left place the swap edge within 60 edges, and every
+    // flow here is decided well away from it.
+    task swap_cases();
+      longint first;
+      longint last;
+      longint start;
+      int early[2][6];
+      int admitted;
+      int probe_flow;
+      int sharer;
+      int aliased;
+      int other;
+      logic [12:0] positions[3];
+      logic [12:0] flipped[3];
+
+      first = filters[0].next_swap;
+      last = first;
+      foreach (filters[h]) begin
+        if (filters[h].next_swap < first) first = filters[h].next_swap;
+        if (filters[h].next_swap > last) last = filters[h].next_swap;
+      end
+      if (last - first > 60 || first < edge_count + 120) begin
+        while (edge_count < last + 20) @(tick);
+        first = filters[0].next_swap;
+        last = first;
+        foreach (filters[h]) begin
+          if (filters[h].next_swap < first) first = filters[h].next_swap;
+          if (filters[h].next_swap > last) last = filters[h].next_swap;
+        end
+        if (last - first > 60) fail($sformatf("swap edge still open between edges %0d and %0d", first, last));
+      end
+
+      // Around two swaps, so that each generation is the one written once
+      for (int swap = 0; swap < 2; swap++) begin
+        start = first + 256 * swap;
+
+        // Flows admitted before the swap
+        for (int k = 0; k < 6; k++) begin
+          early[swap][k] = random_flow(10'(k));
+          plan_lookup(0, early[swap][k], start - 90 + k);
+        end
+
+        // After it, an admission followed 1 or 2 cycles later by a flow that takes its
+        // position in one macro and an early flow's in the other two, so is never seen
+        for (int k = 0; k < 6; k++) begin
+          admitted = random_flow(10'(6 + k));
+          for (int m = 0; m < 3; m++) positions[m] = flows[early[swap][k]].hash.position[m];
+          positions[k % 3] = flows[admitted].hash.position[k % 3];
+          probe_flow = flow_at_positions(positions[0], positions[1], positions[2], 10'(k));
+          plan_lookup(0, admitted, last + 256 * swap + 40 + 4 * k);
+          if (k >= 3) plan_lookup(0, early[swap][k], last + 256 * swap + 41 + 4 * k);
+          plan_lookup(0, probe_flow, last + 256 * swap + ((k >= 3) ? 42 : 41) + 4 * k);
+        end
+      end
+
+      // After the next swap the first early flows' generation is current again and
+      // cleared: a flow sharing their words, then one aliasing their bits, is new
+      for (int k = 0; k < 3; k++) begin
+        other = early[0][k];
+        for (int m = 0; m < 3; m++)
+          flipped[m] = {flows[other].hash.position[m][12:6], ~flows[other].hash.position[m][5:0]};
+        sharer = flow_at_positions(flipped[0], flipped[1], flipped[2], 10'd6);
+        aliased = flow_at_positions(flows[other].hash.position[0], flows[other].hash.position[1],
+                                    flows[other].hash.position[2], 10'd7);
+        plan_lookup(0, sharer, last + 256 + 120 + 4 * k);
+        plan_lookup(0, aliased, last + 256 + 122 + 4 * k);
+      end
+      wait_quiet();
+      wait_drained();
+      note("forwarding across swaps and words cleared by a swap agree");
+    endtask
+
     task test_interval();
       int stream[$];
+      longint last;
       logic [31:0] data;
 
       bring_up(4, 32'h3);
@@ -1723,9 +1880,14 @@ module connection_table_tb;
       wait_quiet();
       wait_drained();
       note($sformatf("after the restart: %0d readings agree", filters.size()));
+      swap_cases();
 
-      reg_write(ADDR_INTERVAL, INTERVAL_RESET);
+      // Write the last interval just after a swap, so that it lands far from the next
       fork_interval = 0;
+      last = filters[0].next_swap;
+      foreach (filters[h]) if (filters[h].next_swap > last) last = filters[h].next_swap;
+      while (edge_count < last + 10) @(tick);
+      reg_write(ADDR_INTERVAL, INTERVAL_RESET);
       reg_read(ADDR_STATUS, data);
       foreach (filters[h]) begin
         if (data[9] != 1'(filters[h].current))
@@ -1750,104 +1912,104 @@ module connection_table_tb;
       return designed_flow(c, d, vip);
     endfunction
 
-    function logic [63:0] place(int pipe, int flow, int way, int entry, logic [5:0] version);
-      return insert_word(pipe, flow, way, entry, version);
-    endfunction
-
-    task probe(int flow, logic [5:0] hint);
+    task probe(int pipe, int flow, logic [5:0] hint);
       if (hint != 6'h3F) expected_hint[{flows[flow].hash.d, flows[flow].hash.c}] = hint;
-      plan_lookup(0, flow);
+      plan_lookup(pipe, flow);
     endtask
 
-    task test_hint();
+    // Hint and hit select cases in the table of one pipe
+    task hint_cases(int pipe, output int full);
       int owner;
       int newcomer;
       int dead;
       int twice;
       int live;
       int first;
-      int full;
-      int filler;
       logic [5:0] current_a;
       logic [5:0] previous_a;
-      logic [5:0] current_b;
+      logic [9:0] vip_a;
+      logic [9:0] vip_b;
 
-      bring_up(1, 32'h3);
-      learn_ready_percent = 100;
-      current_a = live_version(10'd0);
-      previous_a = previous_version(version_words[0], 10'd0);
-      current_b = live_version(10'd1);
+      vip_a = 10'(2 * pipe);
+      vip_b = 10'(2 * pipe + 1);
+      current_a = live_version(vip_a);
+      previous_a = previous_version(version_words[vip_a[9:2]], vip_a);
 
       // Another VIP's live entry with another digest is never named
-      owner = random_flow(10'd0);
-      newcomer = flow_beside(owner, 10'd1);
-      insert_plan.push_back(place(0, owner, 0, 0, current_a));
+      owner = random_flow(vip_a);
+      newcomer = flow_beside(owner, vip_b);
+      insert_plan.push_back(insert_word(pipe, owner, 0, 0, current_a));
       wait_quiet();
-      probe(owner, 6'h3F);
-      probe(newcomer, {1'b1, 3'd0, 2'd1});
+      probe(pipe, owner, 6'h3F);
+      probe(pipe, newcomer, {1'b1, 3'd0, 2'd1});
       wait_quiet();
-      wait_drained();
-      note("live entry of another VIP not named by the hint");
 
       // Dead digest match wins over the first invalid entry
-      dead = random_flow(10'd1);
-      insert_plan.push_back(place(0, dead, 2, 3, current_b ^ 6'h20));
-      twice = random_flow(10'd1);
-      insert_plan.push_back(place(0, twice, 3, 0, current_b ^ 6'h10));
-      insert_plan.push_back(place(0, twice, 1, 2, current_b ^ 6'h10));
+      dead = random_flow(vip_b);
+      insert_plan.push_back(insert_word(pipe, dead, 2, 3, dead_version(vip_b, 6'(pipe))));
+      twice = random_flow(vip_b);
+      insert_plan.push_back(insert_word(pipe, twice, 3, 0, dead_version(vip_b, 6'(7 * pipe + 20))));
+      insert_plan.push_back(insert_word(pipe, twice, 1, 2, dead_version(vip_b, 6'(7 * pipe + 20))));
       wait_quiet();
-      probe(dead, {1'b1, 3'd2, 2'd3});
-      probe(twice, {1'b1, 3'd1, 2'd2});
+      probe(pipe, dead, {1'b1, 3'd2, 2'd3});
+      probe(pipe, twice, {1'b1, 3'd1, 2'd2});
       wait_quiet();
-      wait_drained();
-      note("dead digest match named, lowest way first");
 
       // Hit select: lowest way, then lowest entry
-      live = random_flow(10'd0);
-      insert_plan.push_back(place(0, live, 1, 3, previous_a));
-      insert_plan.push_back(place(0, live, 0, 2, current_a));
-      insert_plan.push_back(place(0, live, 3, 0, current_a ^ 6'h08));
-      first = random_flow(10'd0);
-      insert_plan.push_back(place(0, first, 2, 3, current_a));
-      insert_plan.push_back(place(0, first, 2, 1, previous_a));
+      live = random_flow(vip_a);
+      insert_plan.push_back(insert_word(pipe, live, 1, 3, previous_a));
+      insert_plan.push_back(insert_word(pipe, live, 2, 2, current_a));
+      insert_plan.push_back(insert_word(pipe, live, 3, 0, dead_version(vip_a, 6'(pipe))));
+      first = random_flow(vip_a);
+      insert_plan.push_back(insert_word(pipe, first, 2, 3, current_a));
+      insert_plan.push_back(insert_word(pipe, first, 2, 1, previous_a));
       wait_quiet();
-      probe(live, 6'h3F);
-      probe(first, 6'h3F);
+      probe(pipe, live, 6'h3F);
+      probe(pipe, first, 6'h3F);
       wait_quiet();
-      note("hit select by way then entry");
 
       // First invalid entry by way then entry, and a full set of buckets
-      first = random_flow(10'd1);
-      for (int entry = 0; entry < 4; entry++) insert_plan.push_back(place(0, flow_beside(first, 10'd0), 0, entry, current_a));
-      insert_plan.push_back(place(0, flow_beside(first, 10'd0), 1, 0, current_a));
-      insert_plan.push_back(place(0, flow_beside(first, 10'd0), 1, 1, current_a));
-      insert_plan.push_back(place(0, flow_beside(first, 10'd0), 1, 3, current_a));
-      wait_quiet();
-      probe(first, {1'b1, 3'd1, 2'd2});
-      full = random_flow(10'd1);
-      for (int way = 0; way < WAYS; way++) begin
+      first = random_flow(vip_b);
+      for (int entry = 0; entry < 4; entry++) insert_plan.push_back(insert_word(pipe, flow_beside(first, vip_a), 0, entry, current_a));
+      for (int way = 1; way < 3; way++) begin
         for (int entry = 0; entry < 4; entry++) begin
-          filler = flow_beside(full, 10'd2);
-          insert_plan.push_back(place(0, filler, way, entry, 6'(way * 4 + entry)));
+          if (way == 2 && entry == 2) continue;
+          insert_plan.push_back(insert_word(pipe, flow_beside(first, vip_a), way, entry, current_a));
         end
       end
       wait_quiet();
-      probe(full, 6'h00);
+      probe(pipe, first, {1'b1, 3'd2, 2'd2});
+      full = random_flow(vip_b);
+      for (int way = 0; way < WAYS; way++) begin
+        for (int entry = 0; entry < 4; entry++)
+          insert_plan.push_back(insert_word(pipe, flow_beside(full, vip_a), way, entry, 6'(way * 4 + entry)));
+      end
+      wait_quiet();
+      probe(pipe, full, 6'h00);
       wait_quiet();
       wait_drained();
-      note("first invalid entry named, full buckets give hint 0");
+      note($sformatf("pipe %0d: hints and hit select as specified", pipe));
+    endtask
 
-      // Delete frees an entry for the hint
-      insert_plan.push_back(encode_update(2, 0, 2, int'(flows[full].hash.index[2]), 1, 20'd0, 6'd0));
+    task test_hint();
+      int full[PIPES];
+
+      bring_up(2, 32'h3);
+      learn_ready_percent = 100;
+      for (int p = 0; p < PIPES; p++) hint_cases(p, full[p]);
+
+      // Delete frees an entry, named once the filter has forgotten the flow
+      for (int p = 0; p < PIPES; p++)
+        insert_plan.push_back(encode_update(2, p, 3 - p, int'(flows[full[p]].hash.index[3 - p]), p, 20'd0, 6'd0));
       wait_quiet();
       reg_write(ADDR_INTERVAL, 32'd256);
       wait_edges(700);
       reg_write(ADDR_INTERVAL, INTERVAL_RESET);
-      probe(full, {1'b1, 3'd2, 2'd1});
+      for (int p = 0; p < PIPES; p++) probe(p, full[p], {1'b1, 3'(3 - p), 2'(p)});
       wait_quiet();
       wait_drained();
       check_counters();
-      note("deleted entry named after the filter forgot the flow");
+      note("deleted entries named after the filter forgot the flows");
     endtask
 
     // Run: registers
@@ -1977,26 +2139,40 @@ module connection_table_tb;
       lookup_count[0] = longint'(data);
       note($sformatf("counter cleared under traffic reads %0d", data));
 
-      // Version write against lookups on every pipe
+      // Version writes against lookups on every pipe. Entries hold 2A and 15,
+      // which the two words make current and previous in turn, so that every
+      // version bit of the word is seen as 0 and as 1 by every pipe.
       for (int p = 0; p < PIPES; p++) begin
         filler_flows[p].delete();
-        filler_flows[p].push_back(flow_set[p]);
-        filler_flows[p].push_back(random_flow(10'(p)));
-        source_mode[p] = SOURCE_FILLER;
+        for (int v = 0; v < 4; v++) begin
+          for (int k = 0; k < 2; k++) begin
+            int id;
+            id = random_flow(10'(v));
+            insert_plan.push_back(insert_word(p, id, (v + k + p) % WAYS, k, k ? 6'h15 : 6'h2A));
+            filler_flows[p].push_back(id);
+          end
+        end
       end
+      wait_quiet();
+      for (int p = 0; p < PIPES; p++) source_mode[p] = SOURCE_FILLER;
       wait_edges(20);
-      word = version_words[0];
-      for (int p = 0; p < PIPES; p++) word = set_vip_versions(word, 10'(p), live_version(10'(p)) + 6'd2, live_version(10'(p)) + 6'd1);
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        word = version_words[0];
+        for (int v = 0; v < 4; v++)
+          word = set_vip_versions(word, 10'(v), pattern ? 6'h15 : 6'h2A, pattern ? 6'h2A : 6'h15);
+        low_before = low_count[0];
+        write_version_word(0, word);
+        version_words[0] = word;
+        wait_edges(30);
+        if (low_count[0] - low_before != 1)
+          fail($sformatf("version write cost pipe 0 %0d slots", low_count[0] - low_before));
+      end
+      note("version writes switch lookups at their slot");
       low_before = low_count[0];
-      write_version_word(0, word);
-      version_words[0] = word;
-      wait_edges(30);
-      if (low_count[0] - low_before != 1) fail($sformatf("version write cost pipe 0 %0d slots", low_count[0] - low_before));
-      note("version write switches lookups at its slot");
       reg_write(ADDR_VERSION_WRITE, 32'h0);
       reg_write(ADDR_VERSION_WRITE, 32'h2);
       wait_edges(30);
-      if (low_count[0] - low_before != 1) fail("a VERSION_WRITE write without bit 0 took a slot");
+      if (low_count[0] != low_before) fail("a VERSION_WRITE write without bit 0 took a slot");
       reg_check(ADDR_VERSION_WRITE, 32'h0, "VERSION_WRITE");
       stop_sources();
       wait_quiet();
