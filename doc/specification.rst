@@ -185,7 +185,8 @@ until the buffer is empty and no update of the buffered bucket is still in the
 pipeline. A buffer that is still full 8 cycles after it was
 filled takes the next slot as a flush, which writes it. A merge into a full
 buffer does not restart that count. Under traffic that keeps the bank busy an
-update therefore costs two slots, and otherwise one.
+update therefore costs two slots, and otherwise one. The buffer fills 5 edges
+after the update's slot, so a flush slot comes 14 edges after it.
 
 A version write takes one slot. Its address and word are held in a register,
 and the macro writes the whole 64-bit word on the edge that ends the slot's L0,
@@ -212,8 +213,9 @@ into a holding register at the arbiter. The holding register keeps the newest
 candidate: a candidate that arrives before the older one was granted replaces
 it, and the older one is counted as overwritten. Every cycle the arbiter grants
 one pipe with a full holding register, round robin starting after the pipe
-granted last. A holding register that is granted and written on the same edge
-keeps the new candidate.
+granted last, and the first grant after reset goes to pipe 0. A holding
+register that is granted and written on the same edge keeps the new candidate.
+Overwrites are counted whether learning is enabled or not.
 
 The filter has two generations, each of three ``128 x 64`` macros, one per
 filter position. For position ``p`` of a candidate from pipe ``q`` the word is
@@ -253,8 +255,10 @@ Learn queue
 
 The queue holds 64 records of 320 bits in five ``64 x 64`` macros (record
 ``i`` is word ``i`` of all five). Room means that the records stored plus the
-admissions decided but not yet written are fewer than 64. Records leave in the
-order they were admitted, as three 128-bit beats each.
+admissions decided but not yet written are fewer than 64. A record stops
+counting as stored on the edge after its beat 1 is taken. Records leave in the
+order they were admitted, as three 128-bit beats each. A candidate that is seen
+is counted as filtered, even while the queue is full.
 
 ======== ======= =================================
 Record   Width   Field
