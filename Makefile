@@ -170,5 +170,6 @@ ci_partition:
 	signoff run signoff/lookup_pipe.toml --early build/lookup_pipe/3_3_placed.odb --out $(CI_DIR)/lookup_pipe_early
 
 ci_top:
+	$(MAKE) abstract LEVEL=lookup_pipe
 	$(MAKE) synth LEVEL=connection_table
 	signoff run signoff/connection_table.toml --early build/connection_table/1_synth.v --out $(CI_DIR)/connection_table_early

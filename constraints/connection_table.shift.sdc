@@ -17,6 +17,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_enable]
 set_case_analysis 1 [get_ports test_mode]
 
+# Constant hint bit of the partitions
+# With four ways the way number needs two bits, so every partition ties candidate_hint[4] low and its
+# timing view has no arc to that pin. Hold the pin at its value, so the transport flop behind it is not
+# left unconstrained.
+set_case_analysis 0 [get_pins pipe*/candidate_hint[4]]
+
 # Derates
 # The filter and queue macros have a typical view only, so they carry 10% on both sides.
 set_timing_derate -early 0.95 -cell_delay

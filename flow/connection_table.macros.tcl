@@ -6,11 +6,13 @@ set queue [macros_of $::env(QUEUE_MACRO)]
 if {[llength $partitions] != 4} { error "macros: [llength $partitions] partitions, expected four" }
 
 # Place the partitions in a row on the south edge
-# Origins sit on the 0.144 um by 0.96 um grid so the reserved M6 tracks and the pin tracks line up.
+# Origins sit on the 0.144 um by 0.96 um grid so the reserved M6 tracks and the pin tracks line up. Two
+# rows below the partitions hold the buffers of the lookup and result ports.
 set partition_master [$db findMaster lookup_pipe]
 set partition_width [um [$partition_master getWidth]]
 set partition_height [um [$partition_master getHeight]]
-set partition_y [expr {ceil($core_ly / 0.96) * 0.96}]
+set buffer_rows 2
+set partition_y [expr {ceil(($core_ly + $buffer_rows * 0.27 + $::env(MACRO_HALO)) / 0.96 - 1e-6) * 0.96}]
 set pipe 0
 foreach partition $partitions {
     set x [expr {ceil(($core_lx + $pipe * ($partition_width + $::env(PARTITION_CHANNEL))) / 0.144) * 0.144}]
@@ -21,11 +23,45 @@ foreach partition $partitions {
     incr pipe
 }
 
+# Obstruct the partition margins
+# The abstract obstructs M1 to M6 over the partition's core only, so its margins are closed here too. No top
+# wire or strap below M7 then enters a partition's outline.
+set obstruction_box [lindex [lmap box [$partition_master getObstructions] {
+    if {[[$box getTechLayer] getName] eq "M1"} { set box } else continue
+}] 0]
+if {$obstruction_box eq ""} { error "macros: the lookup_pipe abstract has no M1 obstruction" }
+set margins 0
+foreach partition $partitions {
+    set box [$partition getBBox]
+    set inner_lx [expr {[$box xMin] + [$obstruction_box xMin]}]
+    set inner_ux [expr {[$box xMin] + [$obstruction_box xMax]}]
+    foreach layer_name {M1 M2 M3 M4 M5 M6} {
+        set layer [[[ord::get_db] getTech] findLayer $layer_name]
+        foreach {lx ux} [list [$box xMin] $inner_lx $inner_ux [$box xMax]] {
+            if {$ux <= $lx} continue
+            odb::dbObstruction_create $block $layer $lx [$box yMin] $ux [$box yMax]
+            incr margins
+        }
+    }
+}
+puts "macros: $margins obstructions over the partition margins"
+
+# Keep the channels plain
+# Cells deep in a channel pull their wires across the partitions, where only M7 is free, so the global
+# placer keeps them out of the channels between the port buffer rows and the strip. The blockages are soft,
+# so the channels' tap cells stay legal.
+set strip_ly [expr {$partition_y + $partition_height}]
+foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+    set blockage [odb::dbBlockage_create $block [[$west getBBox] xMax] [dbu $partition_y] [[$east getBBox] xMin] \
+        [dbu [expr {$strip_ly + $::env(MACRO_HALO)}]]]
+    $blockage setSoft
+}
+puts "macros: [expr {[llength $partitions] - 1}] channels kept free of cells"
+
 # Place the filter macros in the middle of the north strip
 # They straddle the channel between pipes 1 and 2, pins facing the decision logic between the two halves.
 set filter_master [$db findMaster $::env(FILTER_MACRO)]
 set filter_width [um [$filter_master getWidth]]
-set strip_ly [expr {$partition_y + $partition_height}]
 set filter_y [expr {($strip_ly + $core_uy - [um [$filter_master getHeight]]) / 2.0}]
 set pipe1 [[lindex $partitions 1] getBBox]
 set pipe2 [[lindex $partitions 2] getBBox]
@@ -44,12 +80,15 @@ foreach filter $filters {
     incr index
 }
 
-# Stack the learn queue in the east column
-# The macros stand against the east edge, pins west, beside the learn and insert pins.
+# Stack the learn queue at the top of the east column
+# The macros stand against the east edge, pins west, from the north edge down. The 320-bit record from
+# the filter then reaches them along the strip, and no wire to them has a reason to cross pipe 3, where
+# only M7 is free.
 set queue_master [$db findMaster $::env(QUEUE_MACRO)]
 set queue_x [expr {$core_ux - [um [$queue_master getWidth]]}]
-set queue_y [expr {$core_ly + 2.16}]
+set queue_step [expr {[um [$queue_master getHeight]] + 2 * $::env(MACRO_HALO)}]
+set queue_y [expr {$core_uy - $::env(MACRO_HALO) - [um [$queue_master getHeight]]}]
 foreach entry $queue {
     place_with_halo $entry $queue_x $queue_y R0
-    set queue_y [expr {$queue_y + [um [$queue_master getHeight]] + 2 * $::env(MACRO_HALO)}]
+    set queue_y [expr {$queue_y - $queue_step}]
 }

@@ -7,12 +7,19 @@ BLACK_BOXES := fakeregfile_128x64 fakeregfile_64x64 lookup_pipe
 SDC_FILE := constraints/connection_table.flow.sdc
 CLOCK_PERIOD_PS := 1000
 
+# partition views
+PARTITION_VIEWS := build/lookup_pipe/views
+SYNTH_INPUTS := $(PARTITION_VIEWS)/lookup_pipe.v
+STAGE_INPUTS := $(PARTITION_VIEWS)/lookup_pipe.lef $(PARTITION_VIEWS)/lookup_pipe_SS.lib
+
 # synthesis
 SYNTH_VT := RVT LVT
 
 # floorplan
-DIE_WIDTH := 690.048
-DIE_HEIGHT := 285.12
+# The top's utilization is judged as its own cells over the core that the macros and their keep-outs
+# leave free.
+CORE_UTILIZATION := 10
+PLACED_UTILIZATION_MAX := 30
 PARTITION_CHANNEL := 10
 NORTH_STRIP := 75
 EAST_COLUMN := 50
@@ -22,10 +29,16 @@ PIN_LAYER := M5
 FILTER_MACRO := fakeregfile_128x64
 QUEUE_MACRO := fakeregfile_64x64
 
+# pins and power
+PINS_SCRIPT := flow/connection_table.pins.tcl
+PDN_SCRIPT := flow/connection_table.pdn.tcl
+
 # placement
 CORNERS := SS
 PLACE_VT := RVT LVT
 PLACE_DENSITY := 0.62
+RESIZE_SCRIPT := flow/connection_table.resize.tcl
 MIN_ROUTING_LAYER := M2
 TOP_ROUTING_LAYER := M7
 CLOCK_TRUNK_LAYERS := M6 M7
+PICTURE_SCRIPT := flow/connection_table.picture.tcl

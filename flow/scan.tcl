@@ -50,13 +50,18 @@ foreach inst [$block getInsts] {
 puts "scan: $swapped flops swapped to SDFH"
 
 # Stop on any flop without a scan twin
+# Flops with an asynchronous reset are the reset synchronizers, which stay out of the chains.
 set plain {}
+set synchronizers 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[regexp {^(DFF|DHL|DLL)} $master_name]} {
+    if {[string match DFFASR* $master_name]} {
+        incr synchronizers
+    } elseif {[regexp {^(DFF|DHL|DLL)} $master_name]} {
         lappend plain "[$inst getName] ($master_name)"
     }
 }
+puts "scan: $synchronizers synchronizer flops with an asynchronous reset kept"
 if {[llength $plain]} {
     puts "scan: [llength $plain] flops without a scan twin"
     foreach item [lrange $plain 0 19] { puts "  $item" }

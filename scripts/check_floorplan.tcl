@@ -45,10 +45,31 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set low [expr {$::env(CORE_UTILIZATION) - 2.0}]
-set high $::env(PLACED_UTILIZATION_MAX)
-result utilization [expr {$utilization >= $low && $utilization <= $high}] \
-    [format "%.1f%% of the core, allowed %.1f to %.1f" $utilization $low $high]
+if {$design eq "connection_table"} {
+    # Judge the top's own cells in the area that the partitions and macros leave free
+    set blocked 0.0
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set halo [$macro getHalo]
+        set width [um [$box dx]]
+        set height [um [$box dy]]
+        if {$halo ne "NULL"} {
+            set width [expr {$width + [um [$halo xMin]] + [um [$halo xMax]]}]
+            set height [expr {$height + [um [$halo yMin]] + [um [$halo yMax]]}]
+        }
+        set blocked [expr {$blocked + $width * $height}]
+    }
+    set free_utilization [expr {100.0 * $cell_area / ($core_area - $blocked)}]
+    set high $::env(PLACED_UTILIZATION_MAX)
+    result utilization [expr {$free_utilization <= $high}] \
+        [format "own cells %.1f%% of the free core (%.0f um2), at most %.1f; with macros %.1f%% of the core" \
+            $free_utilization [expr {$core_area - $blocked}] $high $utilization]
+} else {
+    set low [expr {$::env(CORE_UTILIZATION) - 2.0}]
+    set high $::env(PLACED_UTILIZATION_MAX)
+    result utilization [expr {$utilization >= $low && $utilization <= $high}] \
+        [format "%.1f%% of the core, allowed %.1f to %.1f" $utilization $low $high]
+}
 
 # Check the outline grid
 # Partition outlines stay on the 0.144 um by 0.96 um grid, so their copies keep the reserved tracks in line.
@@ -59,6 +80,73 @@ foreach {value grid} [list [$die xMin] 144 [$die yMin] 960 [$die dx] 144 [$die d
 }
 result outline_grid $on_grid [format "die %.3f x %.3f um at (%.3f, %.3f)" \
     [um [$die dx]] [um [$die dy]] [um [$die xMin]] [um [$die yMin]]]
+
+# Check the partition row
+# The four partitions stand in a row on the south edge, pipe 0 in the west, with plain channels between
+# them, their origins on the grid of the reserved tracks, and M1 to M6 closed over their whole outline.
+if {$design eq "connection_table"} {
+    set partitions {}
+    foreach pipe {0 1 2 3} {
+        set bterm [$block findBTerm lookup${pipe}_valid]
+        set found ""
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+            foreach iterm [[$bterm getNet] getITerms] {
+                if {[[[$iterm getInst] getMaster] getName] eq "lookup_pipe"} { set found [$iterm getInst] }
+            }
+        }
+        lappend partitions $found
+    }
+    set problems {}
+    set previous ""
+    foreach partition $partitions pipe {0 1 2 3} {
+        if {$partition eq ""} {
+            lappend problems "lookup${pipe}_valid reaches no partition"
+            continue
+        }
+        set box [$partition getBBox]
+        if {[$box xMin] % 144 || [$box yMin] % 960} { lappend problems "pipe $pipe origin off the grid" }
+        if {[$box yMin] - [$core yMin] > 3 * $dbu} { lappend problems "pipe $pipe is not on the south edge" }
+        if {$previous ne ""} {
+            set channel [expr {[$box xMin] - [$previous xMax]}]
+            if {$channel < 0 || abs($channel - round($::env(PARTITION_CHANNEL) * $dbu)) > 144} {
+                lappend problems [format "channel before pipe %d is %.3f um" $pipe [um $channel]]
+            }
+            if {[$box yMin] != [$previous yMin]} { lappend problems "pipe $pipe is out of the row" }
+        }
+        set previous $box
+    }
+    result partition_row [expr {![llength $problems]}] \
+        [expr {[llength $problems] ? [join $problems ", "] : "four partitions in a row on the south edge, pipe 0 west, on the grid"}]
+
+    # An east-west wire below M7 could cross a partition only where no obstruction covers its outline
+    set open {}
+    foreach partition $partitions {
+        if {$partition eq ""} continue
+        set box [$partition getBBox]
+        foreach layer_name {M1 M2 M3 M4 M5 M6} {
+            set spans {}
+            foreach obstruction [[$partition getMaster] getObstructions] {
+                if {[[$obstruction getTechLayer] getName] ne $layer_name} continue
+                if {[$obstruction yMin] > 0 || [$obstruction yMax] < [$box dy]} continue
+                lappend spans [list [expr {[$box xMin] + [$obstruction xMin]}] [expr {[$box xMin] + [$obstruction xMax]}]]
+            }
+            foreach obstruction [$block getObstructions] {
+                set shape [$obstruction getBBox]
+                if {[[$shape getTechLayer] getName] ne $layer_name} continue
+                if {[$shape yMin] > [$box yMin] || [$shape yMax] < [$box yMax]} continue
+                lappend spans [list [$shape xMin] [$shape xMax]]
+            }
+            set reach [$box xMin]
+            foreach span [lsort -integer -index 0 $spans] {
+                if {[lindex $span 0] > $reach} break
+                set reach [expr {max($reach, [lindex $span 1])}]
+            }
+            if {$reach < [$box xMax]} { lappend open "[$partition getName] $layer_name" }
+        }
+    }
+    result partition_blockage [expr {![llength $open]}] \
+        [expr {[llength $open] ? "open: [lrange $open 0 5]" : "M1 to M6 closed over every partition"}]
+}
 
 # Check the macro orientation and keep-outs
 set turned {}
@@ -79,6 +167,14 @@ foreach macro $macros {
     }
     dict set keepouts $macro [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
         [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+    if {[[$macro getMaster] getName] eq "lookup_pipe"} {
+        # A partition has its pins on its north and south edges, and its south pins face the port buffers.
+        set least [expr {min([$halo xMin], [$halo xMax], [$halo yMax])}]
+        if {$least < round($::env(MACRO_HALO) * $dbu) - 1} {
+            lappend without_halo "[$macro getName] keep-out [um $least] um"
+        }
+        continue
+    }
     set pin_side [expr {$orientation in {MY R180} ? [$halo xMax] : [$halo xMin]}]
     if {$pin_side < round($::env(PIN_SIDE_HALO) * $dbu) - 1} {
         lappend without_halo "[$macro getName] pin side [um $pin_side] um"
@@ -140,13 +236,73 @@ result pin_sides [expr {![llength $wrong]}] \
 result clock_pin [expr {$clock_offset ne "" && $clock_offset <= 2 * $dbu}] \
     [expr {$clock_offset eq "" ? "no clk pin" : [format "clk %.3f um from the north centre" [um $clock_offset]]}]
 
+# Check the south pins of the top against the partitions and the pin order
+# Each lookup and result pin lies straight below the partition pin of the same field, and the south edge
+# runs in pin order from west to east.
+if {$design eq "connection_table"} {
+    set offset_pins {}
+    set checked 0
+    foreach partition $partitions pipe {0 1 2 3} {
+        if {$partition eq ""} continue
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            if {![regexp "^(lookup|result)${pipe}_(.*)$" $name -> group field]} continue
+            set iterm [$partition findITerm ${group}_$field]
+            set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+            if {$iterm eq "NULL" || $pin_box eq ""} {
+                lappend offset_pins "$name unmatched"
+                continue
+            }
+            set inner [$iterm getBBox]
+            set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            if {abs($x - ([$inner xMin] + [$inner xMax]) / 2) > 1} { lappend offset_pins $name }
+            incr checked
+        }
+    }
+    result pins_below_partitions [expr {![llength $offset_pins] && $checked > 0}] \
+        [expr {[llength $offset_pins] ? "[llength $offset_pins] off, such as [lrange $offset_pins 0 3]" : "$checked lookup and result pins straight below their partition pins"}]
+
+    source constraints/pin_order.tcl
+    set south_x {}
+    foreach bterm [$block getBTerms] {
+        set pins [$bterm getBPins]
+        if {![llength $pins]} continue
+        set pin_box [lindex [[lindex $pins 0] getBoxes] 0]
+        if {[$pin_box yMin] > [$die yMin] + 1000} continue
+        set name [$bterm getName]
+        set base $name
+        set index 0
+        regexp {^(.*)\[([0-9]+)\]$} $name -> base index
+        set rank [lsearch -exact $pin_order($design,south) $base]
+        lappend south_x [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $rank $index $name]
+    }
+    set disorder {}
+    set previous {-1 -1}
+    foreach pin [lsort -integer -index 0 $south_x] {
+        lassign $pin x rank index name
+        if {$rank < 0 || $rank < [lindex $previous 0] || ($rank == [lindex $previous 0] && $index < [lindex $previous 1])} {
+            lappend disorder $name
+        }
+        set previous [list $rank $index]
+    }
+    result south_pin_order [expr {![llength $disorder] && [llength $south_x]}] \
+        [expr {[llength $disorder] ? "[llength $disorder] out of order, such as [lrange $disorder 0 3]" : "[llength $south_x] south pins in pin order"}]
+}
+
 # Check the scan flops
+# The reset synchronizers and the core_ready flag's first stages keep their asynchronous reset, because no
+# scan flop has one, so they are the only plain flops allowed.
 set plain {}
+set synchronizers 0
 set scan 0
 set loose {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[regexp {^(DFF|DHL|DLL)} $master_name]} { lappend plain "[$inst getName] ($master_name)" }
+    if {[string match DFFASR* $master_name] && [regexp {(reset_sync|ready_sync)\.stages} [$inst getName]]} {
+        incr synchronizers
+    } elseif {[regexp {^(DFF|DHL|DLL)} $master_name]} {
+        lappend plain "[$inst getName] ($master_name)"
+    }
     if {[string match SDF* $master_name]} {
         incr scan
         foreach pin {SE SI} {
@@ -155,7 +311,7 @@ foreach inst [$block getInsts] {
     }
 }
 result scan_flops [expr {![llength $plain] && $scan > 0}] \
-    [expr {[llength $plain] ? "[llength $plain] plain flops, such as [lrange $plain 0 2]" : "$scan scan flops, no plain flop"}]
+    [expr {[llength $plain] ? "[llength $plain] plain flops, such as [lrange $plain 0 2]" : "$scan scan flops, no plain flop[expr {$synchronizers ? " besides $synchronizers synchronizer stages" : ""}]"}]
 result scan_pins [expr {![llength $loose]}] \
     [expr {[llength $loose] ? "[llength $loose] open, such as [lrange $loose 0 3]" : "every scan enable and scan input connected"}]
 

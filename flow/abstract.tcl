@@ -1,0 +1,97 @@
+# Partition views
+
+source $::env(FLOW_DIR)/common.tcl
+
+set views $::env(VIEW_DIR)
+set part $::env(VIEW_PART)
+file mkdir $views
+read_db $::level_dir/$::env(VIEW_SOURCE).odb
+set block [ord::get_db_block]
+
+# Write the layout abstract and the port stub
+# Every layer that the partition uses is obstructed over its whole outline, so the top can route over it
+# only on the layers above. The M6 supply bundles stay pins of VDD and VSS.
+if {$part eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers $views/$::design.lef
+    foreach net_name {VDD VSS} {
+        set shapes [llength [[$block findBTerm $net_name] getBPins]]
+        if {!$shapes} { error "abstract: $::design has no $net_name pin" }
+        puts "abstract: $shapes $net_name pins"
+    }
+    puts "abstract: wrote $views/$::design.lef"
+
+    # Order the ports as the partition's header does
+    source constraints/pin_order.tcl
+    set order [concat {clk rst_n scan_enable test_mode scan_in scan_out} \
+        $pin_order($::design,south) $pin_order($::design,north)]
+    set bterms {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set base [$bterm getName]
+        regexp {^(.*)\[[0-9]+\]$} $base -> base
+        set rank [lsearch -exact $order $base]
+        if {$rank < 0} { error "abstract: port $base is not in the pin order" }
+        lappend bterms [list $rank $bterm]
+    }
+
+    # Group the port bits into buses
+    set buses {}
+    foreach item [lsort -integer -index 0 $bterms] {
+        set bterm [lindex $item 1]
+        set name [$bterm getName]
+        set index ""
+        regexp {^(.*)\[([0-9]+)\]$} $name -> name index
+        if {![dict exists $buses $name]} {
+            dict set buses $name [list [string tolower [$bterm getIoType]] $index $index]
+        } elseif {$index ne ""} {
+            lassign [dict get $buses $name] direction low high
+            dict set buses $name [list $direction [expr {min($low, $index)}] [expr {max($high, $index)}]]
+        }
+    }
+    set stub [open $views/$::design.v w]
+    puts $stub "// $::design ports, written from [file tail $::level_dir]/$::env(VIEW_SOURCE).odb by flow/abstract.tcl"
+    puts $stub ""
+    puts $stub "module $::design ("
+    set lines {}
+    dict for {name shape} $buses {
+        lassign $shape direction low high
+        set range [expr {$low eq "" ? "" : "\[$high:$low\] "}]
+        lappend lines [format "    %-7s %s%s" $direction $range $name]
+    }
+    puts $stub [join $lines ",\n"]
+    puts $stub ");"
+    puts $stub "endmodule"
+    close $stub
+    puts "abstract: wrote $views/$::design.v with [dict size $buses] ports"
+    exit
+}
+
+# Write the timing model of one corner
+# Each corner has a session of its own, because with several corners loaded every view gets the slow
+# clock-to-output. The driving cell is left out of the constraints, because the model would otherwise
+# count it into every arc, and the top adds its own drivers anyway.
+set ::env(CORNERS) $part
+read_timing
+source $::kit(rc)
+set ::test_controls_free 1
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
+read_sdc $::env(VIEW_SDC)
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
+estimate_parasitics -placement
+
+write_timing_model -library_name ${::design}_$part -cell_name $::design $views/${::design}_$part.lib.model
+
+# Drop the supply pins from the model
+# write_timing_model writes VDD and VSS as signal inputs, which neither the RTL nor the LEF has.
+set file [open $views/${::design}_$part.lib.model]
+set text [read $file]
+close $file
+file delete $views/${::design}_$part.lib.model
+set supply_pins [regsub -all {\n *pin\("(VDD|VSS)"\) \{[^\}]*\}} $text "" text]
+if {$supply_pins != 2} { error "abstract: found $supply_pins supply pins in the timing model, expected 2" }
+set file [open $views/${::design}_$part.lib w]
+puts -nonewline $file $text
+close $file
+puts "abstract: wrote $views/${::design}_$part.lib"

@@ -1,0 +1,162 @@
+# Top power grid
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/bundles.tcl
+
+load_stage 2_5_taps
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Lay the rails, the M5 straps and the wide M8 and M9 straps
+# M8 and M9 carry power only, so their straps are wide and their vias are spread to the deck's cut pitch.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -snap_to_grid
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Reach the filter and queue macros
+# Their supply stripes run east-west on M4 under the M5 straps.
+set macro_masters [lsort -unique [lmap inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne "lookup_pipe"} { $master getName } else continue
+}]]
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+    -orient {R0 MY MX R180} -halo {0 0 0 0} -grid_over_boundary
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# Find the partitions and the free regions around them
+# M6 is the partitions' own layer, so the top's M6 bundles lie only in the north strip, the channels and
+# the east column.
+set partitions [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] eq "lookup_pipe"} { set inst } else continue }]
+set partitions [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} $partitions]
+set core [$block getCoreArea]
+set halo [dbu $::env(MACRO_HALO)]
+set row_top [expr {[[[lindex $partitions 0] getBBox] yMax] + $halo}]
+set regions [list [list [$core xMin] $row_top [$core xMax] [$core yMax]]]
+foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+    lappend regions [list [expr {[[$west getBBox] xMax] + $halo}] [$core yMin] [expr {[[$east getBBox] xMin] - $halo}] $row_top]
+}
+lappend regions [list [expr {[[[lindex $partitions end] getBBox] xMax] + $halo}] [$core yMin] [$core xMax] $row_top]
+
+# Lay M6 bundles in a region
+# Each wire spans the region on a free track, VDD in group g and VSS in group g + 1, as in the partition.
+proc add_region_bundles {layer_name pitch first_group region} {
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    lassign $region lx ly ux uy
+    set groups [expr {round($pitch / 0.320)}]
+    set half [dbu 0.016]
+    set count 0
+    foreach net_name {VDD VSS} group_offset {0 1} {
+        set swire [supply_wire $net_name]
+        for {set group [expr {$first_group + $group_offset}]} {0.320 * $group < [um $uy]} {incr group $groups} {
+            foreach track $::bundle_tracks {
+                set centre [dbu [expr {0.016 + 0.064 * $track + 0.320 * $group}]]
+                if {$centre - $half - [dbu 0.032] < $ly || $centre + $half + [dbu 0.032] > $uy} continue
+                odb::dbSBox_create $swire $layer $lx [expr {$centre - $half}] $ux [expr {$centre + $half}] STRIPE
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+set count 0
+foreach region $regions {
+    incr count [add_region_bundles M6 5.12 0 $region]
+}
+puts "pdn: $count M6 bundle wires in [llength $regions] regions"
+connect_bundles M5 M6
+
+# Lay M7 bundles over the whole core
+# M7 crosses the partitions, so its bundles reach their M6 supply pins as well as the top's own M6.
+add_bundles M7 5.12 0
+connect_bundles M6 M7
+
+# Join the M7 bundles to the partitions' M6 supply pins
+# As between two bundles, a via is set only where a wire crosses a pin on the same track of its group,
+# so the cuts of one crossing stand on a diagonal.
+set via [bundle_via M6 M7]
+set pin_vias 0
+foreach partition $partitions {
+    if {[$partition getOrient] ne "R0"} { error "pdn: [$partition getName] is not upright" }
+    lassign [$partition getOrigin] origin_x origin_y
+    foreach net_name {VDD VSS} {
+        set swire [supply_wire $net_name]
+        set wires [wires_on $net_name M7]
+        foreach mpin [[[$partition getMaster] findMTerm $net_name] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                if {[[$geometry getTechLayer] getName] ne "M6"} continue
+                set pin_lx [expr {$origin_x + [$geometry xMin]}]
+                set pin_ux [expr {$origin_x + [$geometry xMax]}]
+                set centre [expr {$origin_y + ([$geometry yMin] + [$geometry yMax]) / 2}]
+                set track [expr {round(([um $centre] - 0.016) / 0.064) % 5}]
+                foreach wire $wires {
+                    set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+                    if {$x < $pin_lx || $x > $pin_ux} continue
+                    if {[$wire yMin] > $centre || [$wire yMax] < $centre} continue
+                    if {round(([um $x] - 0.016) / 0.064) % 5 != $track} continue
+                    odb::dbSBox_create $swire $via $x $centre STRIPE
+                    incr pin_vias
+                }
+            }
+        }
+    }
+}
+puts "pdn: $pin_vias vias from the M7 bundles to the partitions' M6 pins"
+
+# Join the M7 bundles to the M8 straps
+# The cuts of neighbouring wires are staggered across the strap, 70 nm apart, to keep the V7 spacing.
+set via [bundle_via M7 M8]
+set strap_vias 0
+foreach net_name {VDD VSS} {
+    set swire [supply_wire $net_name]
+    set straps [wires_on $net_name M8]
+    foreach wire [wires_on $net_name M7] {
+        set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        set track [expr {round(([um $x] - 0.016) / 0.064) % 5}]
+        foreach strap $straps {
+            if {$x < [$strap xMin] || $x > [$strap xMax]} continue
+            if {[$wire yMin] > [$strap yMax] || [$wire yMax] < [$strap yMin]} continue
+            set middle [expr {([$strap yMin] + [$strap yMax]) / 2}]
+            set y [expr {$middle + ($track % 2 ? 1 : -1) * [dbu 0.035]}]
+            odb::dbSBox_create $swire $via $x $y STRIPE
+            incr strap_vias
+        }
+    }
+}
+puts "pdn: $strap_vias vias from the M7 bundles to the M8 straps"
+
+# Make the M8 and M9 straps the supply pins
+make_bundle_pins M8
+make_bundle_pins M9
+
+# Check the supply connectivity
+global_connect
+set grid_report [open $::level_dir/reports/pdn_check.txt w]
+set failed {}
+foreach net_name {VDD VSS} {
+    if {[catch {check_power_grid -net $net_name} result]} {
+        puts $grid_report "$net_name: check_power_grid failed ($result)"
+        lappend failed $net_name
+    } else {
+        puts $grid_report "$net_name: check_power_grid passed"
+    }
+}
+close $grid_report
+if {[llength $failed]} { error "pdn: supply not connected on $failed" }
+puts "pdn: VDD and VSS connected"
+
+save_stage 2_6_pdn

@@ -1,0 +1,141 @@
+# Top pin placement
+
+source $::env(FLOW_DIR)/common.tcl
+
+load_stage 2_3_macros
+set block [ord::get_db_block]
+source constraints/pin_order.tcl
+
+set die [$block getDieArea]
+set die_lx [um [$die xMin]]
+set die_ly [um [$die yMin]]
+set die_ux [um [$die xMax]]
+set die_uy [um [$die yMax]]
+set pitch 0.048
+set offset 0.012
+set clearance 2.0
+
+# Expand a port name into its bits, ascending
+proc port_bits {name} {
+    set bits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set bterm_name [$bterm getName]
+        if {$bterm_name eq $name} {
+            lappend bits [list -1 $bterm_name]
+        } elseif {[regexp "^[string map {[ \\[ ] \\]} $name]\\\[(\[0-9\]+)\\\]$" $bterm_name -> index]} {
+            lappend bits [list $index $bterm_name]
+        }
+    }
+    if {![llength $bits]} { error "pins: no port $name in $::design" }
+    return [lmap bit [lsort -integer -index 0 $bits] { lindex $bit 1 }]
+}
+
+proc on_track {position} {
+    return [expr {$::offset + round(($position - $::offset) / $::pitch) * $::pitch}]
+}
+
+# Place one pin on an edge
+# North and south pins go on the vertical pin layer, west and east pins on M4.
+proc put_pin {name edge position} {
+    set track [on_track $position]
+    switch $edge {
+        south { set location [list $track $::die_ly] }
+        north { set location [list $track $::die_uy] }
+        west { set location [list $::die_lx $track] }
+        east { set location [list $::die_ux $track] }
+    }
+    if {$edge in {north south}} {
+        place_pin -pin_name $name -layer $::env(PIN_LAYER) -location $location -pin_size {0.024 0.192} -force_to_die_boundary
+    } else {
+        place_pin -pin_name $name -layer M4 -location $location -pin_size {0.192 0.024} -force_to_die_boundary
+    }
+}
+
+# Spread pins evenly over a span of one edge
+proc spread {names edge from to} {
+    set count [llength $names]
+    if {!$count} return
+    set step [expr {($to - $from) / $count}]
+    if {$count > 1 && $step < 2 * $::pitch} { error "pins: $count pins don't fit on the $edge edge between $from and $to um" }
+    set position [expr {$from + $step / 2.0}]
+    foreach name $names {
+        put_pin $name $edge $position
+        set position [expr {$position + $step}]
+    }
+}
+
+# Find the partition of each pipe by the instance that its lookup valid reaches
+set partitions {}
+foreach pipe {0 1 2 3} {
+    set net [[$block findBTerm lookup${pipe}_valid] getNet]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "lookup_pipe"} { dict set partitions $pipe [$iterm getInst] }
+    }
+    if {![dict exists $partitions $pipe]} { error "pins: lookup${pipe}_valid reaches no partition" }
+}
+
+# Place each pipe's pins straight below the partition's own
+# A top port lookupN_X or resultN_X takes the x of the partition pin lookup_X or result_X, so each
+# lookup and result wire runs straight up into the partition.
+set south $pin_order($::design,south)
+set placed 0
+set previous -1.0
+set pipe_ports [lsearch -all -inline -regexp $south {^(lookup|result)[0-3]_}]
+foreach port $pipe_ports {
+    regexp {^(lookup|result)([0-3])_(.*)$} $port -> group pipe field
+    set partition [dict get $partitions $pipe]
+    foreach name [port_bits $port] {
+        set inner [string map [list $group$pipe ${group}] $name]
+        set iterm [$partition findITerm $inner]
+        if {$iterm eq "NULL"} { error "pins: partition [$partition getName] has no pin $inner for $name" }
+        set box [$iterm getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        if {$x <= $previous} { error "pins: $name at $x um breaks the pin order" }
+        put_pin $name south $x
+        set previous $x
+        incr placed
+    }
+}
+puts "pins: $placed lookup and result pins below their partitions"
+
+# Place the learn and insert pins below the east column
+set east_ports [lsearch -all -inline -regexp $south {^(learn|insert)_}]
+set names {}
+foreach port $east_ports { lappend names {*}[port_bits $port] }
+set last [lindex [lsort -real -index 0 [lmap {pipe inst} $partitions { list [um [[$inst getBBox] xMax]] $inst }]] end 0]
+spread $names south [expr {$last + $::env(PARTITION_CHANNEL)}] [expr {$die_ux - $clearance}]
+puts "pins: [llength $names] learn and insert pins below the east column"
+incr placed [llength $names]
+
+# Place the APB pins on the west edge beside the strip
+set strip_ly [expr {[um [[[lindex [dict values $partitions] 0] getBBox] yMax]] + $::env(MACRO_HALO)}]
+set names {}
+foreach port $pin_order($::design,west) { lappend names {*}[port_bits $port] }
+spread $names west $strip_ly [expr {$die_uy - $clearance}]
+puts "pins: [llength $names] pins on the west edge"
+incr placed [llength $names]
+
+# Place the clock, reset and test pins at the north centre
+# The ports before clk go west of it and the rest east of it, each within a span of the centre.
+set centre [on_track [expr {($die_lx + $die_ux) / 2.0}]]
+set span 25.0
+set names {}
+foreach port $pin_order($::design,north) { lappend names {*}[port_bits $port] }
+set clock [lsearch -exact $names clk]
+if {$clock < 0} { error "pins: no clk in the north pin order" }
+spread [lrange $names 0 [expr {$clock - 1}]] north [expr {$centre - $span}] [expr {$centre - 1.0}]
+put_pin clk north $centre
+spread [lrange $names [expr {$clock + 1}] end] north [expr {$centre + 1.0}] [expr {$centre + $span}]
+puts "pins: [llength $names] pins on the north edge"
+incr placed [llength $names]
+
+# Stop on a port left out of the pin order
+set missing {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { lappend missing [$bterm getName] }
+}
+if {[llength $missing]} { error "pins: [llength $missing] ports have no place in the pin order: [lrange $missing 0 9]" }
+puts "pins: $placed pins placed"
+
+save_stage 2_4_pins

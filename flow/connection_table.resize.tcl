@@ -1,0 +1,28 @@
+# Top electrical and timing repair
+
+source $::env(FLOW_DIR)/common.tcl
+
+load_stage 3_1_global
+estimate_parasitics -placement
+
+# Buffer the ports and repair slew, capacitance and fanout
+# Every port gets a buffer, so each lookup and result pin has one in the rows below its partition.
+buffer_ports
+repair_design -slew_margin 10 -cap_margin 10
+repair_tie_fanout -separation 2 [lindex $::kit(tie_low) 0]/[lindex $::kit(tie_low) 1]
+repair_tie_fanout -separation 2 [lindex $::kit(tie_high) 0]/[lindex $::kit(tie_high) 1]
+
+# Repair setup
+# The top's long paths cross the north strip and the east column, so buffering and sizing run before the
+# clock tree, while the cells can still move.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -max_passes 20 -repair_tns 100
+# Legalize with a wide reach
+# A buffer on a wire across a partition lands over it, further from a free row than the placement stage's
+# default reach, so it is moved out here.
+set_padding
+detailed_placement -max_displacement {3000 600}
+estimate_parasitics -placement
+report_stage_timing resize
+
+save_stage 3_2_resized

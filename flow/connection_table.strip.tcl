@@ -1,0 +1,138 @@
+# North strip congestion
+
+source $::env(FLOW_DIR)/common.tcl
+
+read_db $::level_dir/3_3_placed.odb
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set report $::level_dir/reports/strip.txt
+
+# Take the global route of the placement stage
+# Its guides are stored in the database and its overflowed cells in its congestion report.
+set routed 0
+foreach net [$block getNets] {
+    if {[llength [$net getGuides]]} {
+        set routed 1
+        break
+    }
+}
+if {!$routed} { error "strip: $::level_dir/3_3_placed.odb holds no global route" }
+set congestion $::level_dir/reports/place_congestion.rpt
+if {![file exists $congestion]} { error "strip: $congestion is missing" }
+
+# Find the strip above the partition row
+set strip_ly 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lookup_pipe"} { set strip_ly [expr {max($strip_ly, [[$inst getBBox] yMax])}] }
+}
+set core [$block getCoreArea]
+set strip_uy [$core yMax]
+set strip_height [um [expr {$strip_uy - $strip_ly}]]
+
+# Count the tracks and supply wires of each horizontal layer in the strip
+set layers {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "HORIZONTAL"} continue
+    set level [$layer getRoutingLevel]
+    set low [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+    set high [[$tech findLayer $::env(TOP_ROUTING_LAYER)] getRoutingLevel]
+    if {$level < $low || $level > $high} continue
+    set grid [$block findTrackGrid $layer]
+    set tracks [llength [lmap y [$grid getGridY] { if {$y > $strip_ly && $y < $strip_uy} { set y } else continue }]]
+    dict set layers [$layer getName] tracks $tracks
+}
+
+# Count the global-route wires across each vertical cut of the strip
+# A guide on a horizontal layer that spans a cut line is one wire through that cut.
+set step [dbu 2.0]
+set cuts {}
+for {set x [expr {[$core xMin] + $step}]} {$x < [$core xMax]} {incr x $step} { lappend cuts $x }
+set crossings [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach guide [$net getGuides] {
+        set name [[$guide getLayer] getName]
+        if {![dict exists $layers $name]} continue
+        set box [$guide getBox]
+        if {[$box yMax] <= $strip_ly || [$box yMin] >= $strip_uy} continue
+        foreach x $cuts {
+            if {$x > [$box xMin] && $x < [$box xMax]} { dict incr crossings "$x $name" }
+        }
+    }
+}
+
+# Find the widest cut
+set widest 0
+set widest_x [lindex $cuts 0]
+foreach x $cuts {
+    set total 0
+    dict for {name info} $layers {
+        if {[dict exists $crossings "$x $name"]} { incr total [dict get $crossings "$x $name"] }
+    }
+    if {$total > $widest} {
+        set widest $total
+        set widest_x $x
+    }
+}
+
+# Count the supply wires across the widest cut
+set supply [dict create]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set name [[$box getTechLayer] getName]
+            if {![dict exists $layers $name]} continue
+            if {[$box yMax] <= $strip_ly || [$box yMin] >= $strip_uy} continue
+            if {$widest_x > [$box xMin] && $widest_x < [$box xMax]} { dict incr supply $name }
+        }
+    }
+}
+
+# Count the overflowed global-route cells in the strip
+set overflow 0
+set overflow_total 0
+set file [open $congestion]
+foreach line [split [read $file] \n] {
+    if {![regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> lx ly ux uy]} continue
+    incr overflow_total
+    if {[dbu $uy] > $strip_ly} { incr overflow }
+}
+close $file
+
+# Write the report
+set out [open $report w]
+puts $out [format "north strip: y %.2f to %.2f um, %.2f um tall" [um $strip_ly] [um $strip_uy] $strip_height]
+puts $out [format "widest cut: x %.1f um, %d wires on horizontal layers" [um $widest_x] $widest]
+puts $out [format "overflowed global-route cells: %d in the strip, %d in the die" $overflow $overflow_total]
+puts $out ""
+puts $out [format "%-6s %8s %8s %10s %8s" layer tracks supply "at widest" "use"]
+set total_tracks 0
+dict for {name info} $layers {
+    set tracks [dict get $info tracks]
+    set used [expr {[dict exists $crossings "$widest_x $name"] ? [dict get $crossings "$widest_x $name"] : 0}]
+    set peak 0
+    foreach x $cuts {
+        if {[dict exists $crossings "$x $name"]} { set peak [expr {max($peak, [dict get $crossings "$x $name"])}] }
+    }
+    set power [expr {[dict exists $supply $name] ? [dict get $supply $name] : 0}]
+    set free [expr {$tracks - $power}]
+    puts $out [format "%-6s %8d %8d %10d %7.1f%%   (peak on this layer %d)" $name $tracks $power $used \
+        [expr {$free > 0 ? 100.0 * $used / $free : 0}] $peak]
+    incr total_tracks $free
+}
+puts $out [format "%-6s %8d %8s %10d %7.1f%%" free $total_tracks "" $widest [expr {100.0 * $widest / $total_tracks}]]
+puts $out ""
+puts $out "wires across each cut, by x:"
+foreach x $cuts {
+    set row [format "%7.1f" [um $x]]
+    set total 0
+    dict for {name info} $layers {
+        set used [expr {[dict exists $crossings "$x $name"] ? [dict get $crossings "$x $name"] : 0}]
+        append row [format " %s %4d" $name $used]
+        incr total $used
+    }
+    puts $out "$row total $total"
+}
+close $out
+puts [exec head -n [expr {6 + [dict size $layers]}] $report]
