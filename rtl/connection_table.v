@@ -70,6 +70,9 @@ module connection_table (
 );
 
     wire          core_reset_n;
+    wire [4:0]    port_reset_n;
+    wire          queue_learn_valid;
+    wire          router_insert_ready;
     wire          apb_reset_n;
 
     wire [1183:0] lookup_key;
@@ -150,6 +153,45 @@ module connection_table (
         .synced_reset_n (core_reset_n)
     );
 
+    // Synchronize the reset again beside each group of ready and valid pins
+    // These copies only gate the pins, so they can sit next to them. One that
+    // releases a cycle apart from core_reset_sync is harmless, because the
+    // logic behind each pin is still held by core_reset_n or its clear.
+    reset_sync lookup0_reset_sync (
+        .clk            (clk),
+        .reset_n        (rst_n),
+        .test_mode      (test_mode),
+        .synced_reset_n (port_reset_n[0])
+    );
+
+    reset_sync lookup1_reset_sync (
+        .clk            (clk),
+        .reset_n        (rst_n),
+        .test_mode      (test_mode),
+        .synced_reset_n (port_reset_n[1])
+    );
+
+    reset_sync lookup2_reset_sync (
+        .clk            (clk),
+        .reset_n        (rst_n),
+        .test_mode      (test_mode),
+        .synced_reset_n (port_reset_n[2])
+    );
+
+    reset_sync lookup3_reset_sync (
+        .clk            (clk),
+        .reset_n        (rst_n),
+        .test_mode      (test_mode),
+        .synced_reset_n (port_reset_n[3])
+    );
+
+    reset_sync east_reset_sync (
+        .clk            (clk),
+        .reset_n        (rst_n),
+        .test_mode      (test_mode),
+        .synced_reset_n (port_reset_n[4])
+    );
+
     reset_sync apb_reset_sync (
         .clk            (apb_clk),
         .reset_n        (apb_rst_n),
@@ -162,7 +204,7 @@ module connection_table (
     assign lookup_key[295:0] = lookup0_key;
     assign lookup_vip[9:0] = lookup0_vip;
     assign lookup_tag[11:0] = lookup0_tag;
-    assign lookup0_ready = lookup_ready[0] & core_reset_n;
+    assign lookup0_ready = lookup_ready[0] & port_reset_n[0];
     assign result0_valid = result_valid[0];
     assign result0_tag = result_tag[11:0];
     assign result0_hit = result_hit[0];
@@ -171,7 +213,7 @@ module connection_table (
     assign lookup_key[591:296] = lookup1_key;
     assign lookup_vip[19:10] = lookup1_vip;
     assign lookup_tag[23:12] = lookup1_tag;
-    assign lookup1_ready = lookup_ready[1] & core_reset_n;
+    assign lookup1_ready = lookup_ready[1] & port_reset_n[1];
     assign result1_valid = result_valid[1];
     assign result1_tag = result_tag[23:12];
     assign result1_hit = result_hit[1];
@@ -180,7 +222,7 @@ module connection_table (
     assign lookup_key[887:592] = lookup2_key;
     assign lookup_vip[29:20] = lookup2_vip;
     assign lookup_tag[35:24] = lookup2_tag;
-    assign lookup2_ready = lookup_ready[2] & core_reset_n;
+    assign lookup2_ready = lookup_ready[2] & port_reset_n[2];
     assign result2_valid = result_valid[2];
     assign result2_tag = result_tag[35:24];
     assign result2_hit = result_hit[2];
@@ -189,7 +231,7 @@ module connection_table (
     assign lookup_key[1183:888] = lookup3_key;
     assign lookup_vip[39:30] = lookup3_vip;
     assign lookup_tag[47:36] = lookup3_tag;
-    assign lookup3_ready = lookup_ready[3] & core_reset_n;
+    assign lookup3_ready = lookup_ready[3] & port_reset_n[3];
     assign result3_valid = result_valid[3];
     assign result3_tag = result_tag[47:36];
     assign result3_hit = result_hit[3];
@@ -379,6 +421,10 @@ module connection_table (
         end
     endgenerate
 
+    // drop the east stream handshakes the moment the core reset asserts
+    assign learn_valid = queue_learn_valid & port_reset_n[4];
+    assign insert_ready = router_insert_ready & port_reset_n[4];
+
     // the top's own chains are stitched after synthesis
     assign scan_out[39:32] = 8'd0;
 
@@ -428,7 +474,7 @@ module connection_table (
         .room_below63 (room_below63),
         .room_below64 (room_below64),
         .record_count (record_count),
-        .learn_valid  (learn_valid),
+        .learn_valid  (queue_learn_valid),
         .learn_data   (learn_data),
         .learn_ready  (learn_ready)
     );
@@ -441,7 +487,7 @@ module connection_table (
         .tables_cleared (tables_cleared),
         .insert_valid   (insert_valid),
         .insert_data    (insert_data),
-        .insert_ready   (insert_ready),
+        .insert_ready   (router_insert_ready),
         .update_valid   (update_valid),
         .update_data    (update_data),
         .update_credit  (update_credit)

@@ -91,8 +91,8 @@ module table_insert_router (
         transport_data <= held_data;
     end
 
-    // refuse at once when the core reset asserts
-    assign insert_ready = ready & reset_n;
+    // the top gates this with the reset beside its pin
+    assign insert_ready = ready;
     assign update_valid = transport_valid;
     assign update_data = transport_data;
 

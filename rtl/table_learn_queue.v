@@ -25,6 +25,9 @@ module table_learn_queue (
     reg          out_valid;
     reg  [1:0]   out_beat;
     reg  [125:0] out_data;
+    reg          skid_valid;
+    reg  [1:0]   skid_beat;
+    reg  [125:0] skid_data;
     reg  [125:0] beat_data;
 
     wire [319:0] read_record;
@@ -53,7 +56,9 @@ module table_learn_queue (
     endgenerate
 
     // drain the record at the head beat by beat
-    assign load = read_valid & (~out_valid | learn_ready);
+    // A skid register behind the output register takes a beat that learn_ready
+    // refused, so learn_ready only reaches registers and never the macros.
+    assign load = read_valid & ~skid_valid;
     assign release_record = load & (beat == 2'd2);
     assign head_next = head + 6'd1;
 
@@ -79,6 +84,7 @@ module table_learn_queue (
             below64 <= 1'b1;
             read_valid <= 1'b0;
             out_valid <= 1'b0;
+            skid_valid <= 1'b0;
         end else begin
             read_valid <= readable;
             if (write_enable) begin
@@ -89,9 +95,14 @@ module table_learn_queue (
             end
             if (load) begin
                 beat <= (beat == 2'd2) ? 2'd0 : beat + 2'd1;
-                out_valid <= 1'b1;
-            end else if (learn_ready) begin
-                out_valid <= 1'b0;
+            end
+            if (out_valid & ~learn_ready) begin
+                skid_valid <= skid_valid | load;
+            end else begin
+                skid_valid <= 1'b0;
+            end
+            if (~out_valid | learn_ready) begin
+                out_valid <= skid_valid | load;
             end
             count <= count + {6'd0, write_enable} - {6'd0, release_record};
             below63 <= release_record ? (write_enable ? (count < 7'd63) : (count < 7'd64)) : (write_enable ? (count < 7'd62) : (count < 7'd63));
@@ -100,14 +111,21 @@ module table_learn_queue (
     end
 
     always @(posedge clk) begin
-        if (load) begin
-            out_beat <= beat;
-            out_data <= beat_data;
+        if (load & out_valid & ~learn_ready) begin
+            skid_beat <= beat;
+            skid_data <= beat_data;
         end
     end
 
-    // drop the beat the moment the core reset asserts
-    assign learn_valid = out_valid & reset_n;
+    always @(posedge clk) begin
+        if (~out_valid | learn_ready) begin
+            out_beat <= skid_valid ? skid_beat : beat;
+            out_data <= skid_valid ? skid_data : beat_data;
+        end
+    end
+
+    // the top gates this with the reset beside its pin
+    assign learn_valid = out_valid;
     assign learn_data = {out_beat, out_data};
     assign room_below63 = below63;
     assign room_below64 = below64;
