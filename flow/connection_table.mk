@@ -1,7 +1,7 @@
 # Top settings
 
 DESIGN := connection_table
-RTL_FILES ?= rtl/connection_table.v $(sort $(wildcard rtl/table_*.v)) rtl/reset_sync.v rtl/bit_sync.v \
+RTL_FILES := rtl/connection_table.v $(sort $(wildcard rtl/table_*.v)) rtl/reset_sync.v rtl/bit_sync.v \
 	rtl/clock_gate.v $(sort $(wildcard rtl/regfile_*.v))
 BLACK_BOXES := fakeregfile_128x64 fakeregfile_64x64 lookup_pipe
 SDC_FILE := constraints/connection_table.flow.sdc

@@ -1,7 +1,7 @@
 # Partition settings
 
 DESIGN := lookup_pipe
-RTL_FILES ?= $(sort $(wildcard rtl/lookup_*.v)) rtl/crc_partial.v rtl/clock_gate.v $(sort $(wildcard rtl/sram_*.v))
+RTL_FILES := $(sort $(wildcard rtl/lookup_*.v)) rtl/crc_partial.v rtl/clock_gate.v $(sort $(wildcard rtl/sram_*.v))
 BLACK_BOXES := fakeram_256x128 fakeram_256x64
 SDC_FILE := constraints/lookup_pipe.flow.sdc
 CLOCK_PERIOD_PS := 1000
