@@ -94,13 +94,15 @@ First review
      - serious
      - Arbiter and filter in the middle of the strip, widest cut about 1,150
        wires, strip about 75 um, to be confirmed from the congestion map.
-     - Top global route, not run yet.
+     - Run T1: the top's global route after placement has no overflow.
+       The strip's use by region is not recorded yet.
    * - R11
      - The filter loop came to 900 to 940 ps at SS with the writes inside it.
      - serious
      - Writes taken out of the loop (R1). Loop budgeted in LVT and SLVT with
        the macros around the decision logic.
-     - Placed timing of the top, not run yet.
+     - Run T1 placed the top. Its failing paths are the learn and insert
+       ports, and the loop's own slack is not extracted yet.
    * - R12
      - A wide M6 or M7 wire needs 0.072 um spacing, so no power strap fits
        between reserved tracks.
@@ -113,14 +115,16 @@ First review
        1 and 2 off the top's tracks.
      - serious
      - Partition origins at multiples of 0.144 um in x and 0.96 um in y.
-     - Floorplan check in CI, not run yet.
+     - ``make check_floorplan`` in CI checks the origin grid of the
+       partitions. Top routing is not run yet.
    * - R14
      - Hold buffers on about 1,180 macro inputs per partition could add up to
        5,900 cells after synthesis.
      - minor
      - Count judged as placed. Macro clocks scheduled about 50 ps early. Only
        4 ways give 47 macros.
-     - Placed cell count, not run yet.
+     - Run P2: 25,766 placed cells per partition before the clock tree. Hold
+       buffers are not inserted yet.
    * - R15
      - The version macro, turned to fit the south band, has its M4 supply
        stripes parallel to M5, so no strap crosses them.
@@ -165,4 +169,5 @@ Second review
      - serious
      - Only R0, MX, MY and R180 orientations. The version macro stands upright
        at the south end of a logic aisle.
-     - Floorplan check in CI.
+     - ``make check_floorplan`` fails on a macro turned by 90 degrees (seen
+       once on a copy of the placed partition).

@@ -43,8 +43,33 @@ and routing overflow are given once the run reaches the stage that makes them.
      - 25,766
      - 4,334
 
+   * - T1
+     - connection_table
+     - f74f514
+     - detailed placement
+     - -596.4
+     - -13,589
+     - not run
+     - 0 (global route estimate)
+     - not run
+     - 18,634 own (synthesis)
+     - 4,560
+   * - T2
+     - connection_table
+     - 8e94277
+     - repair after global placement
+     - -432.4
+     - -1,648
+     - not run
+     - not run
+     - not run
+     - 36,494 instances with taps
+     - 4,625
+
 Records
 -------
 
 * :doc:`lookup_pipe-trial` (P1, P2): first synthesis, the choice of ``WAYS``,
   and the inverter count behind the scan flops.
+* :doc:`connection_table-trial` (T1, T2): first placement of the top, the
+  learn and insert port paths and their fix.
