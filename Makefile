@@ -13,6 +13,7 @@ SYNTH_INPUTS ?=
 STAGE_INPUTS ?=
 
 SHELL := /bin/bash
+PYTHON_EXE ?= python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_DIR := build/kit
 LEVEL_DIR := build/$(LEVEL)
@@ -24,18 +25,24 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys -q
 
 export PLATFORM_DIR KIT_DIR LEVEL_DIR ABSTRACT_DIR FLOW_DIR THREADS
+.DELETE_ON_ERROR:
 export TMPDIR := /tmp
 export DESIGN RTL_FILES BLACK_BOXES SDC_FILE CLOCK_PERIOD_PS SYNTH_VT CORNERS PLACE_VT PLACE_DENSITY
 export PLACED_UTILIZATION_MAX CORE_UTILIZATION BANK_MACRO VERSION_MACRO MACRO_HALO PIN_SIDE_HALO PIN_LAYER
 export DIE_WIDTH DIE_HEIGHT PARTITION_CHANNEL NORTH_STRIP EAST_COLUMN FILTER_MACRO QUEUE_MACRO
 export MIN_ROUTING_LAYER TOP_ROUTING_LAYER CLOCK_TRUNK_LAYERS
+export ROUTE_CORNERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS MACRO_CLOCK_PINS HOLD_MARGIN_PS ROUTE_ADJUSTMENT CLOCK_DELAY_STEP_PS MACRO_CLOCK_LEAD_PS FILL_CELLS BLOCK_GDS \
+	PARTITION_MASTER PARTITION_CLOCK PARTITION_CLOCK_REPORT
 
 SETTINGS := $(foreach name,DESIGN RTL_FILES BLACK_BOXES SDC_FILE CLOCK_PERIOD_PS SYNTH_VT CORNERS PLACE_VT \
 	PLACE_DENSITY CORE_UTILIZATION BANK_MACRO VERSION_MACRO MACRO_HALO PIN_SIDE_HALO PIN_LAYER DIE_WIDTH \
 	DIE_HEIGHT PARTITION_CHANNEL NORTH_STRIP EAST_COLUMN MIN_ROUTING_LAYER TOP_ROUTING_LAYER \
 	CLOCK_TRUNK_LAYERS,$(name)=$($(name)))
+ROUTE_SETTINGS := $(foreach name,ROUTE_CORNERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS MACRO_CLOCK_PINS HOLD_MARGIN_PS \
+	ROUTE_ADJUSTMENT CLOCK_DELAY_STEP_PS MACRO_CLOCK_LEAD_PS FILL_CELLS BLOCK_GDS PARTITION_MASTER PARTITION_CLOCK,$(name)=$($(name)))
 
-.PHONY: all kit synth scan floorplan macros pins taps pdn global_place resize place abstract check_floorplan clean_level FORCE
+.PHONY: all kit synth scan floorplan macros pins taps pdn global_place resize place stitch cts global_route \
+	detail_route finish gds abstract check_floorplan clean_level FORCE
 all: place
 
 # Content stamps
@@ -50,6 +57,10 @@ $(HASH_DIR)/%.sha256: FORCE
 $(HASH_DIR)/settings.sha256: FORCE
 	@mkdir -p $(@D)
 	@echo '$(SETTINGS)' | sha256sum | cmp -s - $@ || { echo '$(SETTINGS)' | sha256sum > $@; }
+
+$(HASH_DIR)/route_settings.sha256: FORCE
+	@mkdir -p $(@D)
+	@echo '$(ROUTE_SETTINGS)' | sha256sum | cmp -s - $@ || { echo '$(ROUTE_SETTINGS)' | sha256sum > $@; }
 
 build/kit/hash/kit.sha256: FORCE
 	@mkdir -p $(@D)
@@ -126,13 +137,41 @@ $(LEVEL_DIR)/place.done: $(LEVEL_DIR)/resize.done $(STAGE_COMMON) $(call hash,fl
 	$(call run_stage,place,$(OPENROAD) flow/detail_place.tcl)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) $(PICTURE_SCRIPT) > $(LEVEL_DIR)/logs/picture.log 2>&1
 
+# Scan stitching, clock tree and routing
+stitch: $(LEVEL_DIR)/stitch.done
+$(LEVEL_DIR)/stitch.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/place.done $(STAGE_COMMON) $(call hash,flow/stitch.tcl)
+	$(call run_stage,stitch,$(OPENROAD) flow/stitch.tcl)
+
+cts: $(LEVEL_DIR)/cts.done
+$(LEVEL_DIR)/cts.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/stitch.done $(STAGE_COMMON) $(call hash,flow/cts.tcl flow/clock.tcl $(PARTITION_CLOCK_REPORT))
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+
+global_route: $(LEVEL_DIR)/global_route.done
+$(LEVEL_DIR)/global_route.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/cts.done $(STAGE_COMMON) $(call hash,flow/global_route.tcl)
+	$(call run_stage,global_route,$(OPENROAD) flow/global_route.tcl)
+
+detail_route: $(LEVEL_DIR)/detail_route.done
+$(LEVEL_DIR)/detail_route.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/global_route.done $(STAGE_COMMON) $(call hash,flow/detail_route.tcl)
+	$(call run_stage,detail_route,$(OPENROAD) flow/detail_route.tcl)
+
+finish: $(LEVEL_DIR)/finish.done
+$(LEVEL_DIR)/finish.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/detail_route.done $(STAGE_COMMON) $(call hash,flow/finish.tcl)
+	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
+
+gds: $(LEVEL_DIR)/gds.done
+$(LEVEL_DIR)/gds.done: $(LEVEL_DIR)/finish.done $(STAGE_COMMON) $(call hash,flow/gds.py)
+	$(call run_stage,gds,$(PYTHON_EXE) flow/gds.py)
+
 # Partition views for the top
 # The LEF and the port stub come from one session, and each corner's timing model from a session of its own.
+# VIEW_STAGE=finish writes them from the routed database, place from the placed one.
 VIEW_CORNERS := SS TT FF
-VIEW_SOURCE := 3_3_placed
+VIEW_STAGE ?= place
+VIEW_SOURCE := $(if $(filter finish,$(VIEW_STAGE)),6_final,3_3_placed)
 
 abstract: $(ABSTRACT_DIR)/abstract.done
-$(ABSTRACT_DIR)/abstract.done: $(LEVEL_DIR)/place.done $(STAGE_COMMON) $(call hash,flow/abstract.tcl)
+$(ABSTRACT_DIR)/abstract.done: $(LEVEL_DIR)/$(VIEW_STAGE).done $(STAGE_COMMON) \
+		$(call hash,flow/abstract.tcl $(LEVEL_DIR)/$(VIEW_SOURCE).odb)
 	@mkdir -p $(@D)
 	$(call run_stage,abstract,env VIEW_DIR=$(ABSTRACT_DIR) VIEW_SOURCE=$(VIEW_SOURCE) \
 		VIEW_SDC=constraints/$(LEVEL).func.sdc bash -ec 'for part in lef $(VIEW_CORNERS); do \

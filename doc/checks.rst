@@ -1,9 +1,10 @@
 Own checks
 ==========
 
-Four scripts in ``scripts/`` cover what ``signoff`` does not judge at Andijan-CT's
+Seven scripts in ``scripts/`` cover what ``signoff`` does not judge at Andijan-CT's
 two levels: X on control outputs after reset, scan shift, the three
-manufacturability rules and the SLVT share. Each prints its progress, ends with
+manufacturability rules, the SLVT share, the partition's utilization, and
+timing and clock skew across the hierarchy. Each prints its progress, ends with
 one PASS or FAIL line and exits non-zero on a failure. A script that cannot
 run its tool, read its input or parse a result fails. Scratch files go to
 ``build/checks/``.
@@ -15,6 +16,9 @@ Script               Run it as                                                  
 ``scan_shift``       ``scripts/scan_shift.sh LEVEL NETLIST...``                     ``SCAN PASS LEVEL``
 ``rules_report``     ``DATABASE=X.odb openroad -exit scripts/rules_report.tcl``     ``RULES PASS``
 ``slvt_share``       ``DATABASE=X.odb openroad -exit scripts/slvt_share.tcl``       ``SLVT PASS``
+``utilization``      ``DATABASE=X.odb openroad -exit scripts/utilization.tcl``      ``UTILIZATION PASS``
+``flat_timing``      ``CORNER=SS sta -exit scripts/flat_timing.tcl``                ``FLAT PASS CORNER``
+``clock_skew``       ``sta -exit scripts/clock_skew.tcl``                           ``SKEW PASS``
 ==================== ============================================================== ===========================
 
 ``LEVEL`` is ``connection_table`` or ``lookup_pipe``.
@@ -57,12 +61,27 @@ Scan shift
 
 ``scan_shift.sh`` needs the stitched netlist of the level, plus the partition's
 netlist when you give the top's, because the top's chains 0 to 31 run through
-the partitions. Yosys flattens the netlists, and the script traces each chain
+the partitions. The chains are stitched in ``3_4_stitched.odb`` (``make
+stitch``), and you write its netlist with ``write_verilog``. The stage lists
+each chain with its clock, length, end flops and wire estimate in
+``build/LEVEL/reports/stitch_chains.txt``.
+
+Yosys flattens the netlists, and the script traces each chain
 from ``scan_in[k]`` through the SI and QN pins of the scan flops, and through
 any buffer or inverter, to ``scan_out[k]``. Every SDFH flop inverts, because it
 has only QN, so a chain inverts when its flops and inverters together are odd.
 Tracing fails when a chain forks, loops, ends anywhere but ``scan_out[k]`` or
 holds no flop, or when a scan flop is on no chain.
+
+Each chain is then held to the specification's chain rules. Tracing also fails
+when a chain holds more than 1,000 flops, when its flops' clocks, traced through
+buffers, inverters and clock gates to an input port, differ in port or edge,
+or when its last flop is a synchronizer's first stage (an instance named
+``stages[0]``). The harness runs every clock from one source, so it could not
+see a chain that mixes clocks. Each of these three rules was seen to fail on an
+altered copy of the stitched netlists: an APB chain flop moved to ``clk``, the
+last flop of chain 32 renamed to a first stage, and the partition's chains 0
+and 1 joined into one of 1,246 flops.
 
 The generated harness holds ``scan_enable``, ``test_mode`` and both resets at 1,
 runs every clock at 100 MHz and shifts a pseudo-random pattern into every
@@ -71,8 +90,12 @@ output bit, from its length on, equals the input bit of exactly that many
 cycles earlier, inverted as traced, with at least 128 bits compared. The check
 passes when every chain passes.
 
+Scratch files go to ``build/checks/scan_LEVEL``, or to the folder that
+``SCAN_WORK_DIR`` names, so that two runs of one level can go side by side.
+
 The platform models only its RVT cells, so the scripts generate wrappers in
-``build/checks/`` for the LVT and SLVT names. In both netlist simulations every
+``build/checks/`` for the LVT and SLVT names, both with the steps in
+``scripts/cell_models.sh``. In both netlist simulations every
 flop and latch of a run-time copy of the netlist gets a 10 ps output delay.
 Without it, a flop behind a deep clock buffer chain in a zero-delay
 simulation samples the value that its predecessor launched on the same edge.
@@ -123,3 +146,105 @@ SLVT share
 them whose master ends in ``_SL``. It passes when that share is at most 35%.
 It also prints the utilization (cells, taps and macros over the core area)
 against ``CORE_UTILIZATION`` in ``flow/DESIGN.mk``, which is not judged.
+
+Utilization
+-----------
+
+``utilization.tcl`` reads the partition's routed database named by
+``DATABASE`` and adds up the area of the macros and of every standard cell
+except fill, decap, tap and end cap cells. It passes when that area is at most
+65% of the core, the routed ceiling that the specification sets. A
+database of another design fails, and so does one with an unplaced instance.
+On a database without signal wiring the script notes that the figure is the
+placed one.
+
+The check was seen to fail on the top's placed database, which holds another
+design, and, with the limit then set at the 52% start, on the partition's
+placed database (52.9%).
+
+Flat timing
+-----------
+
+``signoff`` times each level alone, and times the top through the partition's
+Liberty view, so none of its runs sees a path across a partition boundary with
+both ends in their own layout. ``flat_timing.tcl`` times the whole design as one
+netlist in OpenSTA, one corner a run. It links the top's netlist with the
+partition's, so that ``pipe0`` to ``pipe3`` are four copies of ``lookup_pipe``,
+reads the top's parasitics and then the partition's once for each copy
+(``read_spef -path pipeN``), and reads the top's functional constraints with
+propagated clocks. The Liberty views are the run-time copies in
+``build/kit/lib`` at the corner, in the flavors that the netlists use, and the
+macros' typical views. The top's constraints derate only the filter and queue
+macros, so the script gives the bank and version macros the same 10% as the
+partition's constraints do.
+
+The inputs are taken from the environment:
+
+===================== =============================================================
+Variable              Content
+===================== =============================================================
+``TOP_NETLIST``       final netlist of ``connection_table``
+``PARTITION_NETLIST`` final netlist of ``lookup_pipe``
+``TOP_SPEF``          parasitics of the top at the corner
+``PARTITION_SPEF``    parasitics of the partition at the corner
+``CORNER``            ``SS`` (the default) or ``FF``
+``REPORT_DIR``        folder for the path reports, ``build/checks/flat_timing_CORNER``
+                      unless set
+``FLAT_SDC``          constraints, ``constraints/connection_table.func.sdc`` unless set
+===================== =============================================================
+
+A full ``signoff run`` of a level writes its final netlist to
+``OUT/layout/final.v`` and its extracted parasitics to
+``OUT/parasitics/CORNER.spef``, where ``OUT`` is the run's ``--out`` folder.
+Take both levels' files from runs on the databases that you judge. Before
+routing you can write them from a placed database yourself, with
+``write_verilog -remove_cells`` for the tap cells and ``estimate_parasitics
+-placement -spef_file``. A run at SS looks like this::
+
+    TOP_NETLIST=OUT_TOP/layout/final.v TOP_SPEF=OUT_TOP/parasitics/SS.spef \
+    PARTITION_NETLIST=OUT_PIPE/layout/final.v PARTITION_SPEF=OUT_PIPE/parasitics/SS.spef \
+    CORNER=SS sta -exit scripts/flat_timing.tcl
+
+Run it at SS for setup and at FF for hold. At 128,000 cells a run takes 3 to 5
+minutes on one thread and about 2 GB. It prints the setup and hold WNS, TNS
+and failing endpoints of the whole design, and the ten worst setup and hold
+paths that pass a pin of a partition, each with the level in which it starts
+and ends. The full paths go to ``REPORT_DIR``. The check fails on negative setup
+or hold slack at the corner.
+
+Both flat scripts open their session with ``scripts/flat_session.tcl``, which
+fails when:
+
+* an input is not set or its file is missing,
+* a leaf cell has no timing view, which the linker would turn into an empty
+  black box,
+* a driver of a loaded net has no parasitics, as happens with a SPEF of the
+  wrong level,
+* ``check_setup`` reports an unconstrained endpoint, an unclocked register, a
+  loop or a clock problem.
+
+With the top's SPEF given as the partition's, the session was seen to fail
+because 240,081 drivers of loaded nets had no parasitics. On netlists and
+estimated parasitics of the placed databases, which have no clock tree yet, the
+check fails on slack (setup WNS -21.9 ns at SS), because every clock is one
+unbuffered net.
+
+Clock skew
+----------
+
+``clock_skew.tcl`` opens the same session, at SS unless ``CORNER`` names
+another corner, and reads the arrival of ``core_clk`` at every flop and macro
+clock pin of the top and the four partitions. Each arrival is the mean of the
+early and late arrival of the pin's active edge, so the derates cancel. For
+the top, each partition and the whole design, the script prints the flops'
+earliest and latest arrival and their spread, and how far the macro clock pins
+are ahead of the mean flop arrival of their level. The specification schedules
+macro clock pins about 50 ps ahead of the flops around them, so the macros are
+reported against that figure and are not judged. The check passes when the
+flops' spread over the whole design is at most 100 ps, the specification's
+skew across the hierarchy.
+
+With the partition's port stub (``build/lookup_pipe/views/lookup_pipe.v``) given
+as ``PARTITION_NETLIST``, the session was seen to fail on 1,536 unconstrained
+endpoints. On the placed databases the check fails on a spread of 21.6 ns, for
+the same reason as the flat timing.

@@ -74,12 +74,18 @@ set ::env(CORNERS) $part
 read_timing
 source $::kit(rc)
 set ::test_controls_free 1
+set routed [string match 6_* $::env(VIEW_SOURCE)]
+if {$routed} { set ::clock_tree_built 1 }
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
 read_sdc $::env(VIEW_SDC)
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
-estimate_parasitics -placement
+if {$routed} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${::design}_$part -cell_name $::design $views/${::design}_$part.lib.model
 

@@ -54,6 +54,7 @@ proc read_constraints {} {
 
 # Load the database of the stage before
 proc load_stage {name} {
+    if {[regexp {^[456]_} $name]} { set ::clock_tree_built 1 }
     read_db $::level_dir/$name.odb
     read_timing
     read_constraints
@@ -134,4 +135,50 @@ proc report_congestion {stage} {
         -clock $::env(MIN_ROUTING_LAYER)-$::env(TOP_ROUTING_LAYER)
     set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(TOP_ROUTING_LAYER) 0.25
     global_route -allow_congestion -congestion_report_file $::level_dir/reports/${stage}_congestion.rpt -verbose
+}
+
+# Report the clock arrivals at registers and macros
+# Arrivals are the slow corner's, at the rising edge, with propagated clocks.
+proc report_clock_arrivals {stage} {
+    set report [open $::level_dir/reports/${stage}_clock.txt w]
+    foreach clock [all_clocks] {
+        set groups [dict create registers {} macros {}]
+        foreach cell [all_registers -clock $clock -edge_triggered] {
+            if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+            foreach pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+                dict lappend groups registers [get_property $pin arrival_max_rise]
+            }
+        }
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
+                set arrival [get_property $pin arrival_max_rise]
+                if {$arrival ne "" && [lsearch -exact [get_property $pin clocks] $clock] >= 0} {
+                    dict lappend groups macros $arrival
+                }
+            }
+        }
+        dict for {group values} $groups {
+            set values [lmap value $values { if {$value eq ""} continue; set value }]
+            if {![llength $values]} continue
+            set values [lsort -real $values]
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            puts $report [format "%s %s: %d pins, arrival min %.1f mean %.1f max %.1f ps" \
+                [get_name $clock] $group [llength $values] [lindex $values 0] $mean [lindex $values end]]
+        }
+    }
+    close $report
+    puts [exec cat $::level_dir/reports/${stage}_clock.txt]
+}
+
+# Report hold at every corner loaded
+proc report_hold {stage} {
+    set report $::level_dir/reports/${stage}_hold.txt
+    set file [open $report w]
+    puts $file [format "hold WNS %.1f ps, TNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+        [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+    close $file
+    puts [exec cat $report]
+    report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
+        >> $report
 }

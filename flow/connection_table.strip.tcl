@@ -17,8 +17,8 @@ foreach net [$block getNets] {
     }
 }
 if {!$routed} { error "strip: $::level_dir/3_3_placed.odb holds no global route" }
+# The router writes its congestion report only when cells overflow, so no report means none did.
 set congestion $::level_dir/reports/place_congestion.rpt
-if {![file exists $congestion]} { error "strip: $congestion is missing" }
 
 # Find the strip above the partition row
 set strip_ly 0
@@ -43,8 +43,10 @@ foreach layer [$tech getLayers] {
 }
 
 # Count the global-route wires across each vertical cut of the strip
-# A guide on a horizontal layer that spans a cut line is one wire through that cut.
+# A guide on a horizontal layer that reaches past a cut line by more than a routing cell on both sides is
+# one wire through that cut, so the pins of a cell on the line don't count.
 set step [dbu 2.0]
+set reach [dbu 1.0]
 set cuts {}
 for {set x [expr {[$core xMin] + $step}]} {$x < [$core xMax]} {incr x $step} { lappend cuts $x }
 set crossings [dict create]
@@ -56,7 +58,7 @@ foreach net [$block getNets] {
         set box [$guide getBox]
         if {[$box yMax] <= $strip_ly || [$box yMin] >= $strip_uy} continue
         foreach x $cuts {
-            if {$x > [$box xMin] && $x < [$box xMax]} { dict incr crossings "$x $name" }
+            if {$x - $reach > [$box xMin] && $x + $reach < [$box xMax]} { dict incr crossings "$x $name" }
         }
     }
 }
@@ -92,13 +94,15 @@ foreach net_name {VDD VSS} {
 # Count the overflowed global-route cells in the strip
 set overflow 0
 set overflow_total 0
-set file [open $congestion]
-foreach line [split [read $file] \n] {
-    if {![regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> lx ly ux uy]} continue
-    incr overflow_total
-    if {[dbu $uy] > $strip_ly} { incr overflow }
+if {[file exists $congestion]} {
+    set file [open $congestion]
+    foreach line [split [read $file] \n] {
+        if {![regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> lx ly ux uy]} continue
+        incr overflow_total
+        if {[dbu $uy] > $strip_ly} { incr overflow }
+    }
+    close $file
 }
-close $file
 
 # Write the report
 set out [open $report w]

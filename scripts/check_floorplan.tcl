@@ -51,8 +51,8 @@ if {$design eq "connection_table"} {
     foreach macro $macros {
         set box [$macro getBBox]
         set halo [$macro getHalo]
-        set width [um [$box dx]]
-        set height [um [$box dy]]
+        set width [um [$box getDX]]
+        set height [um [$box getDY]]
         if {$halo ne "NULL"} {
             set width [expr {$width + [um [$halo xMin]] + [um [$halo xMax]]}]
             set height [expr {$height + [um [$halo yMin]] + [um [$halo yMax]]}]
@@ -85,15 +85,27 @@ result outline_grid $on_grid [format "die %.3f x %.3f um at (%.3f, %.3f)" \
 # The four partitions stand in a row on the south edge, pipe 0 in the west, with plain channels between
 # them, their origins on the grid of the reserved tracks, and M1 to M6 closed over their whole outline.
 if {$design eq "connection_table"} {
+    # Follow a port's net to the partition, through its port buffer
+    proc partition_of {net} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq "lookup_pipe"} { return $inst }
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        set found [partition_of [$output getNet]]
+                        if {$found ne ""} { return $found }
+                    }
+                }
+            }
+        }
+        return ""
+    }
     set partitions {}
     foreach pipe {0 1 2 3} {
         set bterm [$block findBTerm lookup${pipe}_valid]
         set found ""
-        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-            foreach iterm [[$bterm getNet] getITerms] {
-                if {[[[$iterm getInst] getMaster] getName] eq "lookup_pipe"} { set found [$iterm getInst] }
-            }
-        }
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { set found [partition_of [$bterm getNet]] }
         lappend partitions $found
     }
     set problems {}
@@ -127,7 +139,7 @@ if {$design eq "connection_table"} {
             set spans {}
             foreach obstruction [[$partition getMaster] getObstructions] {
                 if {[[$obstruction getTechLayer] getName] ne $layer_name} continue
-                if {[$obstruction yMin] > 0 || [$obstruction yMax] < [$box dy]} continue
+                if {[$obstruction yMin] > 0 || [$obstruction yMax] < [$box getDY]} continue
                 lappend spans [list [expr {[$box xMin] + [$obstruction xMin]}] [expr {[$box xMin] + [$obstruction xMax]}]]
             }
             foreach obstruction [$block getObstructions] {

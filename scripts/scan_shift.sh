@@ -23,15 +23,13 @@ esac
 for tool in yosys python3 iverilog vvp; do
     command -v $tool > /dev/null || fail "$tool not found"
 done
-[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
-models=("$cells"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_TT_*.v)
-[ ${#models[@]} -eq 5 ] || fail "expected five cell model files in $cells, found ${#models[@]}"
-for file in "${models[@]}" "$cells/empty.v" "${netlists[@]}"; do
+source "$root/scripts/cell_models.sh" || fail "cannot read scripts/cell_models.sh"
+find_cell_models
+for file in "${netlists[@]}"; do
     [ -f "$file" ] || fail "missing file $file"
 done
 
-work=$root/build/checks/scan_$level
+work=${SCAN_WORK_DIR:-$root/build/checks/scan_$level}
 mkdir -p "$work" || fail "cannot create $work"
 rm -f "$work"/*
 
@@ -57,6 +55,9 @@ cells = module["cells"]
 flop_type = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 buffer_type = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_(R|L|SL)$")
 inverter_type = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_(R|L|SL)$")
+clock_gate_type = re.compile(r"^ICGx\w+_ASAP7_75t_(R|L|SL)$")
+first_stage = re.compile(r"stages\\?\[0\\?\]")
+chain_limit = 1000
 
 # Index the loads of every net bit
 loads = {}
@@ -75,6 +76,38 @@ for name, cell in cells.items():
 scan_outputs = {}
 for index, bit in enumerate(ports.get("scan_out", {}).get("bits", [])):
     scan_outputs.setdefault(bit, []).append(index)
+
+# Trace a flop's clock through buffers, inverters and clock gates to its input port
+clock_drivers = {}
+for name, cell in cells.items():
+    kind = cell["type"]
+    if buffer_type.match(kind) or inverter_type.match(kind):
+        pins = ("A", "Y")
+    elif clock_gate_type.match(kind):
+        pins = ("CLK", "GCLK")
+    else:
+        continue
+    for bit in cell["connections"].get(pins[1], []):
+        clock_drivers[bit] = (name, pins[0])
+input_ports = {}
+for name, port in ports.items():
+    if port["direction"] == "input":
+        for bit in port["bits"]:
+            input_ports[bit] = name
+
+def clock_domain(flop):
+    bit = cells[flop]["connections"]["CLK"][0]
+    falling = cells[flop]["type"].startswith("SDFL")
+    seen = set()
+    while bit not in input_ports:
+        if bit not in clock_drivers or bit in seen:
+            return None
+        seen.add(bit)
+        name, pin = clock_drivers[bit]
+        if inverter_type.match(cells[name]["type"]):
+            falling = not falling
+        bit = cells[name]["connections"][pin][0]
+    return "%s %s" % (input_ports[bit], "fall" if falling else "rise")
 
 def targets(bit, parity, seen):
     found = []
@@ -106,6 +139,8 @@ for chain, bit in enumerate(scan_in):
     length = 0
     parity = 0
     current = bit
+    members = []
+    complete = False
     while True:
         found = targets(current, parity, set())
         if len(found) != 1:
@@ -119,11 +154,13 @@ for chain, bit in enumerate(scan_in):
         if kind == "port":
             if name != chain:
                 errors.append("chain %d: scan_in[%d] arrives at scan_out[%d]" % (chain, chain, name))
+            complete = True
             break
         if name in on_chain:
             errors.append("chain %d: flop %s is reached twice" % (chain, name))
             break
         on_chain.add(name)
+        members.append(name)
         length += 1
         last = name
         parity ^= 1
@@ -132,7 +169,20 @@ for chain, bit in enumerate(scan_in):
         errors.append("chain %d: no scan flop between scan_in and scan_out" % chain)
     lengths.append(length)
     inversions.append(parity)
-    print("scan: chain %d, %d flops, %s" % (chain, length, "inverting" if parity else "not inverting"))
+
+    # Hold the chain to the length, clock and synchronizer rules
+    domains = sorted(set(clock_domain(name) or "untraced" for name in members))
+    if length > chain_limit:
+        errors.append("chain %d: %d flops, more than %d" % (chain, length, chain_limit))
+    if "untraced" in domains:
+        untraced = [name for name in members if clock_domain(name) is None]
+        errors.append("chain %d: the clock of %s reaches no input port" % (chain, untraced[0]))
+    if len(domains) > 1:
+        errors.append("chain %d: flops of clocks %s share the chain" % (chain, ", ".join(domains)))
+    if complete and members and first_stage.search(members[-1]):
+        errors.append("chain %d: ends on the synchronizer first stage %s" % (chain, members[-1]))
+    print("scan: chain %d, %d flops, %s, %s" % (chain, length, " and ".join(domains) or "no clock",
+                                               "inverting" if parity else "not inverting"))
 
 off_chain = sorted(set(flops) - on_chain)
 print("scan: %d scan flops, %d on chains" % (len(flops), len(on_chain)))
@@ -238,61 +288,9 @@ endmodule
 print("scan: harness written for %d chains, %d cycles" % (chains, cycles))
 PYTHON
 
-# Wrap the RVT models for the other flavors
-# The platform models only the RVT cells, so a wrapper of the same ports stands in for each LVT and SLVT
-# cell. Every flop and latch is also wrapped with a 10 ps output delay: in a zero-delay simulation a
-# buffered clock edge otherwise arrives after the data that the flops before it launched on that edge.
-awk '
-    BEGIN { print "`timescale 1ns/1ps" }
-    /^module [A-Za-z0-9_]+_ASAP7_75t_R *\(/ {
-        name = $2; sub(/\(.*/, "", name); sub(/_ASAP7_75t_R$/, "", name)
-        ports = $0; sub(/^[^(]*/, "", ports); sub(/;.*$/, "", ports)
-        names = ports; gsub(/[() ]/, "", names)
-        inside = 1; declarations = ""; outputs = ""
-        next
-    }
-    inside && /^[ \t]*(input|output)/ {
-        declarations = declarations $0 "\n"
-        if ($1 == "output") { line = $0; sub(/^[ \t]*output/, "", line); gsub(/[ \t;]/, "", line); outputs = outputs "," line }
-    }
-    inside && /^endmodule/ {
-        count = split(names, list, ",")
-        plain = ""; delayed = ""; wires = ""; assigns = ""
-        for (i = 1; i <= count; i++) {
-            plain = plain (i > 1 ? ", " : "") "." list[i] "(" list[i] ")"
-            if (index(outputs ",", "," list[i] ",")) {
-                delayed = delayed (i > 1 ? ", " : "") "." list[i] "(" list[i] "_base)"
-                wires = wires "    wire " list[i] "_base;\n"
-                assigns = assigns "    assign #0.01 " list[i] " = " list[i] "_base;\n"
-            } else {
-                delayed = delayed (i > 1 ? ", " : "") "." list[i] "(" list[i] ")"
-            }
-        }
-        for (f = 1; f <= 3; f++) {
-            flavor = f == 1 ? "R" : (f == 2 ? "L" : "SL")
-            if (flavor != "R") {
-                printf "module %s_ASAP7_75t_%s %s;\n%s    %s_ASAP7_75t_R base (%s);\nendmodule\n\n", \
-                    name, flavor, ports, declarations, name, plain
-            }
-            if (name ~ /^(DFF|SDF|DHL|DLL)/) {
-                printf "module %s_ASAP7_75t_%s_delayed %s;\n%s%s    %s_ASAP7_75t_R base (%s);\n%sendmodule\n\n", \
-                    name, flavor, ports, declarations, wires, name, delayed, assigns
-            }
-        }
-        inside = 0
-    }
-' "${models[@]}" > "$work/cells.v" || fail "cannot write the cell wrappers"
-sed -n 's/^module \([A-Za-z0-9_]*\)_ASAP7_75t_R;/module \1_ASAP7_75t_L;\nendmodule\nmodule \1_ASAP7_75t_SL;\nendmodule/p' \
-    "$cells/empty.v" >> "$work/cells.v"
-
-# Point every flop and latch of the netlists at its delayed wrapper
-copies=()
-for file in "${netlists[@]}"; do
-    copy=$work/netlist_$(basename "$file")
-    sed -E 's/\b((DFF|SDF|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_(R|L|SL))\b/\1_delayed/g' "$file" > "$copy" \
-        || fail "cannot copy $file"
-    copies+=("$copy")
-done
+# Wrap the cell models and delay the flops
+write_cell_wrappers "$work/cells.v"
+delay_flops "$work" "${netlists[@]}"
 
 # Compile and simulate
 echo "scan: compiling"

@@ -2,28 +2,9 @@
 
 set limit_pct 35.0
 
-proc finish {verdict message} {
-    puts "slvt: $message"
-    puts "SLVT $verdict"
-    exit [expr {$verdict eq "PASS" ? 0 : 1}]
-}
-
-# Read the database
-if {![info exists ::env(DATABASE)]} {
-    finish FAIL "set DATABASE to the .odb file to judge"
-}
-set database $::env(DATABASE)
-if {![file exists $database]} {
-    finish FAIL "missing database $database"
-}
-if {[catch {read_db $database} message]} {
-    finish FAIL "cannot read $database: $message"
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-    finish FAIL "$database holds no block"
-}
-set design [$block getName]
+set check_name slvt
+set check_title SLVT
+source [file join [file dirname [info script]] open_database.tcl]
 puts "slvt: $design from $database"
 
 # Count the standard cells by flavor

@@ -1,0 +1,173 @@
+# Clock tree adjustments
+
+# Find the mean clock arrival of each gated branch of a clock
+# Each register is put under the clock gate that it sits behind, or under the root.
+proc branch_arrivals {clock} {
+    set branches [dict create]
+    foreach cell [all_registers -clock $clock -edge_triggered] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] isBlock]} continue
+        set net [[$inst findITerm CLK] getNet]
+        set gate root
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set driver_inst [$driver getInst]
+            if {[string match ICG* [[$driver_inst getMaster] getName]]} {
+                set gate [$driver_inst getName]
+                break
+            }
+            set input [$driver_inst findITerm A]
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
+        dict lappend branches $gate [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+    set means [dict create]
+    dict for {gate values} $branches {
+        dict set means $gate [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $means
+}
+
+proc register_mean {clock} {
+    set total 0.0
+    set count 0
+    foreach cell [all_registers -clock $clock -edge_triggered] {
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+# Put a chain of delay buffers ahead of one clock pin
+proc delay_pin {pin_name count prefix} {
+    set inst [[ord::get_db_block] findInst [file dirname $pin_name]]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        set pin [get_pins $pin_name]
+        insert_buffer -buffer_cell [lindex $::env(CLOCK_BUFFERS) 0] -net [get_nets -of_objects $pin] \
+            -load_pins $pin -location [list [um $x] [um $y]] \
+            -buffer_name ${prefix}_$index -net_name ${prefix}_$index
+    }
+}
+
+# Delay the early gated branches
+# The tree builder balances the branches behind clock gates against each other only coarsely. A chain of
+# buffers ahead of a gate delays its whole branch. Each pass brings every branch to within one buffer delay
+# below the latest, and three passes are run because the added loads slow the shared nets a little.
+proc balance_branches {clock} {
+    set step $::env(CLOCK_DELAY_STEP_PS)
+    set inserted 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set means [branch_arrivals $clock]
+        if {[dict size $means] < 2} break
+        set latest [tcl::mathfunc::max {*}[dict values $means]]
+        dict for {gate mean} $means {
+            if {$gate eq "root"} continue
+            set count [expr {int(($latest - $mean) / $step)}]
+            delay_pin $gate/CLK $count clkdelay_${pass}_$gate
+            incr inserted $count
+            if {$count} { puts [format "cts: pass %d, %s at %.1f ps, %d buffers ahead of it" $pass $gate $mean $count] }
+        }
+        estimate_parasitics -placement
+    }
+    puts "cts: [get_name $clock], $inserted branch delay buffers"
+}
+
+# Move a block's clock pin up its branch
+# The pin moves one buffer at a time while the buffer's input is clocked no earlier than the target.
+proc hoist_clock_pin {iterm target} {
+    while {1} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set input [[$driver getInst] findITerm A]
+        set arrival [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
+        if {$arrival < $target} break
+        $iterm disconnect
+        $iterm connect [$input getNet]
+    }
+    estimate_parasitics -placement
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc block_clock_pins {masters} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $masters} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in $::env(MACRO_CLOCK_PINS) && [$iterm getNet] ne "NULL"} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+
+# Clock the memories early
+# The tree builder gives the macros a branch of their own, balanced with the registers. Each memory's clock
+# pin is moved up that branch until it is clocked the macro lead ahead of the registers.
+proc clock_macros_early {clock} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] && $master ne $::env(PARTITION_MASTER)} { lappend masters $master }
+    }
+    set mean [register_mean $clock]
+    set target [expr {$mean - $::env(MACRO_CLOCK_LEAD_PS) - 0.5 * $::env(CLOCK_DELAY_STEP_PS)}]
+    foreach iterm [block_clock_pins [lsort -unique $masters]] {
+        set arrival [hoist_clock_pin $iterm $target]
+        puts [format "cts: %s clocked at %.1f ps on %s, registers at %.1f ps" [[$iterm getInst] getName] \
+            $arrival [[$iterm getNet] getName] $mean]
+    }
+}
+
+# Clock the hardened blocks ahead of the registers
+# A block's registers are clocked its own insertion delay after its clock pin, which the block's final clock
+# report gives. Each block pin is moved as far up its branch as it goes, the top's register tree is then
+# delayed until its registers meet the block's, and a block that is still early gets its own delay chain.
+proc align_partitions {clock} {
+    set file [open $::env(PARTITION_CLOCK_REPORT)]
+    set text [read $file]
+    close $file
+    if {![regexp "[get_name $clock] registers: \[0-9\]+ pins, arrival min \[0-9.\]+ mean (\[0-9.\]+)" $text \
+        -> latency]} {
+        error "cts: no register arrival for [get_name $clock] in $::env(PARTITION_CLOCK_REPORT)"
+    }
+    puts "cts: partition insertion delay $latency ps"
+    set step $::env(CLOCK_DELAY_STEP_PS)
+    set pins [block_clock_pins $::env(PARTITION_MASTER)]
+    set arrivals [lmap iterm $pins { hoist_clock_pin $iterm -1e9 }]
+    set needed [expr {[tcl::mathfunc::max {*}$arrivals] + $latency}]
+
+    # Delay the top's registers
+    set root [[ord::get_db_block] findInst clkbuf_regs_0_[get_name $clock]]
+    if {$root eq "NULL"} { error "cts: no register tree root for [get_name $clock]" }
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set mean [register_mean $clock]
+        set count [expr {int(($needed - $mean) / $step)}]
+        if {$count <= 0} break
+        delay_pin [$root getName]/A $count clkdelay_${pass}_registers
+        estimate_parasitics -placement
+        puts [format "cts: registers at %.1f ps, %d buffers ahead of the register tree" $mean $count]
+    }
+
+    # Delay the early blocks
+    set mean [register_mean $clock]
+    foreach iterm $pins {
+        set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+        set count [expr {int(($mean - $latency - $arrival) / $step)}]
+        if {$count > 0} { delay_pin $pin_name $count clkdelay_[[$iterm getInst] getName] }
+    }
+    estimate_parasitics -placement
+    foreach iterm $pins {
+        set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        puts [format "cts: %s clocked at %.1f ps, its registers at about %.1f ps, the top's at %.1f ps" $pin_name \
+            [get_property [get_pins $pin_name] arrival_max_rise] \
+            [expr {[get_property [get_pins $pin_name] arrival_max_rise] + $latency}] $mean]
+    }
+}

@@ -1,0 +1,56 @@
+# Clock tree
+
+source $::env(FLOW_DIR)/common.tcl
+
+set ::env(CORNERS) $::env(ROUTE_CORNERS)
+load_stage 3_4_stitched
+set block [ord::get_db_block]
+
+# Build the tree
+# Clock wires are estimated on the lower trunk layer, which the global router gives every net above the leaves.
+set_wire_rc -clock -layer [lindex $::env(CLOCK_TRUNK_LAYERS) 0]
+clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -distance_between_buffers 60 -balance_levels -repair_clock_nets -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+source $::env(FLOW_DIR)/clock.tcl
+
+# Balance the gated branches of each clock
+foreach clock [all_clocks] {
+    balance_branches $clock
+}
+
+# Clock the hardened blocks ahead of the registers by their own insertion delay
+if {$::env(PARTITION_MASTER) ne ""} {
+    align_partitions [get_clocks $::env(PARTITION_CLOCK)]
+}
+
+# Clock the memories early
+clock_macros_early [get_clocks $::env(PARTITION_CLOCK)]
+
+# Re-read the constraints on the built tree
+# The port budgets follow the tree once it exists, so the SDC is sourced again with the tree marked built.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_arrivals cts
+save_stage 4_0_tree
+
+# Repair setup and hold
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20
+# Free the delay cells for hold
+# The platform bars every xp67 size, which takes the HB delay cells away from hold repair, so scan paths between
+# clock branches would need thousands of plain buffers.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent 40
+set_padding
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage_timing cts
+report_hold cts
+save_stage 4_1_cts

@@ -1,0 +1,56 @@
+# Bump feed points of the top
+
+# Read the database
+# openroad passes no arguments to a script, so the database and the pitch come from the environment.
+if {![info exists ::env(DATABASE)] || ![file exists $::env(DATABASE)]} {
+    puts "bumps: give an existing database in DATABASE"
+    exit 1
+}
+set pitch [expr {[info exists ::env(BUMP_PITCH)] ? $::env(BUMP_PITCH) : 40.0}]
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set scale [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Find the M9 straps of each rail
+proc straps {block net_name} {
+    set boxes {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} { lappend boxes $box }
+        }
+    }
+    return $boxes
+}
+
+# Place one bump on the pitch grid for each rail
+# A bump is a 16 um pad over one strap, so it feeds the strap at five points along its width.
+# VSS bumps sit half a pitch from VDD bumps in both directions, as on a checkerboard. Each point moves to the
+# centre line of the nearest strap of its rail.
+set lines {}
+foreach net_name {VDD VSS} shift {0.0 0.5} {
+    set boxes [straps $block $net_name]
+    if {![llength $boxes]} {
+        puts "bumps: $net_name has no M9 straps"
+        exit 1
+    }
+    set points {}
+    for {set y [expr {[$core yMin] / $scale + $pitch * (0.5 + $shift)}]} {$y < [$core yMax] / $scale} {set y [expr {$y + $pitch}]} {
+        for {set x [expr {[$core xMin] / $scale + $pitch * (0.5 + $shift)}]} {$x < [$core xMax] / $scale} {set x [expr {$x + $pitch}]} {
+            set best ""
+            foreach box $boxes {
+                if {$y * $scale < [$box yMin] || $y * $scale > [$box yMax]} continue
+                set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}]
+                if {$best eq "" || abs($centre - $x) < abs($best - $x)} { set best $centre }
+            }
+            if {$best eq ""} continue
+            foreach offset {-7.0 -3.5 0.0 3.5 7.0} {
+                lappend points [format {["M9", %.3f, %.3f]} $best [expr {$y + $offset}]]
+            }
+        }
+    }
+    puts "bumps: $net_name [expr {[llength $points] / 5}] bumps"
+    lappend lines "sources.$net_name = \[[join $points {, }]\]"
+}
+puts "BUMPS"
+puts [join $lines \n]
