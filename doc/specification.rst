@@ -170,7 +170,9 @@ is low in every cycle that a higher-priority slot is taken, before the clear
 after reset is done, and while the lookup enable is 0. The partition registers
 ``lookup_enable`` and decides ``lookup_ready`` one cycle ahead, so that both
 ports keep their budgets, and a change of the enable shows on ``lookup_ready``
-two cycles later.
+two cycles later. The top registers ``CONTROL`` bit 0 once more beside each
+partition, so a change of the register reaches ``lookupN_ready`` three cycles
+later.
 
 An update (insert or delete) is a read-modify-write of one bucket, because the
 bank macros have no write mask. Its slot reads the bucket at L3 like a lookup.
@@ -278,13 +280,17 @@ where it expects beat 1 or 2 drops the record that it had begun.
 Inserts
 -------
 
-The 64-bit insert stream enters a register at the south-east pins. The router
-sends the insert at the head to its pipe over the north strip through one
-transport register, when it holds a credit for that pipe. Each partition has a
-four-entry update intake and starts with four credits at the router. A credit
-is returned when an update leaves the intake, into a slot or dropped as
-malformed. An insert to a pipe without credit waits in the input register, so
-inserts to every pipe wait behind it.
+The 64-bit insert stream enters a register at the south-east pins and moves on
+to the router's head register in the next cycle in which the head is free or
+sends its insert. The router sends the insert at the head to its pipe over the
+north strip through one transport register, when it holds a credit for that
+pipe. Each partition has a four-entry update intake and starts with four
+credits at the router. A credit is returned when an update leaves the intake,
+into a slot or dropped as malformed. An insert to a pipe without credit waits
+in the head register, so inserts to every pipe wait behind it, and
+``insert_ready`` falls once the input register behind it is full too.
+``insert_ready`` is registered and depends on ``insert_valid`` alone among the
+inputs, so the input register can sit at the pins.
 
 Clocks and resets
 -----------------
@@ -389,8 +395,9 @@ tracks of every pin layer and the reserved M6 tracks line up across levels.
 Partition
 ~~~~~~~~~
 
-About 150 x 200 um at 52% starting utilization. Each way is one column of its
-two banks stacked, pins facing the logic. Columns sit at the west edge
+About 150 x 200 um at 52% starting utilization. The clock tree, hold buffers
+and scan repair may take the routed partition to at most 65%. Each way is one
+column of its two banks stacked, pins facing the logic. Columns sit at the west edge
 (mirrored, pins east), back to back in the middle, and at the east edge, which
 leaves two logic aisles that each serve two ways. A south band holds the input
 registers and both CRC trees next to the lookup pins. The version macro stands

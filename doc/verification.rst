@@ -66,8 +66,15 @@ First arbiter grant        after pipe 0, 1, 2 or 3                          lear
 Room freed by a record     1 edge before to 3 edges after beat 0, 1 or 2    learn records near
 leaving the queue          is taken                                         a full queue
 Landing of an INTERVAL     every core edge from the write's setup phase to  learn records
-write                      its completion                                   across swaps
+write                      its completion                                   across swaps, then
+                                                                            one pinned swap
 ========================== ================================================ ==================
+
+The interval run narrows the landing of its ``INTERVAL`` writes to one edge
+(see the interval run below). From then on, every ``INTERVAL`` write lands
+that many core edges after its setup edge, because both clocks have fixed
+periods and an access started on an ``apb_clk`` edge always crosses the same
+way. A design whose latency varies would fail there.
 
 A change of the learn enable is only written while no candidate is in flight,
 and the lookup enable is written while no update is pending, so the landing
@@ -81,7 +88,7 @@ Runs
 ================ ====== ===================================================================== ============
 Run              Cycles What it covers                                                        Cases
 ================ ====== ===================================================================== ============
-workload         7,200  All four pipes offer a lookup every cycle. Misses are learned, the   R2, R3
+workload         7,100  All four pipes offer a lookup every cycle. Misses are learned, the    R2, R3
                         bench drains the beats (85% ready) and inserts each flow where its
                         hint points, or in a random way and entry half of the time, so that
                         every way is written. A steady phase of 1,000 cycles without updates
@@ -89,7 +96,7 @@ workload         7,200  All four pipes offer a lookup every cycle. Misses are le
                         ``FIGURE lookup_rate``. Deletes and a version write under traffic
                         follow, then every counter and ``STATUS`` are read. Prints
                         ``FIGURE lookup_latency_cycles`` and ``FIGURE cycles``.
-updates          5,200  An update against lookups of its own bucket every cycle (2 lost      R2
+updates          5,500  An update against lookups of its own bucket every cycle (2 lost       R2
                         slots, update and flush). Lookups of the updated bucket at distance
                         1 to 10 with the bank idle (1 slot) and with another bucket of the
                         same bank keeping it busy (2 slots). Two updates of one bucket, on
@@ -98,8 +105,10 @@ updates          5,200  An update against lookups of its own bucket every cycle 
                         than its credits, then an insert that must still land. Deletes,
                         routing by the pipe field. Every entry of a bucket in each bank of
                         every way and pipe, written with digests and versions of both
-                        polarities and read back. A burst to one pipe.
-filter           11,400 A flow repeated on the next cycle and two cycles later. Candidates   R1, R9
+                        polarities and read back. A burst to one pipe. Inserts to pipe 2
+                        just after pipe 1 used up its credits, which must be taken on
+                        consecutive edges.
+filter           11,400 A flow repeated on the next cycle and two cycles later. Candidates    R1, R9
                         sharing filter words back to back, decided on each other's bits, and
                         a flow whose three bits were set by two others. Words shared across
                         pipes through the pipe fold, and flows on pipes 1 to 3 aimed at the
@@ -107,39 +116,50 @@ filter           11,400 A flow repeated on the next cycle and two cycles later. 
                         missing every cycle (overwrites). A full queue (64 admitted, 6
                         dropped, admitted after draining), with candidates 1 and 2 cycles
                         after a dropped one on its positions. Learn enable off.
-interval         6,900  ``INTERVAL`` reset value and its floor of 256. The minimum interval  R1, R8
+interval         9,000  ``INTERVAL`` reset value and its floor of 256. The minimum interval   R1, R8
                         with a stream of admissions and repeats at 4, 40, 280 and 600 cycles
                         across 12 swaps, a rewrite while counting, and the current
                         generation in ``STATUS``. Once the swap edge is known: candidates 1
                         and 2 cycles after an admission that followed a swap, which share
                         its word and the words of a flow admitted before the swap, and a
-                        word that a swap cleared, shared and then aliased.
-hint             4,500  On every pipe: another VIP's live entry with another digest is not   R3
+                        word that a swap cleared, shared and then aliased. The swap edge is
+                        then pinned: a flow is admitted two swaps before its generation is
+                        cleared, and one flow a cycle on its bits runs across the clear, so
+                        that the first of them read after it is learned. A chain of
+                        ``INTERVAL`` writes, each set up 300 edges after the one before,
+                        lands 2 and 1 edges before a swap, on it and 1 edge after it, with
+                        the generation in ``STATUS`` read after each.
+hint             8,200  On every pipe: another VIP's live entry with another digest is not    R3
                         named. A dead digest match is named before a free entry, lowest way
-                        first. Hit select by way, then entry. First free entry by way, then
-                        entry. Full buckets give hint 0. A deleted entry is named.
-registers        16,000 Accesses during the clear, every reset value, read-write registers,  R5
+                        first. Hit select by way, then entry. The first free entry by way,
+                        then entry, at each of the 16 places, with the buckets filled one
+                        entry at a time. Full buckets give hint 0. A deleted entry is named.
+registers        16,900 Accesses during the clear, every reset value, read-write registers,   R5
                         ignored address bits, ``PSLVERR`` on unmapped addresses and on writes
-                        of read-only registers, every counter and its clear, a clear under
-                        traffic, two version writes against lookups on every pipe (one slot
-                        each) that swap versions 2A and 15 between current and previous,
-                        ``VERSION_WRITE`` without bit 0, core registers after a core reset.
-reset_core       23,100 ``rst_n`` in mid-traffic after beat 0, 1 and 2 of a record and with  R5, R6, R7
+                        of read-only registers. Pairs of accesses back to back, the second
+                        set up on the edge that completes the first, so that it waits for
+                        the first acknowledge to fall. Every counter and its clear, a clear
+                        under traffic, two version writes against lookups on every pipe (one
+                        slot each) that swap versions 2A and 15 between current and
+                        previous, ``VERSION_WRITE`` without bit 0, core registers after a
+                        core reset.
+reset_core       23,200 ``test_mode`` held high through part of the power-on reset.           R5, R6, R7
+                        ``rst_n`` in mid-traffic after beat 0, 1 and 2 of a record and with
                         beats flowing, each asserted 10 ps before a clock edge with every
                         transfer offered. Lookups and an insert offered through the reset and
                         the clear, an APB access in the first cycle after. Three resets of
                         40 ns from idle.
-reset_apb        12,000 ``apb_rst_n`` alone in mid-traffic, an access in the first cycle     R4
+reset_apb        12,000 ``apb_rst_n`` alone in mid-traffic, an access in the first cycle      R4
                         after, pending writes abandoned at each cycle of their access (the
                         write still lands), and both resets together at 40 ns and 20 ns from
                         random points of traffic.
-reset_crossing   63,700 ``rst_n`` of 40 ns asserted at each core cycle of an APB read and of R4
+reset_crossing   63,700 ``rst_n`` of 40 ns asserted at each core cycle of an APB read and of  R4
                         an APB write of a core register. A read ends with ``PSLVERR`` and
                         zero data or with OKAY and the held value, a write never lands after
                         the reset, and no access hangs.
 ================ ====== ===================================================================== ============
 
-The nine runs take about 8 s together on the RTL. Cases R10 to R15 of the
+The nine runs take about 9 s together on the RTL. Cases R10 to R15 of the
 design review concern the floorplan, power grid, timing and placement, and are
 covered by the flow's runs, not by this bench.
 
@@ -162,7 +182,7 @@ Flow repeated on the next cycles             filter
 One flow on two pipes                        filter
 Two candidates sharing a filter word         filter
 Generation swap against an admission         interval
-``INTERVAL`` write on the expiry edge        interval (as one of the landing readings)
+``INTERVAL`` write on the expiry edge        interval
 Counter write and event in one cycle         registers (bounds only)
 Queue full                                   filter
 Core reset during a learn record             reset_core
@@ -172,23 +192,73 @@ Malformed update                             updates
 Limits
 ------
 
-The bench cannot aim an APB write at one core edge, so a counter write against
-an event and an ``INTERVAL`` write on the expiry edge are checked only as far
-as the landing window allows. Counter saturation at 0xFFFFFFFF needs 2^32 events
-and is not run. The width of ``INTERVAL`` and the reserved bits of ``CONTROL``
+The bench cannot see the landing edge of a counter write, so a counter write
+against an event is checked only as far as the landing window allows. Only
+``INTERVAL`` writes are aimed at one core edge, from the landing found in the
+interval run. Counter saturation at 0xFFFFFFFF needs 2^32 events and is not
+run. The width of ``INTERVAL`` and the reserved bits of ``CONTROL``
 and ``VERSION_ADDRESS`` are not specified, so only values within 17 bits and
 the defined bits are written. A seen candidate while the queue is full is
 counted as filtered, and a candidate overwritten while learning is disabled is
 counted as overwritten, which are the bench's reading of the register table.
 
+Coverage
+--------
+
+The sign-off tool measures line and branch coverage of the RTL over all nine
+runs, with every instance of a module counted as one::
+
+    signoff run signoff/connection_table.toml --only design,bench,coverage
+    signoff run signoff/lookup_pipe.toml --only design,bench,coverage
+
+Each level must reach 90% of its lines and of its branches. The partition is
+measured in the same runs, through its four instances in the top.
+
+==================== ==================== ==================== =====================================
+Level                Lines                Branches             Not reached
+==================== ==================== ==================== =====================================
+``connection_table`` 464 of 466 (99.6%)   184 of 185 (99.5%)   saturation of ``table_counter``
+``lookup_pipe``      130 of 130 (100%)    49 of 49 (100%)
+==================== ==================== ==================== =====================================
+
+The back-to-back pairs of the registers run reach the APB side's wait for an
+acknowledge, and the ``test_mode`` phase of the reset_core run reaches the
+bypass of the reset synchronizers. Every line that is still missed is listed
+in ``coverage/uncovered.txt`` of the run's output folder.
+
 Mutation check
 --------------
 
-``signoff run signoff/connection_table.toml --only mutants`` catches 26 of the
-30 drawn mutants and 19 of the 20 in control logic on the current RTL. The
-survivors are a counter's saturation bit (2^32 events), an inverted write clock
-of one learn queue macro (the write lands half a cycle later with the same data),
-an inverted bit of the clear address (the clear still covers every address), an
-``INTERVAL`` write that lands on the edge before expiry, and the core's capture
-condition of a register address (the held address does not change while it is
-captured).
+``signoff run signoff/connection_table.toml --only mutants`` catches 27 of the
+30 drawn mutants and 19 of the 20 in control logic on the current RTL. An
+``INTERVAL`` write that lands on the edge before expiry and still swaps on the
+next edge is caught by the interval run, which aims a write at that edge. An
+``insert_ready`` that falls for a cycle after the router sent the last insert
+that a pipe had credit for is caught by the updates run. The survivors, and the
+reason that no test at the ports catches them:
+
+======================================= ==========================================================
+Mutant                                  Why it survives
+======================================= ==========================================================
+Saturation bit of a counter stuck at 0  The counter must first reach 0xFFFFFFFF, which takes 2^32
+                                        events.
+Write clock of a learn queue macro      The write lands on the falling edge before, with the same
+inverted                                address and data. The queue never reads the word that it
+                                        writes on the same edge, because the head equals the tail
+                                        only when the queue is empty and its read is disabled.
+Bit 2 of a partition's clear address    The changed count still visits all 256 addresses and
+inverted                                reaches 255 on the 256th cycle, so the clear takes as long
+                                        and leaves the same tables.
+Capture condition of the register       The address is then taken on every other edge, and on the
+address inverted                        capture edge it keeps the value of the edge before. The APB
+                                        side loads the held address with the request, two
+                                        synchronizer edges earlier, so both values are the same.
+======================================= ==========================================================
+
+At the partition, ``signoff run signoff/lookup_pipe.toml --only mutants``
+catches all 30 drawn mutants and 19 of the 20 in control logic. Among them is
+a lost free flag of way 1, entry 0, which the hint run catches because it makes
+every one of the 16 places the first free entry once. The survivor drops the reset of the hit flag at
+L7, which copies the flag at L6. That flag is reset, so the copy is zero from
+the second edge of a reset on, and the partition's reset lasts at least 40
+cycles.

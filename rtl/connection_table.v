@@ -119,6 +119,7 @@ module connection_table (
     wire [17:0]   grant_bits;
 
     wire          lookup_enable;
+    reg  [3:0]    pipe_lookup_enable;
     wire          learn_enable;
     wire          interval_write;
     wire [31:0]   interval_data;
@@ -237,6 +238,18 @@ module connection_table (
     assign result3_hit = result_hit[3];
     assign result3_version = result_version[23:18];
 
+    // register the lookup enable beside each partition
+    // The four copies have one input, so they are kept from being merged. The
+    // copy adds one cycle before a change of CONTROL reaches lookupN_ready.
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : enable_block
+            (* keep *)
+            always @(posedge clk) begin
+                pipe_lookup_enable[p] <= lookup_enable;
+            end
+        end
+    endgenerate
+
     // partitions
     lookup_pipe pipe0 (
         .clk                    (clk),
@@ -250,7 +263,7 @@ module connection_table (
         .lookup_vip             (lookup_vip[0 +: 10]),
         .lookup_tag             (lookup_tag[0 +: 12]),
         .lookup_ready           (lookup_ready[0]),
-        .lookup_enable          (lookup_enable),
+        .lookup_enable          (pipe_lookup_enable[0]),
         .result_valid           (result_valid[0]),
         .result_tag             (result_tag[0 +: 12]),
         .result_hit             (result_hit[0]),
@@ -288,7 +301,7 @@ module connection_table (
         .lookup_vip             (lookup_vip[10 +: 10]),
         .lookup_tag             (lookup_tag[12 +: 12]),
         .lookup_ready           (lookup_ready[1]),
-        .lookup_enable          (lookup_enable),
+        .lookup_enable          (pipe_lookup_enable[1]),
         .result_valid           (result_valid[1]),
         .result_tag             (result_tag[12 +: 12]),
         .result_hit             (result_hit[1]),
@@ -326,7 +339,7 @@ module connection_table (
         .lookup_vip             (lookup_vip[20 +: 10]),
         .lookup_tag             (lookup_tag[24 +: 12]),
         .lookup_ready           (lookup_ready[2]),
-        .lookup_enable          (lookup_enable),
+        .lookup_enable          (pipe_lookup_enable[2]),
         .result_valid           (result_valid[2]),
         .result_tag             (result_tag[24 +: 12]),
         .result_hit             (result_hit[2]),
@@ -364,7 +377,7 @@ module connection_table (
         .lookup_vip             (lookup_vip[30 +: 10]),
         .lookup_tag             (lookup_tag[36 +: 12]),
         .lookup_ready           (lookup_ready[3]),
-        .lookup_enable          (lookup_enable),
+        .lookup_enable          (pipe_lookup_enable[3]),
         .result_valid           (result_valid[3]),
         .result_tag             (result_tag[36 +: 12]),
         .result_hit             (result_hit[3]),

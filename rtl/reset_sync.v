@@ -10,6 +10,9 @@ module reset_sync (
     reg [1:0] stages;
 
     // assert at once, release after two edges
+    // Synthesis would merge every copy with the same inputs into one, so the
+    // flops are kept to let each copy sit beside the pins that it gates.
+    (* keep *)
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             stages <= 2'b00;

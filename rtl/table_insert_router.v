@@ -16,8 +16,10 @@ module table_insert_router (
 );
 
     reg         ready;
-    reg         held_valid;
-    reg  [63:0] held_data;
+    reg         pin_valid;
+    reg  [63:0] pin_data;
+    reg         head_valid;
+    reg  [63:0] head_data;
     reg  [3:0]  transport_valid;
     reg  [63:0] transport_data;
     reg  [3:0]  credit_return;
@@ -26,37 +28,56 @@ module table_insert_router (
     reg  [3:0]  credit_left;
     reg  [3:0]  credit_left_next;
 
-    wire        held_clk;
+    wire        pin_clk;
+    wire        head_clk;
     wire        accept;
-    wire [1:0]  held_pipe;
-    wire [1:0]  pipe_next;
+    wire        move;
+    wire [1:0]  head_pipe;
+    wire [1:0]  head_pipe_next;
     wire        send;
     wire [3:0]  send_pipe;
-    wire        held_valid_next;
+    wire        pin_valid_next;
+    wire        head_valid_next;
     wire        ready_next;
 
     integer p;
 
     // input register at the pins, open whenever ready was given
+    // Only insert_valid reaches ready within the cycle, so the register can
+    // sit at the pins while the credit logic sits at the north strip.
     assign accept = insert_valid & ready;
 
-    clock_gate held_gate (
+    clock_gate pin_gate (
         .clk         (clk),
         .enable      (ready),
         .test_enable (scan_enable),
-        .gated_clk   (held_clk)
+        .gated_clk   (pin_clk)
     );
 
-    always @(posedge held_clk) begin
-        held_data <= insert_data;
+    always @(posedge pin_clk) begin
+        pin_data <= insert_data;
     end
 
-    // send the head insert against a credit of its pipe
-    assign held_pipe = held_data[41:40];
-    assign send = held_valid & credit_left[held_pipe];
-    assign send_pipe = {4{send}} & (4'b0001 << held_pipe);
-    assign held_valid_next = accept | (held_valid & ~send);
-    assign pipe_next = accept ? insert_data[41:40] : held_pipe;
+    // head register, filled from the input register
+    assign head_pipe = head_data[41:40];
+    assign send = head_valid & credit_left[head_pipe];
+    assign send_pipe = {4{send}} & (4'b0001 << head_pipe);
+    assign move = pin_valid & (~head_valid | send);
+
+    clock_gate head_gate (
+        .clk         (clk),
+        .enable      (move),
+        .test_enable (scan_enable),
+        .gated_clk   (head_clk)
+    );
+
+    always @(posedge head_clk) begin
+        head_data <= pin_data;
+    end
+
+    assign pin_valid_next = accept | (pin_valid & ~move);
+    assign head_valid_next = move | (head_valid & ~send);
+    assign head_pipe_next = move ? pin_data[41:40] : head_pipe;
 
     // credits after this edge
     always @* begin
@@ -67,19 +88,21 @@ module table_insert_router (
         end
     end
 
-    // ready next cycle when the register is empty then or its insert leaves then
-    assign ready_next = tables_cleared & (~held_valid_next | credit_left_next[pipe_next]);
+    // ready next cycle when the input register is empty then or moves on then
+    assign ready_next = tables_cleared & (~pin_valid_next | ~head_valid_next | credit_left_next[head_pipe_next]);
 
     always @(posedge clk) begin
         if (!reset_n) begin
             ready <= 1'b0;
-            held_valid <= 1'b0;
+            pin_valid <= 1'b0;
+            head_valid <= 1'b0;
             transport_valid <= 4'b0000;
             credit_return <= 4'b0000;
             credit <= {4{3'd4}};
         end else begin
             ready <= ready_next;
-            held_valid <= held_valid_next;
+            pin_valid <= pin_valid_next;
+            head_valid <= head_valid_next;
             transport_valid <= send_pipe;
             credit_return <= update_credit;
             credit <= credit_next;
@@ -88,7 +111,7 @@ module table_insert_router (
 
     // one transport register to every partition
     always @(posedge clk) begin
-        transport_data <= held_data;
+        transport_data <= head_data;
     end
 
     // the top gates this with the reset beside its pin

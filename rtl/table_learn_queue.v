@@ -36,6 +36,8 @@ module table_learn_queue (
     wire [5:0]   head_next;
     wire [5:0]   read_address;
     wire         readable;
+    wire         has_record;
+    wire         has_two_records;
 
     genvar k;
 
@@ -63,8 +65,12 @@ module table_learn_queue (
     assign head_next = head + 6'd1;
 
     // read the next record ahead so that the beats run back to back
+    // The fill tests compare the pointers beside the macros, because the count
+    // is placed near the filter and the status register.
+    assign has_record = (tail != head) | ~below64;
+    assign has_two_records = ((tail != head) & (tail != head_next)) | ~below64;
     assign read_address = release_record ? head_next : head;
-    assign readable = release_record ? (count > 7'd1) : (count != 7'd0);
+    assign readable = release_record ? has_two_records : has_record;
 
     always @* begin
         case (beat)

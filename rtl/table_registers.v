@@ -67,6 +67,7 @@ module table_registers (
     reg          access_error;
 
     reg  [1:0]   control;
+    reg  [6:0]   queue_count_seen;
     reg  [7:0]   version_word_address;
     reg  [63:0]  version_word;
     reg          version_pulse;
@@ -165,6 +166,12 @@ module table_registers (
         end
     end
 
+    // sample the queue count for STATUS
+    // The sample lets the count itself sit beside the queue in the east column.
+    always @(posedge clk) begin
+        queue_count_seen <= record_count;
+    end
+
     // partition events and table state
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -260,7 +267,7 @@ module table_registers (
     endgenerate
 
     // read multiplexer
-    assign status = {21'd0, cleared, current_generation, record_count == 7'd64, 1'b0, record_count};
+    assign status = {21'd0, cleared, current_generation, queue_count_seen == 7'd64, 1'b0, queue_count_seen};
     assign register_value[32*CONTROL-1:0] = 128'd0;
     assign register_value[32*CONTROL +: 32] = {30'd0, control};
     assign register_value[32*INTERVAL +: 32] = interval_value;

@@ -291,6 +291,8 @@ module connection_table_tb;
     int reset_edges;
     longint release_edge;
     bit fork_interval;
+    longint interval_started;
+    int landing_offset;
 
     // Register mirrors
     logic [31:0] control_value;
@@ -353,6 +355,7 @@ module connection_table_tb;
     // Insert stream
     logic [63:0] insert_plan[$];
     longint inserts_accepted;
+    longint insert_edge;
 
     // Lookup sources
     typedef struct {
@@ -728,6 +731,7 @@ module connection_table_tb;
           update_count++;
         end
         inserts_accepted++;
+        insert_edge = now;
         void'(insert_plan.pop_front());
       end
 
@@ -864,6 +868,11 @@ module connection_table_tb;
       ->reset_drive;
     endfunction
 
+    function void drive_test_mode(logic level);
+      test_mode_level = level;
+      ->reset_drive;
+    endfunction
+
     // APB master, stepped at every apb_clk edge
     localparam int APB_IDLE = 0;
     localparam int APB_SETUP = 1;
@@ -891,6 +900,40 @@ module connection_table_tb;
       apb_pending = 0;
     endfunction
 
+    function void apb_setup();
+      if (apb_request_modelled) write_started(apb_request_address, apb_request_data);
+      drive_psel = 1'b1;
+      drive_penable = 1'b0;
+      drive_pwrite = apb_request_write;
+      drive_paddr = apb_request_address;
+      drive_pwdata = apb_request_data;
+      apb_phase = APB_SETUP;
+    endfunction
+
+    // Second access of a pair, set up on the edge that completes the first
+    bit apb_follow;
+    bit follow_write;
+    bit follow_modelled;
+    logic [11:0] follow_address;
+    logic [31:0] follow_data;
+    logic [31:0] first_response_data;
+    bit first_response_error;
+
+    function void apb_start_follow();
+      first_response_data = apb_response_data;
+      first_response_error = apb_response_error;
+      apb_follow = 0;
+      apb_request_modelled = follow_modelled;
+      apb_request_write = follow_write;
+      apb_request_address = follow_address;
+      apb_request_data = follow_data;
+      apb_response_data = '0;
+      apb_response_error = 0;
+      apb_response_aborted = 0;
+      apb_pending = 1;
+      apb_setup();
+    endfunction
+
     function void apb_edge();
       if (checking && !apb_rst_n && apb_pready) fail("apb_pready high during APB reset");
       case (apb_phase)
@@ -900,15 +943,7 @@ module connection_table_tb;
             apb_response_error = 0;
             apb_response_aborted = 0;
             if (!apb_rst_n) apb_finish(1);
-            else begin
-              if (apb_request_modelled) write_started(apb_request_address, apb_request_data);
-              drive_psel = 1'b1;
-              drive_penable = 1'b0;
-              drive_pwrite = apb_request_write;
-              drive_paddr = apb_request_address;
-              drive_pwdata = apb_request_data;
-              apb_phase = APB_SETUP;
-            end
+            else apb_setup();
           end
         end
         APB_SETUP: begin
@@ -925,6 +960,7 @@ module connection_table_tb;
             apb_response_data = apb_prdata;
             apb_response_error = apb_pslverr;
             apb_finish(0);
+            if (apb_follow) apb_start_follow();
           end else begin
             apb_waits++;
             if (apb_waits > 60) begin
@@ -975,7 +1011,13 @@ module connection_table_tb;
           end
         end
         ADDR_INTERVAL: begin
-          if (fork_interval) begin
+          interval_started = edge_count;
+          if (landing_offset > 0) begin
+            foreach (filters[h]) begin
+              filters[h].landing = edge_count + landing_offset;
+              filters[h].landing_interval = (data < INTERVAL_MIN) ? INTERVAL_MIN : int'(data);
+            end
+          end else if (fork_interval) begin
             filter_model forks[$];
             foreach (filters[h]) begin
               for (int landing = 1; landing <= 90; landing++) begin
@@ -1005,7 +1047,7 @@ module connection_table_tb;
         end
         ADDR_INTERVAL: begin
           interval_value = (data < INTERVAL_MIN) ? INTERVAL_MIN : data;
-          if (fork_interval) begin
+          if (fork_interval || landing_offset > 0) begin
             foreach (filters[h]) begin
               if (filters[h].landing >= 0) kill_filter(filters[h], "interval write landed after its completion");
             end
@@ -1082,6 +1124,54 @@ module connection_table_tb;
       if (aborted) fail($sformatf("APB access of %03h aborted", address));
       if (!error) fail($sformatf("APB %s of %03h completed without PSLVERR", write ? "write" : "read", address));
       if (!write && read_data != 0) fail($sformatf("APB read of %03h with PSLVERR returned %08h", address, read_data));
+    endtask
+
+    // Back-to-back accesses
+    typedef struct {
+      bit write;
+      logic [11:0] address;
+      logic [31:0] data;
+      logic [31:0] expected;
+      bit fails;
+    } access_t;
+
+    function access_t access(bit write, logic [11:0] address, logic [31:0] data, logic [31:0] expected = '0,
+                             bit fails = 0);
+      access_t request;
+      request.write = write;
+      request.address = address;
+      request.data = data;
+      request.expected = expected;
+      request.fails = fails;
+      return request;
+    endfunction
+
+    function void check_response(access_t request, logic [31:0] data, bit error, string which);
+      if (error != request.fails)
+        fail($sformatf("%s access of a pair (%s %03h) completed %s PSLVERR", which, request.write ? "write" : "read",
+                       request.address, error ? "with" : "without"));
+      else if (!request.write && data != request.expected)
+        fail($sformatf("%s access of a pair reads %08h at %03h, expected %08h", which, data, request.address,
+                       request.expected));
+    endfunction
+
+    // The second access is set up on the edge that completes the first, while
+    // the first acknowledge is still on its way back
+    task apb_pair(access_t first, access_t second);
+      logic [31:0] data;
+      bit error;
+      bit aborted;
+      follow_write = second.write;
+      follow_address = second.address;
+      follow_data = second.data;
+      follow_modelled = second.write && !second.fails;
+      apb_follow = 1;
+      apb_access(first.write, first.address, first.data, data, error, aborted, first.write && !first.fails);
+      if (aborted || apb_follow) fail($sformatf("APB pair at %03h and %03h did not complete", first.address,
+                                                second.address));
+      apb_follow = 0;
+      check_response(first, first_response_data, first_response_error, "first");
+      check_response(second, data, error, "second");
     endtask
 
     // Counter expectations taken from the models
@@ -1378,6 +1468,8 @@ module connection_table_tb;
       int second;
       longint low_edge;
       longint lows_before;
+      longint accepted_before;
+      longint first_edge;
       logic [8:0] bucket;
       int flows_near[$];
 
@@ -1533,6 +1625,34 @@ module connection_table_tb;
       wait_edges(80);
       stop_sources();
       wait_quiet();
+
+      // Inserts to pipe 2 just after pipe 1 used up its credits. Pipe 1's
+      // updates wait behind a buffered one while lookups keep their bank busy,
+      // so its credits stay out, but nothing waits for a credit in the router
+      // and insert_ready must stay high.
+      for (int gap = 1; gap <= 5; gap += 2) begin
+        filler_flows[1].delete();
+        filler_flows[1].push_back(flow_in_bucket(0, 9'h0E0, 10'd1));
+        source_mode[1] = SOURCE_FILLER;
+        wait_edges(12);
+        insert_plan.push_back(insert_word(1, flow_in_bucket(0, 9'h0E1, 10'd0), 0, gap % 4, live_version(10'd0)));
+        wait_edges(10);
+        accepted_before = inserts_accepted;
+        for (int k = 0; k < 4; k++)
+          insert_plan.push_back(insert_word(1, flow_in_bucket(0, 9'h0E2 + 9'(k), 10'd0), 0, k, live_version(10'd0)));
+        while (inserts_accepted < accepted_before + 4) @(tick);
+        wait_edges(gap);
+        insert_plan.push_back(insert_word(2, flows_near[2], 2, 1, live_version(10'd0)));
+        insert_plan.push_back(insert_word(2, flows_near[2], 2, 2, live_version(10'd0)));
+        while (inserts_accepted < accepted_before + 5) @(tick);
+        first_edge = insert_edge;
+        while (inserts_accepted < accepted_before + 6) @(tick);
+        if (insert_edge != first_edge + 1)
+          fail($sformatf("insert_ready low at edge %0d with no insert waiting for a credit", first_edge + 1));
+        stop_sources();
+        wait_quiet();
+      end
+      note("inserts to a pipe with credits taken every cycle while another pipe has none");
       check_counters();
     endtask
 
@@ -1766,6 +1886,82 @@ module connection_table_tb;
       end
     endtask
 
+    // Earliest and latest next swap over the live readings
+    function void swap_range(output longint first, output longint last);
+      first = filters[0].next_swap;
+      last = first;
+      foreach (filters[h]) begin
+        if (filters[h].next_swap < first) first = filters[h].next_swap;
+        if (filters[h].next_swap > last) last = filters[h].next_swap;
+      end
+    endfunction
+
+    // Pin the swap edge to one reading. An anchor flow is admitted two swaps
+    // before the swap that clears its generation, and then one flow a cycle
+    // on its bits runs across that swap. Only the first flow read after the
+    // clear is new, so its learn record names the swap edge.
+    task pin_swap();
+      longint first;
+      longint last;
+      int anchor;
+      logic [12:0] positions[3];
+
+      swap_range(first, last);
+      if (first < edge_count + 80) begin
+        while (edge_count < last + 10) @(tick);
+        swap_range(first, last);
+      end
+      anchor = random_flow(10'd12);
+      plan_lookup(0, anchor);
+      for (int m = 0; m < 3; m++) positions[m] = flows[anchor].hash.position[m];
+      for (longint accepted = first + 256 - 20; accepted <= last + 256 + 5; accepted++)
+        plan_lookup(0, flow_at_positions(positions[0], positions[1], positions[2], 10'd13), accepted);
+      wait_quiet();
+      wait_drained();
+      swap_range(first, last);
+      if (first != last) fail($sformatf("swap edge still open between edges %0d and %0d", first, last));
+      note($sformatf("swap edge pinned at %0d, %0d readings left", first, filters.size()));
+    endtask
+
+    // INTERVAL writes that land 2 and 1 edges before a swap, on it, and 1
+    // after it. Every access started on an apb_clk edge lands the same number
+    // of core edges later, so once that number is known from the pinned swap,
+    // each write of a chain starts 300 edges after the one before and lands
+    // at its chosen distance from the swap that the one before set up.
+    task expiry_cases();
+      int distance[4];
+      longint swap;
+      longint last;
+      longint start;
+      logic [31:0] data;
+
+      distance = '{-2, -1, 0, 1};
+      pin_swap();
+      swap_range(swap, last);
+      landing_offset = 1 + int'((swap - interval_started - 1) % longint'(INTERVAL_MIN));
+      if (landing_offset > 90) fail($sformatf("INTERVAL write landed %0d edges after its start", landing_offset));
+      fork_interval = 0;
+      note($sformatf("INTERVAL writes land %0d core edges after their setup edge", landing_offset));
+
+      reg_write(ADDR_INTERVAL, 32'(300 - distance[0]));
+      start = interval_started;
+      for (int i = 0; i < 4; i++) begin
+        while (edge_count < start + 295) @(tick);
+        reg_write(ADDR_INTERVAL, (i < 3) ? 32'(300 - distance[i + 1]) : INTERVAL_RESET);
+        if (interval_started != start + 300)
+          fail($sformatf("INTERVAL write set up at edge %0d, %0d planned", interval_started, start + 300));
+        start = interval_started;
+        reg_read(ADDR_STATUS, data);
+        foreach (filters[h]) begin
+          if (data[9] != 1'(filters[h].current))
+            kill_filter(filters[h], $sformatf("STATUS bit 9 is %0d after a write %0d edges from a swap", data[9],
+                                              distance[i]));
+        end
+        prune_filters();
+      end
+      note("INTERVAL writes around the expiry edge: the write wins and restarts the count");
+    endtask
+
     // Forwarding across a swap, and a word that a swap cleared. The readings
     // that the streams left place the swap edge within 60 edges, and every
     // flow here is decided well away from it.
@@ -1782,20 +1978,10 @@ module connection_table_tb;
       logic [12:0] positions[3];
       logic [12:0] flipped[3];
 
-      first = filters[0].next_swap;
-      last = first;
-      foreach (filters[h]) begin
-        if (filters[h].next_swap < first) first = filters[h].next_swap;
-        if (filters[h].next_swap > last) last = filters[h].next_swap;
-      end
+      swap_range(first, last);
       if (last - first > 60 || first < edge_count + 120) begin
         while (edge_count < last + 20) @(tick);
-        first = filters[0].next_swap;
-        last = first;
-        foreach (filters[h]) begin
-          if (filters[h].next_swap < first) first = filters[h].next_swap;
-          if (filters[h].next_swap > last) last = filters[h].next_swap;
-        end
+        swap_range(first, last);
         if (last - first > 60) fail($sformatf("swap edge still open between edges %0d and %0d", first, last));
       end
 
@@ -1841,7 +2027,6 @@ module connection_table_tb;
 
     task test_interval();
       int stream[$];
-      longint last;
       logic [31:0] data;
 
       bring_up(4, 32'h3);
@@ -1881,13 +2066,8 @@ module connection_table_tb;
       wait_drained();
       note($sformatf("after the restart: %0d readings agree", filters.size()));
       swap_cases();
-
-      // Write the last interval just after a swap, so that it lands far from the next
-      fork_interval = 0;
-      last = filters[0].next_swap;
-      foreach (filters[h]) if (filters[h].next_swap > last) last = filters[h].next_swap;
-      while (edge_count < last + 10) @(tick);
-      reg_write(ADDR_INTERVAL, INTERVAL_RESET);
+      expiry_cases();
+      reg_check(ADDR_INTERVAL, INTERVAL_RESET, "INTERVAL after the expiry cases");
       reg_read(ADDR_STATUS, data);
       foreach (filters[h]) begin
         if (data[9] != 1'(filters[h].current))
@@ -1968,17 +2148,21 @@ module connection_table_tb;
       probe(pipe, first, 6'h3F);
       wait_quiet();
 
-      // First invalid entry by way then entry, and a full set of buckets
+      // First invalid entry by way then entry, with the buckets filled one entry at a time
+      // Each probe gets its own bit in filter macro 2, so that none of them is seen
       first = random_flow(vip_b);
-      for (int entry = 0; entry < 4; entry++) insert_plan.push_back(insert_word(pipe, flow_beside(first, vip_a), 0, entry, current_a));
-      for (int way = 1; way < 3; way++) begin
-        for (int entry = 0; entry < 4; entry++) begin
-          if (way == 2 && entry == 2) continue;
-          insert_plan.push_back(insert_word(pipe, flow_beside(first, vip_a), way, entry, current_a));
-        end
+      for (int slot = 0; slot < 4 * WAYS; slot++) begin
+        logic [31:0] c;
+        logic [31:0] d;
+        c = flows[first].hash.c;
+        d = flows[first].hash.d;
+        d[23:4] = 20'(random64());
+        d[30:24] = 7'(8 * slot + 5);
+        probe(pipe, designed_flow(c, d, vip_b), {1'b1, 3'(slot / 4), 2'(slot % 4)});
+        wait_quiet();
+        insert_plan.push_back(insert_word(pipe, flow_beside(first, vip_a), slot / 4, slot % 4, current_a));
+        wait_quiet();
       end
-      wait_quiet();
-      probe(pipe, first, {1'b1, 3'd2, 2'd2});
       full = random_flow(vip_b);
       for (int way = 0; way < WAYS; way++) begin
         for (int entry = 0; entry < 4; entry++)
@@ -2086,6 +2270,17 @@ module connection_table_tb;
       reg_check(ADDR_VERSION_ADDRESS, 32'hA5, "VERSION_ADDRESS after unmapped writes");
       reg_check(ADDR_CONTROL, 32'h0, "CONTROL after unmapped writes");
       note("PSLVERR on unmapped addresses and read-only writes");
+
+      // Back-to-back pairs, core after core, with errors on either side
+      apb_pair(access(1, ADDR_VERSION_ADDRESS, 32'h3C), access(0, ADDR_VERSION_ADDRESS, 0, 32'h3C));
+      apb_pair(access(0, ADDR_VERSION_ADDRESS, 0, 32'h3C), access(1, ADDR_VERSION_DATA_LOW, 32'h0BAD_F00D));
+      apb_pair(access(1, 12'h048, 32'hFFFF_FFFF, 0, 1), access(0, ADDR_VERSION_DATA_LOW, 0, 32'h0BAD_F00D));
+      apb_pair(access(0, ADDR_VERSION_DATA_LOW, 0, 32'h0BAD_F00D), access(0, 12'h070, 0, 0, 1));
+      apb_pair(access(1, ADDR_STATUS, 32'h0, 0, 1), access(1, ADDR_VERSION_ADDRESS, 32'hA5));
+      apb_pair(access(1, ADDR_ID, 32'h0, 0, 1), access(0, ADDR_CONTROL, 0, 32'h0));
+      apb_pair(access(0, ADDR_CORE_STATE, 0, 32'h1), access(0, ADDR_VERSION_ADDRESS, 0, 32'hA5));
+      apb_pair(access(0, ADDR_VERSION_ADDRESS, 0, 32'hA5), access(0, ADDR_ID, 0, ID_VALUE));
+      note("back-to-back accesses answer in order");
 
       // Versions, then counters from traffic
       plan_versions(4);
@@ -2231,6 +2426,12 @@ module connection_table_tb;
     task test_reset_core();
       real length;
 
+      // Hold test_mode through part of the power-on reset, which bypasses every reset synchronizer
+      drive_test_mode(1'b1);
+      wait (checking);
+      wait_edges(4);
+      drive_test_mode(1'b0);
+      note("test_mode held during the power-on reset");
       bring_up(4, 32'h3);
       for (int v = 0; v < 16; v++) workload_vips.push_back(10'(v));
       learn_ready_percent = 70;
@@ -2466,6 +2667,7 @@ module connection_table_tb;
       apb_phase = APB_IDLE;
       apb_waits = 0;
       apb_pending = 0;
+      apb_follow = 0;
       apb_request_modelled = 0;
 
       edge_count = 0;
@@ -2475,6 +2677,8 @@ module connection_table_tb;
       reset_edges = 0;
       release_edge = 0;
       fork_interval = 0;
+      interval_started = 0;
+      landing_offset = 0;
       largest_latency = 0;
       results_checked = 0;
       expected_beat = 0;
@@ -2486,6 +2690,7 @@ module connection_table_tb;
       control_plane_inserts = 0;
       defer_inserts = 0;
       inserts_accepted = 0;
+      insert_edge = 0;
       new_flow_percent = 10;
       filter_death = "";
       reset_models();
@@ -2559,8 +2764,9 @@ module connection_table_tb;
   // Drive every design input from module processes. Verilator does not
   // re-evaluate continuous assignments that read a signal written inside a
   // class method, so the program only sets the values that these copy.
-  logic reset_core_level;
-  logic reset_apb_level;
+  logic reset_core_level = 1'b0;
+  logic reset_apb_level = 1'b0;
+  logic test_mode_level = 1'b0;
   event reset_drive;
 
   initial begin
@@ -2585,6 +2791,7 @@ module connection_table_tb;
       @(reset_drive);
       rst_n = reset_core_level;
       apb_rst_n = reset_apb_level;
+      test_mode = test_mode_level;
     end
   end
 
