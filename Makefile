@@ -3,10 +3,15 @@
 LEVEL ?= lookup_pipe
 include flow/$(LEVEL).mk
 
+# Routing capacity kept back from M5 and above, where the clock trunks run
+UPPER_ROUTE_ADJUSTMENT ?= 0.1
+
 # Stage scripts and outside inputs
 # A level may replace a stage's script and name files from another level that its stages read.
 PINS_SCRIPT ?= flow/pins.tcl
 PDN_SCRIPT ?= flow/pdn.tcl
+GLOBAL_PLACE_SCRIPT ?= flow/global_place.tcl
+DETAIL_PLACE_SCRIPT ?= flow/detail_place.tcl
 RESIZE_SCRIPT ?= flow/resize.tcl
 PICTURE_SCRIPT ?= flow/picture.tcl
 SYNTH_INPUTS ?=
@@ -32,14 +37,15 @@ export PLACED_UTILIZATION_MAX CORE_UTILIZATION BANK_MACRO VERSION_MACRO MACRO_HA
 export DIE_WIDTH DIE_HEIGHT PARTITION_CHANNEL NORTH_STRIP EAST_COLUMN FILTER_MACRO QUEUE_MACRO
 export MIN_ROUTING_LAYER TOP_ROUTING_LAYER CLOCK_TRUNK_LAYERS
 export ROUTE_CORNERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS MACRO_CLOCK_PINS HOLD_MARGIN_PS ROUTE_ADJUSTMENT CLOCK_DELAY_STEP_PS MACRO_CLOCK_LEAD_PS FILL_CELLS BLOCK_GDS \
-	PARTITION_MASTER PARTITION_CLOCK PARTITION_CLOCK_REPORT
+	PARTITION_MASTER PARTITION_CLOCK PARTITION_CLOCK_REPORT UPPER_ROUTE_ADJUSTMENT
 
 SETTINGS := $(foreach name,DESIGN RTL_FILES BLACK_BOXES SDC_FILE CLOCK_PERIOD_PS SYNTH_VT CORNERS PLACE_VT \
 	PLACE_DENSITY CORE_UTILIZATION BANK_MACRO VERSION_MACRO MACRO_HALO PIN_SIDE_HALO PIN_LAYER DIE_WIDTH \
 	DIE_HEIGHT PARTITION_CHANNEL NORTH_STRIP EAST_COLUMN MIN_ROUTING_LAYER TOP_ROUTING_LAYER \
 	CLOCK_TRUNK_LAYERS,$(name)=$($(name)))
 ROUTE_SETTINGS := $(foreach name,ROUTE_CORNERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS MACRO_CLOCK_PINS HOLD_MARGIN_PS \
-	ROUTE_ADJUSTMENT CLOCK_DELAY_STEP_PS MACRO_CLOCK_LEAD_PS FILL_CELLS BLOCK_GDS PARTITION_MASTER PARTITION_CLOCK,$(name)=$($(name)))
+	ROUTE_ADJUSTMENT CLOCK_DELAY_STEP_PS MACRO_CLOCK_LEAD_PS FILL_CELLS BLOCK_GDS PARTITION_MASTER PARTITION_CLOCK \
+	UPPER_ROUTE_ADJUSTMENT,$(name)=$($(name)))
 
 .PHONY: all kit synth scan floorplan macros pins taps pdn global_place resize place stitch cts global_route \
 	detail_route finish gds abstract check_floorplan clean_level FORCE
@@ -125,16 +131,16 @@ $(LEVEL_DIR)/pdn.done: $(LEVEL_DIR)/taps.done $(STAGE_COMMON) $(call hash,$(PDN_
 
 # Placement stages
 global_place: $(LEVEL_DIR)/global_place.done
-$(LEVEL_DIR)/global_place.done: $(LEVEL_DIR)/pdn.done $(STAGE_COMMON) $(call hash,flow/global_place.tcl)
-	$(call run_stage,global_place,$(OPENROAD) flow/global_place.tcl)
+$(LEVEL_DIR)/global_place.done: $(LEVEL_DIR)/pdn.done $(STAGE_COMMON) $(call hash,$(GLOBAL_PLACE_SCRIPT))
+	$(call run_stage,global_place,$(OPENROAD) $(GLOBAL_PLACE_SCRIPT))
 
 resize: $(LEVEL_DIR)/resize.done
 $(LEVEL_DIR)/resize.done: $(LEVEL_DIR)/global_place.done $(STAGE_COMMON) $(call hash,$(RESIZE_SCRIPT))
 	$(call run_stage,resize,$(OPENROAD) $(RESIZE_SCRIPT))
 
 place: $(LEVEL_DIR)/place.done
-$(LEVEL_DIR)/place.done: $(LEVEL_DIR)/resize.done $(STAGE_COMMON) $(call hash,flow/detail_place.tcl $(PICTURE_SCRIPT))
-	$(call run_stage,place,$(OPENROAD) flow/detail_place.tcl)
+$(LEVEL_DIR)/place.done: $(LEVEL_DIR)/resize.done $(STAGE_COMMON) $(call hash,$(DETAIL_PLACE_SCRIPT) $(PICTURE_SCRIPT))
+	$(call run_stage,place,$(OPENROAD) $(DETAIL_PLACE_SCRIPT))
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) $(PICTURE_SCRIPT) > $(LEVEL_DIR)/logs/picture.log 2>&1
 
 # Scan stitching, clock tree and routing
@@ -212,3 +218,51 @@ ci_top:
 	$(MAKE) abstract LEVEL=lookup_pipe
 	$(MAKE) synth LEVEL=connection_table
 	signoff run signoff/connection_table.toml --early build/connection_table/1_synth.v --out $(CI_DIR)/connection_table_early
+
+# Full sign-off from a clean checkout
+# Each level is built to GDS and judged by signoff in full, the partition first because the top reads its
+# views and its run. A failing run does not stop the rest, so that every check reports; the summary at the
+# end gives each verdict.
+SIGNOFF_DIR := build/signoff
+CHECK_DIR := build/checks
+PIPE_OUT := $(SIGNOFF_DIR)/lookup_pipe
+TOP_OUT := $(SIGNOFF_DIR)/connection_table
+.PHONY: signoff signoff_partition signoff_top own_checks
+
+signoff: signoff_partition signoff_top own_checks
+	@grep -h "^SIGNOFF\|PASS\|FAIL" $(PIPE_OUT).log $(TOP_OUT).log | grep "^SIGNOFF" || true
+	@tail -q -n 1 $(CHECK_DIR)/*.log
+
+signoff_partition:
+	$(MAKE) gds LEVEL=lookup_pipe
+	$(MAKE) abstract LEVEL=lookup_pipe VIEW_STAGE=finish
+	-signoff run signoff/lookup_pipe.toml --record --out $(PIPE_OUT) > $(PIPE_OUT).log 2>&1
+
+signoff_top:
+	$(MAKE) gds LEVEL=connection_table
+	-signoff run signoff/connection_table.toml --record --out $(TOP_OUT) > $(TOP_OUT).log 2>&1
+
+own_checks:
+	@mkdir -p $(CHECK_DIR)
+	-scripts/scan_shift.sh lookup_pipe build/lookup_pipe/6_final.v > $(CHECK_DIR)/scan_lookup_pipe.log 2>&1
+	-scripts/scan_shift.sh connection_table build/connection_table/6_final.v build/lookup_pipe/6_final.v \
+		> $(CHECK_DIR)/scan_connection_table.log 2>&1
+	-scripts/fourstate_reset.sh lookup_pipe build/lookup_pipe/6_final.v > $(CHECK_DIR)/fourstate_lookup_pipe.log 2>&1
+	-scripts/fourstate_reset.sh connection_table build/connection_table/6_final.v build/lookup_pipe/6_final.v \
+		> $(CHECK_DIR)/fourstate_connection_table.log 2>&1
+	-for level in lookup_pipe connection_table; do \
+		DATABASE=build/$$level/6_final.odb openroad -no_init -exit scripts/rules_report.tcl \
+			> $(CHECK_DIR)/rules_$$level.log 2>&1; \
+		DATABASE=build/$$level/6_final.odb openroad -no_init -exit scripts/slvt_share.tcl \
+			> $(CHECK_DIR)/slvt_$$level.log 2>&1; \
+	done
+	-DATABASE=build/lookup_pipe/6_final.odb openroad -no_init -exit scripts/utilization.tcl \
+		> $(CHECK_DIR)/utilization_lookup_pipe.log 2>&1
+	-for corner in SS FF; do \
+		TOP_NETLIST=$(TOP_OUT)/layout/final.v TOP_SPEF=$(TOP_OUT)/parasitics/$$corner.spef \
+		PARTITION_NETLIST=$(PIPE_OUT)/layout/final.v PARTITION_SPEF=$(PIPE_OUT)/parasitics/$$corner.spef \
+		CORNER=$$corner sta -exit scripts/flat_timing.tcl > $(CHECK_DIR)/flat_timing_$$corner.log 2>&1; \
+	done
+	-TOP_NETLIST=$(TOP_OUT)/layout/final.v TOP_SPEF=$(TOP_OUT)/parasitics/SS.spef \
+		PARTITION_NETLIST=$(PIPE_OUT)/layout/final.v PARTITION_SPEF=$(PIPE_OUT)/parasitics/SS.spef \
+		sta -exit scripts/clock_skew.tcl > $(CHECK_DIR)/clock_skew.log 2>&1

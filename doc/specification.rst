@@ -35,7 +35,9 @@ Partition ports
 The partition's ``lookup_`` and ``result_`` ports sit on its south edge in the
 same order as the top pins below them. ``candidate_``, ``update_``, ``stat_``,
 clock, reset and test ports sit on the north edge. The partition's ``rst_n`` is
-the top's synchronized core reset and acts synchronously.
+the top's synchronized core reset, registered once beside each partition, and
+acts synchronously. A partition therefore enters and leaves reset one cycle
+after the top's own logic, and so does the insert router.
 
 ================================== ===== ===============================================
 Port                               Dir   Function
@@ -310,7 +312,8 @@ two-flop synchronizer in their own domain. These synchronizers are the only
 flops with an asynchronous reset, and ``test_mode`` bypasses them. Every other
 flop has a synchronous reset or none. Every ready output and ``learn_valid`` is
 gated by the synchronized reset of its domain, so no transfer is accepted on
-the edge at which reset asserts.
+the edge at which reset asserts. Each ``resultN_valid`` is gated in the same
+way, because its partition enters reset a cycle after the top.
 
 The core's readiness crosses into ``apb_clk`` as one flag, ``core_ready``. It
 is low while ``rst_n`` is low or any partition's clear is not done. The flag is
@@ -405,6 +408,27 @@ upright (no rotation, mirroring only) at the south end of a logic aisle,
 because turning a macro by 90 degrees puts its gates across the gate direction
 of every other cell. The clock pin is at the north edge centre, and the trunk
 runs on M5 and M6.
+
+Clock trees
+~~~~~~~~~~~
+
+Each level's tree is built by the OpenROAD tree builder from LVT BUFx4, BUFx8
+and BUFx12f. The builder balances the branches behind the clock gates against
+each other only coarsely, so a chain of buffers is then put ahead of each early
+gate until every branch is within one buffer delay (about 24 ps at SS) of the
+latest. The bank and version macros' clock pins are moved up their branch until
+they are clocked about 50 ps ahead of the registers' mean arrival. That gives
+the read path the time back and leaves the macros' 50 ps of hold to the
+registers that launch into them. Above the leaves, clock nets are routed on M5
+and M6 in the partition and on M6 and M7 at the top.
+
+At the top, each partition's clock pin must be clocked ahead of the top's
+registers by the partition's own insertion delay, which is the mean register
+arrival in the partition's final clock report. A register in a partition and
+one in the top are then clocked together. Where the partition pins cannot be
+clocked that early, the top's register tree is delayed instead. Skew across
+the hierarchy is the spread of register clock arrivals at SS over the top and
+all four partitions, and must stay within 100 ps.
 
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~

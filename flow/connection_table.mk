@@ -34,6 +34,8 @@ PINS_SCRIPT := flow/connection_table.pins.tcl
 PDN_SCRIPT := flow/connection_table.pdn.tcl
 
 # placement
+GLOBAL_PLACE_SCRIPT := flow/connection_table.global_place.tcl
+DETAIL_PLACE_SCRIPT := flow/connection_table.detail_place.tcl
 CORNERS := SS
 PLACE_VT := RVT LVT
 PLACE_DENSITY := 0.62

@@ -5,10 +5,29 @@ source $::env(FLOW_DIR)/common.tcl
 set ::env(CORNERS) $::env(ROUTE_CORNERS)
 load_stage 5_1_grouted
 
+# Remove buffers that drive nothing
+# Stitching takes the tie cells off the scan outputs, and moving a macro's clock pin up its branch leaves the
+# buffers below it without a load. The detailed router stops on a pin that only a one-pin net reaches, so
+# such buffers are removed until none is left.
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set found 1
+    }
+}
+puts "detail_route: $removed buffers without a load removed"
+
 # Route on the global router's guides
-set_thread_count $::env(THREADS)
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(TOP_ROUTING_LAYER) \
-    -output_drc $::level_dir/reports/detail_route_drc.rpt -droute_end_iter 64 -verbose 1
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_ROUTING_LAYER)
+detailed_route -output_drc $::level_dir/reports/detail_route_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "detail_route: $violations violations left"
 

@@ -7,7 +7,15 @@ load_stage 5_2_routed
 set block [ord::get_db_block]
 
 # Fill every empty site
-filler_placement $::env(FILL_CELLS)
+# A gap between LVT cells takes an LVT filler, so each filler is used in every flavor that the kit has.
+set fillers {}
+foreach master $::env(FILL_CELLS) {
+    foreach flavor {R L SL} {
+        set name [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_$flavor]
+        if {[[ord::get_db] findMaster $name] ne "NULL"} { lappend fillers $name }
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -15,7 +23,7 @@ check_placement -verbose
 # Both are written before extraction, which drops the router's patches.
 save_stage 6_final
 write_def $::level_dir/6_final.def
-write_verilog -remove_cells $::env(FILL_CELLS) $::level_dir/6_final.v
+write_verilog -remove_cells $fillers $::level_dir/6_final.v
 
 # Report timing on extracted parasitics
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -10,8 +10,20 @@ load_stage 4_1_cts
 set trunk_low [lindex $::env(CLOCK_TRUNK_LAYERS) 0]
 set trunk_high [lindex $::env(CLOCK_TRUNK_LAYERS) end]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_ROUTING_LAYER) -clock $trunk_low-$trunk_high
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(TOP_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+
+# Reserve routing capacity
+# Less is kept back on M5 and above. With 0.25 there too, the router detoured the trunk nets around the pin
+# escapes at the north edge, and one gated branch came 250 ps late.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M4 $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M5-$::env(TOP_ROUTING_LAYER) $::env(UPPER_ROUTE_ADJUSTMENT)
 set_macro_extension 2
+
+# Take the tree's spacing rules off
+# The tree builder gives its upper nets double spacing, which on the two trunk layers made the router
+# drop them one net at a time while it searched for a route without overflow.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
 global_route -congestion_iterations 100 -congestion_report_file $::level_dir/reports/global_route_congestion.rpt \
     -verbose
 
@@ -19,23 +31,21 @@ global_route -congestion_iterations 100 -congestion_report_file $::level_dir/rep
 # Each repair is legalized with the router in incremental mode, so only the nets that moved are routed again.
 estimate_parasitics -global_routing
 report_stage_timing global_route_before_repair
-repair_design -slew_margin 10 -cap_margin 10
+report_hold global_route_before_repair
 global_route -start_incremental
-set_padding
-detailed_placement
-global_route -end_incremental -congestion_report_file $::level_dir/reports/global_route_congestion.rpt
-
-estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20
-# Free the delay cells for hold
-# The platform bars every xp67 size, which takes the HB delay cells away from hold repair, so scan paths between
-# clock branches would need thousands of plain buffers.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent 40
-global_route -start_incremental
+set_padding
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::level_dir/reports/global_route_congestion.rpt
+
+# Route every net again
+# The incremental routes left some moved buffers' pins outside any guide, which stops the detailed router.
+global_route -congestion_iterations 100 -congestion_report_file $::level_dir/reports/global_route_congestion.rpt \
+    -verbose
 
 estimate_parasitics -global_routing
 report_stage_timing global_route

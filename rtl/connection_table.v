@@ -120,6 +120,7 @@ module connection_table (
 
     wire          lookup_enable;
     reg  [3:0]    pipe_lookup_enable;
+    reg  [3:0]    pipe_reset_n;
     wire          learn_enable;
     wire          interval_write;
     wire [31:0]   interval_data;
@@ -206,7 +207,7 @@ module connection_table (
     assign lookup_vip[9:0] = lookup0_vip;
     assign lookup_tag[11:0] = lookup0_tag;
     assign lookup0_ready = lookup_ready[0] & port_reset_n[0];
-    assign result0_valid = result_valid[0];
+    assign result0_valid = result_valid[0] & port_reset_n[0];
     assign result0_tag = result_tag[11:0];
     assign result0_hit = result_hit[0];
     assign result0_version = result_version[5:0];
@@ -215,7 +216,7 @@ module connection_table (
     assign lookup_vip[19:10] = lookup1_vip;
     assign lookup_tag[23:12] = lookup1_tag;
     assign lookup1_ready = lookup_ready[1] & port_reset_n[1];
-    assign result1_valid = result_valid[1];
+    assign result1_valid = result_valid[1] & port_reset_n[1];
     assign result1_tag = result_tag[23:12];
     assign result1_hit = result_hit[1];
     assign result1_version = result_version[11:6];
@@ -224,7 +225,7 @@ module connection_table (
     assign lookup_vip[29:20] = lookup2_vip;
     assign lookup_tag[35:24] = lookup2_tag;
     assign lookup2_ready = lookup_ready[2] & port_reset_n[2];
-    assign result2_valid = result_valid[2];
+    assign result2_valid = result_valid[2] & port_reset_n[2];
     assign result2_tag = result_tag[35:24];
     assign result2_hit = result_hit[2];
     assign result2_version = result_version[17:12];
@@ -233,7 +234,7 @@ module connection_table (
     assign lookup_vip[39:30] = lookup3_vip;
     assign lookup_tag[47:36] = lookup3_tag;
     assign lookup3_ready = lookup_ready[3] & port_reset_n[3];
-    assign result3_valid = result_valid[3];
+    assign result3_valid = result_valid[3] & port_reset_n[3];
     assign result3_tag = result_tag[47:36];
     assign result3_hit = result_hit[3];
     assign result3_version = result_version[23:18];
@@ -250,10 +251,23 @@ module connection_table (
         end
     endgenerate
 
+    // register the synchronized reset beside each partition
+    // One synchronizer cannot reach four partitions within the partitions'
+    // reset budget. Each partition leaves reset a cycle after the top, which
+    // only moves the end of its clear by that cycle.
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : reset_block
+            (* keep *)
+            always @(posedge clk) begin
+                pipe_reset_n[p] <= core_reset_n;
+            end
+        end
+    endgenerate
+
     // partitions
     lookup_pipe pipe0 (
         .clk                    (clk),
-        .rst_n                  (core_reset_n),
+        .rst_n                  (pipe_reset_n[0]),
         .scan_enable            (scan_enable),
         .test_mode              (test_mode),
         .scan_in                (scan_in[0 +: 8]),
@@ -291,7 +305,7 @@ module connection_table (
 
     lookup_pipe pipe1 (
         .clk                    (clk),
-        .rst_n                  (core_reset_n),
+        .rst_n                  (pipe_reset_n[1]),
         .scan_enable            (scan_enable),
         .test_mode              (test_mode),
         .scan_in                (scan_in[8 +: 8]),
@@ -329,7 +343,7 @@ module connection_table (
 
     lookup_pipe pipe2 (
         .clk                    (clk),
-        .rst_n                  (core_reset_n),
+        .rst_n                  (pipe_reset_n[2]),
         .scan_enable            (scan_enable),
         .test_mode              (test_mode),
         .scan_in                (scan_in[16 +: 8]),
@@ -367,7 +381,7 @@ module connection_table (
 
     lookup_pipe pipe3 (
         .clk                    (clk),
-        .rst_n                  (core_reset_n),
+        .rst_n                  (pipe_reset_n[3]),
         .scan_enable            (scan_enable),
         .test_mode              (test_mode),
         .scan_in                (scan_in[24 +: 8]),

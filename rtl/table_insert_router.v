@@ -15,6 +15,7 @@ module table_insert_router (
     input  [3:0]  update_credit
 );
 
+    reg         reset_local_n;
     reg         ready;
     reg         pin_valid;
     reg  [63:0] pin_data;
@@ -38,6 +39,10 @@ module table_insert_router (
     wire [3:0]  send_pipe;
     wire        pin_valid_next;
     wire        head_valid_next;
+    (* keep *) wire pin_valid_idle;
+    wire        pin_valid_offered;
+    (* keep *) wire ready_idle;
+    (* keep *) wire ready_offered;
     wire        ready_next;
 
     integer p;
@@ -75,7 +80,7 @@ module table_insert_router (
         head_data <= pin_data;
     end
 
-    assign pin_valid_next = accept | (pin_valid & ~move);
+    assign pin_valid_next = accept | pin_valid_idle;
     assign head_valid_next = move | (head_valid & ~send);
     assign head_pipe_next = move ? pin_data[41:40] : head_pipe;
 
@@ -89,10 +94,26 @@ module table_insert_router (
     end
 
     // ready next cycle when the input register is empty then or moves on then
-    assign ready_next = tables_cleared & (~pin_valid_next | ~head_valid_next | credit_left_next[head_pipe_next]);
+    // Both outcomes are formed from registered state, and insert_valid only
+    // selects between them, so the select can sit beside the pins while the
+    // credit logic stays at the north strip. The outcomes are kept as nets,
+    // because synthesis would otherwise fold insert_valid into the deep logic.
+    assign pin_valid_idle = pin_valid & ~move;
+    assign pin_valid_offered = ready | pin_valid_idle;
+    assign ready_idle = tables_cleared & (~pin_valid_idle | ~head_valid_next | credit_left_next[head_pipe_next]);
+    assign ready_offered = tables_cleared & (~pin_valid_offered | ~head_valid_next | credit_left_next[head_pipe_next]);
+    assign ready_next = insert_valid ? ready_offered : ready_idle;
+
+    // register the reset beside the pins
+    // The synchronized reset crosses the whole top, so the router takes it a
+    // cycle late from a register of its own. insert_ready is held low by the
+    // reset beside its pin in the meantime.
+    always @(posedge clk) begin
+        reset_local_n <= reset_n;
+    end
 
     always @(posedge clk) begin
-        if (!reset_n) begin
+        if (!reset_local_n) begin
             ready <= 1'b0;
             pin_valid <= 1'b0;
             head_valid <= 1'b0;

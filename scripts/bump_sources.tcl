@@ -1,7 +1,8 @@
 # Bump feed points of the top
 
 # Read the database
-# openroad passes no arguments to a script, so the database and the pitch come from the environment.
+# openroad passes no arguments to a script, so the database, the pitch and the output file come from the
+# environment.
 if {![info exists ::env(DATABASE)] || ![file exists $::env(DATABASE)]} {
     puts "bumps: give an existing database in DATABASE"
     exit 1
@@ -50,7 +51,12 @@ foreach net_name {VDD VSS} shift {0.0 0.5} {
         }
     }
     puts "bumps: $net_name [expr {[llength $points] / 5}] bumps"
-    lappend lines "sources.$net_name = \[[join $points {, }]\]"
+    lappend lines "sources.$net_name = \[\n    [join $points ",\n    "],\n\]"
 }
-puts "BUMPS"
-puts [join $lines \n]
+# Write the table body
+# The points go to a file, because openroad's console garbles very long output.
+set output [expr {[info exists ::env(OUTPUT)] ? $::env(OUTPUT) : "bump_sources.toml"}]
+set file [open $output w]
+puts $file [join $lines \n]
+close $file
+puts "bumps: wrote $output"

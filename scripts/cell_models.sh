@@ -62,13 +62,14 @@ write_cell_wrappers() {
 }
 
 # Point every flop and latch of the netlists at its delayed wrapper
-# Writes a copy of each netlist into the folder given first, and lists the copies in copies.
+# Writes a numbered copy of each netlist into the folder given first, since two levels' netlists can share a
+# name, and lists the copies in copies.
 delay_flops() {
     local work=$1
     shift
     copies=()
     for file in "$@"; do
-        copy=$work/netlist_$(basename "$file")
+        copy=$work/netlist_${#copies[@]}_$(basename "$file")
         sed -E 's/\b((DFF|SDF|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_(R|L|SL))\b/\1_delayed/g' "$file" > "$copy" \
             || fail "cannot copy $file"
         copies+=("$copy")

@@ -1,0 +1,116 @@
+# Top global placement
+
+source $::env(FLOW_DIR)/common.tcl
+
+load_stage 2_6_pdn
+set block [ord::get_db_block]
+
+# Check the constraints before placing
+check_constraints
+
+# Pin the east handshake flops beside their pins
+# insert_ready and learn_valid are each a register gated by the east reset synchronizer, with most of the
+# output budget taken outside, and insert_valid arrives late at the ready and input flops. Left to the
+# placer, these flops and gates landed beside the router's credit logic, up to 380 um from the pins, so they
+# are fixed in the rows just inside the pins first.
+set site [dbu 0.054]
+set row_height [dbu 0.27]
+set core [$block getCoreArea]
+set blocked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < [$core yMin] + [dbu 15]} {
+        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set fixed {}
+# Find the gates between an input port and the pinned flops
+# Forward from the port and backward from the flops' D pins, each at most four gates deep.
+proc cone {net depth direction} {
+    set found {}
+    if {$depth == 0 || $net eq "NULL"} { return $found }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match *DFF* [$master getName]] || [string match SDF* [$master getName]]} continue
+        if {$direction eq "forward" && ![$iterm isInputSignal]} continue
+        if {$direction eq "backward" && ![$iterm isOutputSignal]} continue
+        lappend found $inst
+        foreach other [$inst getITerms] {
+            if {$direction eq "forward" && [$other isOutputSignal]} {
+                lappend found {*}[cone [$other getNet] [expr {$depth - 1}] forward]
+            }
+            if {$direction eq "backward" && [$other isInputSignal]} {
+                lappend found {*}[cone [$other getNet] [expr {$depth - 1}] backward]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+set gates {}
+foreach flop {router.insert_ready$* router.pin_valid$*} {
+    foreach inst [$block getInsts] {
+        if {![string match $flop [$inst getName]]} continue
+        set backward [cone [[$inst findITerm D] getNet] 4 backward]
+        foreach gate [cone [[$block findBTerm insert_valid] getNet] 4 forward] {
+            if {$gate in $backward && $gate ni $gates} { lappend gates $gate }
+        }
+    }
+}
+puts "global_place: [llength $gates] gates between insert_valid and the ready and input flops"
+
+foreach {port pattern} [concat {
+    insert_ready router.insert_ready$*
+    insert_ready router.pin_valid$*
+    insert_ready router.reset_local_n$*
+    insert_ready east_reset_sync.stages*
+    learn_valid queue.learn_valid$*
+} [concat {*}[lmap gate $gates { list insert_valid [$gate getName] }]]] {
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {($name ne $pattern && ![string match $pattern $name]) || [$inst getPlacementStatus] eq "FIRM"} continue
+        set width [[$inst getMaster] getWidth]
+        set placed 0
+        for {set row 8} {$row < 40 && !$placed} {incr row} {
+            set y [expr {[$core yMin] + $row * $row_height}]
+            foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+                set x [expr {[$core xMin] + (($pin_x - [$core xMin]) / $site + 4 * $shift) * $site}]
+                set free 1
+                foreach other $blocked {
+                    lassign $other lx ly ux uy
+                    if {$x < $ux && $x + $width > $lx && $y < $uy && $y + $row_height > $ly} { set free 0; break }
+                }
+                if {$free} {
+                    $inst setLocation $x $y
+                    $inst setPlacementStatus FIRM
+                    lappend fixed $inst
+                    lappend blocked [list $x $y [expr {$x + $width}] [expr {$y + $row_height}]]
+                    set placed 1
+                    break
+                }
+            }
+        }
+        if {!$placed} { error "global_place: no free site for [$inst getName] beside $port" }
+        puts [format "global_place: %s fixed at %.2f %.2f beside %s" [$inst getName] [um $x] [um $y] $port]
+    }
+}
+if {[llength $fixed] < 6} { error "global_place: fixed only [llength $fixed] east handshake flops" }
+
+# Place timing-driven
+set_padding
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_ROUTING_LAYER)
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Free the pinned flops for legalization
+foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+}
+
+estimate_parasitics -placement
+report_stage_timing global_place
+
+save_stage 3_1_global
