@@ -7,18 +7,17 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set report $::level_dir/reports/strip.txt
 
-# Take the global route of the placement stage
-# Its guides are stored in the database and its overflowed cells in its congestion report.
-set routed 0
-foreach net [$block getNets] {
-    if {[llength [$net getGuides]]} {
-        set routed 1
-        break
-    }
-}
-if {!$routed} { error "strip: $::level_dir/3_3_placed.odb holds no global route" }
-# The router writes its congestion report only when cells overflow, so no report means none did.
-set congestion $::level_dir/reports/place_congestion.rpt
+# Route the placed cells globally
+# The placement stage saves its database before its own estimate, so the estimate is repeated here with the
+# same layers and capacity. The router writes its congestion report only when cells overflow, so no report
+# means none did.
+set congestion $::level_dir/reports/strip_congestion.rpt
+file delete -force $congestion
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(TOP_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M4 $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M5-$::env(TOP_ROUTING_LAYER) $::env(UPPER_ROUTE_ADJUSTMENT)
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $congestion
 
 # Find the strip above the partition row
 set strip_ly 0

@@ -93,3 +93,14 @@ name = "clk"
 modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Inputs and outputs that the partition leaves unused by design
+[[allow]]
+what = "unread_input"
+names = ["test_mode", "update_data[40]", "update_data[41]", "update_data[44]", "update_data[45]", "update_data[46]", "update_data[47]", "update_data[48]", "update_data[49]", "update_data[50]", "update_data[51]", "update_data[52]", "update_data[53]", "update_data[54]", "update_data[55]", "update_data[56]", "update_data[57]", "update_data[58]", "update_data[59]", "update_data[60]", "update_data[61]", "update_data[62]", "update_data[63]"]
+reason = "the partition needs no reset bypass, the router has used the pipe field, and bits 63 to 44 of the update word are reserved"
+
+[[allow]]
+what = "constant_output"
+names = ["candidate_hint[4]"]
+reason = "the hint's way field has three bits, and with four ways its top bit is always 0"
