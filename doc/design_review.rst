@@ -94,22 +94,26 @@ First review
      - serious
      - Arbiter and filter in the middle of the strip, widest cut about 1,150
        wires, strip about 75 um, to be confirmed from the congestion map.
-     - Run T1: the top's global route after placement has no overflow.
-       The strip's use by region is not recorded yet.
+     - Run T3: the widest cut (x = 308.9 um) carries 1,497 wires, 36.7% of
+       the free tracks (M2 17.4%, M4 46.6%, M6 57.1%), with no overflow. That
+       is more wires than the 1,150 planned.
    * - R11
      - The filter loop came to 900 to 940 ps at SS with the writes inside it.
      - serious
      - Writes taken out of the loop (R1). Loop budgeted in LVT and SLVT with
        the macros around the decision logic.
-     - Run T1 placed the top. Its failing paths are the learn and insert
-       ports, and the loop's own slack is not extracted yet.
+     - Run T3 placed the top. The loop is not among its failing paths (the
+       queue counter and the router reset are), and the loop's own slack is
+       not reported apart yet.
    * - R12
      - A wide M6 or M7 wire needs 0.072 um spacing, so no power strap fits
        between reserved tracks.
      - serious
      - Minimum-width bundles on free M6 and M7 tracks. IR split 0.5% in the
        partition and 2.5% at the top.
-     - Rules report and ``signoff`` ir, not run yet.
+     - Run P3: the rules report finds no shape on a reserved track. Signoff's
+       drop in the partition is 0.77% on VDD and 0.65% on VSS, over the 0.5%
+       share. The top is not routed yet.
    * - R13
      - Partitions on a 0.32 um grid at a 160 um pitch put the M5 pins of pipes
        1 and 2 off the top's tracks.
@@ -123,14 +127,15 @@ First review
      - minor
      - Count judged as placed. Macro clocks scheduled about 50 ps early. Only
        4 ways give 47 macros.
-     - Run P2: 25,766 placed cells per partition before the clock tree. Hold
-       buffers are not inserted yet.
+     - Run P3: the macros were clocked 33 ps ahead of the registers' mean at
+       global route, hold repair after the tree took 3,751 cells, and signoff's
+       hold at FF is +1.7 ps with 30,681 placed cells.
    * - R15
      - The version macro, turned to fit the south band, has its M4 supply
        stripes parallel to M5, so no strap crosses them.
      - minor
      - Superseded by S3: the macro stands upright.
-     - ``signoff`` macros and grid checks, not run yet.
+     - Run P3: ``signoff`` macros (11 of 11) and grid (7 of 7) pass.
 
 Second review
 -------------

@@ -39,34 +39,35 @@ the top's synchronized core reset, registered once beside each partition, and
 acts synchronously. A partition therefore enters and leaves reset one cycle
 after the top's own logic, and so does the insert router.
 
-================================== ===== ===============================================
-Port                               Dir   Function
-================================== ===== ===============================================
-``clk``, ``rst_n``                 in    core clock, synchronized core reset
-``scan_enable``, ``test_mode``     in    test controls
-``scan_in[7:0]``, ``scan_out[7:0]``      scan chains
-``lookup_valid``, ``lookup_key``,  in    lookup, as at the top
+====================================== ===== ===============================================
+Port                                   Dir   Function
+====================================== ===== ===============================================
+``clk``, ``rst_n``                     in    core clock, synchronized core reset
+``scan_enable``, ``test_mode``         in    test controls
+``scan_in[7:0]``                       in    scan chain inputs
+``scan_out[7:0]``                      out   scan chain outputs
+``lookup_valid``, ``lookup_key``,      in    lookup, as at the top
 ``lookup_vip``, ``lookup_tag``
-``lookup_ready``                   out   lookup accepted
-``lookup_enable``                  in    ``CONTROL`` bit 0, held in the top
-``result_valid``, ``result_tag``,  out   result, as at the top
+``lookup_ready``                       out   lookup accepted
+``lookup_enable``                      in    ``CONTROL`` bit 0, held in the top
+``result_valid``, ``result_tag``,      out   result, as at the top
 ``result_hit``, ``result_version``
-``candidate_valid``                out   one-cycle candidate, no ready
-``candidate_key[295:0]``,          out   key, VIP, current version, hint
+``candidate_valid``                    out   one-cycle candidate, no ready
+``candidate_key[295:0]``,              out   key, VIP, current version, hint
 ``candidate_vip[9:0]``,
 ``candidate_version[5:0]``,
 ``candidate_hint[5:0]``
-``candidate_position0..2[12:0]``   out   filter positions
-``update_valid``,                  in    update word, pipe field ignored; sent only
-``update_data[63:0]``                    against a credit
-``update_credit``                  out   one-cycle pulse, one intake entry freed
-``update_version_valid``,          in    version write, one-cycle pulse
+``candidate_position0..2[12:0]``       out   filter positions
+``update_valid``,                      in    update word, pipe field ignored; sent only
+``update_data[63:0]``                        against a credit
+``update_credit``                      out   one-cycle pulse, one intake entry freed
+``update_version_valid``,              in    version write, one-cycle pulse
 ``update_version_address[7:0]``,
 ``update_version_data[63:0]``
-``stat_lookup``, ``stat_hit``,     out   one-cycle event pulses for the counters
-``stat_update``, ``stat_malformed``
-``stat_clear_done``                out   level, high once the clear is done
-================================== ===== ===============================================
+``stat_lookup``, ``stat_hit``,         out   one-cycle event pulses for the counters
+``stat_update``, ``stat_malformed`
+``stat_clear_done``                    out   level, high once the clear is done
+====================================== ===== ===============================================
 
 Hashing
 -------
@@ -297,12 +298,12 @@ inputs, so the input register can sit at the pins.
 Clocks and resets
 -----------------
 
-================ ======== =========== ==========================================
-Clock            Port     Frequency   Domain
-================ ======== =========== ==========================================
-``core_clk``     ``clk``  1.0 GHz     partitions, filter, queue, router, registers
-``apb_clk``      ``apb_clk`` 100 MHz  APB slave side, asynchronous to ``core_clk``
-================ ======== =========== ==========================================
+================ =========== =========== ==========================================
+Clock            Port        Frequency   Domain
+================ =========== =========== ==========================================
+``core_clk``     ``clk``     1.0 GHz     partitions, filter, queue, router, registers
+``apb_clk``      ``apb_clk`` 100 MHz     APB slave side, asynchronous to ``core_clk``
+================ =========== =========== ==========================================
 
 In scan shift (mode ``shift``) ``scan_enable`` and ``test_mode`` are 1 and both
 clocks run at 100 MHz.

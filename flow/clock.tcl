@@ -44,9 +44,10 @@ proc register_mean {clock} {
 }
 
 # Put a chain of delay buffers ahead of one clock pin
+# The chain stands at the pin itself, which on a hardened block lies far from the block's origin.
 proc delay_pin {pin_name count prefix} {
     set inst [[ord::get_db_block] findInst [file dirname $pin_name]]
-    lassign [$inst getLocation] x y
+    lassign [[$inst findITerm [file tail $pin_name]] getAvgXY] found x y
     for {set index 0} {$index < $count} {incr index} {
         set pin [get_pins $pin_name]
         insert_buffer -buffer_cell [lindex $::env(CLOCK_BUFFERS) 0] -net [get_nets -of_objects $pin] \
@@ -127,9 +128,10 @@ proc clock_macros_early {clock} {
 
 # Clock the hardened blocks ahead of the registers
 # A block's registers are clocked its own insertion delay after its clock pin, which the block's final clock
-# report gives. Each block pin is moved as far up its branch as it goes, the top's register tree is then
-# delayed until its registers meet the block's, and a block that is still early gets its own delay chain.
-proc align_partitions {clock} {
+# report gives. Each block gets a buffer beside its pin on the clock port's net, with repeaters on the long
+# wire there, the top's tree is then delayed until its registers meet the block's, and a block that is still
+# early gets its own delay chain.
+proc align_partitions {clock pins} {
     set file [open $::env(PARTITION_CLOCK_REPORT)]
     set text [read $file]
     close $file
@@ -138,36 +140,75 @@ proc align_partitions {clock} {
         error "cts: no register arrival for [get_name $clock] in $::env(PARTITION_CLOCK_REPORT)"
     }
     puts "cts: partition insertion delay $latency ps"
+    set block [ord::get_db_block]
     set step $::env(CLOCK_DELAY_STEP_PS)
-    set pins [block_clock_pins $::env(PARTITION_MASTER)]
-    set arrivals [lmap iterm $pins { hoist_clock_pin $iterm -1e9 }]
+    set buffer [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)]
+
+    # Find the root buffer of the top's tree
+    # It is the first clkbuf_0 cell found downstream of the net that the blocks were on, past any repeater
+    # that an earlier repair put on the port's wire.
+    set nets [list [lindex [lindex $pins 0] 1]]
+    set root ""
+    while {$root eq "" && [llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match clkbuf_0_* [$inst getName]]} { set root $inst; break }
+            if {[string match BUF* [[$inst getMaster] getName]]} { lappend nets [[$inst findITerm Y] getNet] }
+        }
+    }
+    if {$root eq ""} { error "cts: no root buffer below [[lindex [lindex $pins 0] 1] getName]" }
+    puts "cts: root buffer of the top's tree is [$root getName]"
+
+    # Feed each block from the clock port
+    set feeds {}
+    foreach item $pins {
+        lassign $item iterm original
+        set name [[$iterm getInst] getName]
+        lassign [$iterm getAvgXY] found x y
+        set feed [odb::dbInst_create $block $buffer clkfeed_$name]
+        $feed setLocation $x [expr {$y + [dbu 2.0]}]
+        $feed setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clkfeed_$name]
+        $net setSigType CLOCK
+        [$feed findITerm A] connect $original
+        [$feed findITerm Y] connect $net
+        $iterm connect $net
+        lappend feeds $iterm
+    }
+    estimate_parasitics -placement
+    repair_clock_nets -max_wire_length 80
+    estimate_parasitics -placement
+    set arrivals [lmap iterm $feeds {
+        get_property [get_pins [[$iterm getInst] getName]/clk] arrival_max_rise
+    }]
     set needed [expr {[tcl::mathfunc::max {*}$arrivals] + $latency}]
 
-    # Delay the top's registers
-    set root [[ord::get_db_block] findInst clkbuf_regs_0_[get_name $clock]]
-    if {$root eq "NULL"} { error "cts: no register tree root for [get_name $clock]" }
+    # Delay the top's tree
     for {set pass 0} {$pass < 3} {incr pass} {
         set mean [register_mean $clock]
         set count [expr {int(($needed - $mean) / $step)}]
         if {$count <= 0} break
         delay_pin [$root getName]/A $count clkdelay_${pass}_registers
         estimate_parasitics -placement
-        puts [format "cts: registers at %.1f ps, %d buffers ahead of the register tree" $mean $count]
+        puts [format "cts: registers at %.1f ps, %d buffers ahead of the top's tree" $mean $count]
     }
 
     # Delay the early blocks
     set mean [register_mean $clock]
-    foreach iterm $pins {
-        set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    foreach iterm $feeds {
+        set pin_name [[$iterm getInst] getName]/clk
         set arrival [get_property [get_pins $pin_name] arrival_max_rise]
         set count [expr {int(($mean - $latency - $arrival) / $step)}]
         if {$count > 0} { delay_pin $pin_name $count clkdelay_[[$iterm getInst] getName] }
     }
     estimate_parasitics -placement
-    foreach iterm $pins {
-        set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    foreach iterm $feeds {
+        set pin_name [[$iterm getInst] getName]/clk
+        set arrival [get_property [get_pins $pin_name] arrival_max_rise]
         puts [format "cts: %s clocked at %.1f ps, its registers at about %.1f ps, the top's at %.1f ps" $pin_name \
-            [get_property [get_pins $pin_name] arrival_max_rise] \
-            [expr {[get_property [get_pins $pin_name] arrival_max_rise] + $latency}] $mean]
+            $arrival [expr {$arrival + $latency}] [register_mean $clock]]
     }
 }

@@ -6,6 +6,20 @@ set ::env(CORNERS) $::env(ROUTE_CORNERS)
 load_stage 3_4_stitched
 set block [ord::get_db_block]
 
+# Take the hardened blocks off the clock
+# The tree builder would balance them as macros with the memories. They get branches of their own once the
+# top's tree is built.
+set partition_pins {}
+if {$::env(PARTITION_MASTER) ne ""} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} continue
+        set iterm [$inst findITerm clk]
+        lappend partition_pins [list $iterm [$iterm getNet]]
+        $iterm disconnect
+    }
+    puts "cts: [llength $partition_pins] partition clock pins taken off the tree"
+}
+
 # Build the tree
 # Clock wires are estimated on the lower trunk layer, which the global router gives every net above the leaves.
 set_wire_rc -clock -layer [lindex $::env(CLOCK_TRUNK_LAYERS) 0]
@@ -24,7 +38,7 @@ foreach clock [all_clocks] {
 
 # Clock the hardened blocks ahead of the registers by their own insertion delay
 if {$::env(PARTITION_MASTER) ne ""} {
-    align_partitions [get_clocks $::env(PARTITION_CLOCK)]
+    align_partitions [get_clocks $::env(PARTITION_CLOCK)] $partition_pins
 }
 
 # Clock the memories early

@@ -65,6 +65,28 @@ and routing overflow are given once the run reaches the stage that makes them.
      - not run
      - 36,494 instances with taps
      - 4,625
+   * - P3
+     - lookup_pipe
+     - 75332cb
+     - GDS, full signoff
+     - -95.0
+     - -957 (20 endpoints)
+     - +1.7 at FF
+     - 0
+     - 0 markers, 4 router violations
+     - 30,681
+     - 4,778
+   * - T3
+     - connection_table
+     - 75332cb
+     - detailed placement
+     - -132.6
+     - -470
+     - not run
+     - 0 (global route estimate)
+     - not run
+     - 36,818 instances with taps
+     - 4,682
 
 Records
 -------
@@ -73,3 +95,7 @@ Records
   and the inverter count behind the scan flops.
 * :doc:`connection_table-trial` (T1, T2): first placement of the top, the
   learn and insert port paths and their fix.
+* :doc:`lookup_pipe-route` (P3): the partition through clock tree, routing and
+  GDS, and its first full signoff.
+* :doc:`connection_table-route` (T3, T4): the top's placement with the east
+  handshake pinned, and its clock tree.
