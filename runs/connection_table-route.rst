@@ -82,7 +82,21 @@ added 218 ps of wire. With the chain at the pin::
     cts: pipe3/clk clocked at 351.0 ps, its registers at about 653.9 ps, the top's at 660.2 ps
 
 The top's own registers still spread from 555 to 898 ps on placement
-estimates, so skew across the hierarchy is not met by this tree. The
+estimates, so skew across the hierarchy is not met by this tree.
+
+After the tree and its repair (run T4), the top reads setup -455.0 ps
+(TNS -71.8 ns) and hold -37.8 ps, with 4,415 hold buffers and 41,735
+instances including taps. The worst paths show what the next tree must fix:
+
+* ``scan_in[39]`` to ``apb_slave.hold_data[19]`` (-455 ps): chain 39 holds the
+  ``apb_clk`` flops, but every scan port is constrained on ``core_clk``, so its
+  input is timed as a crossing against a clock 560 ps earlier.
+* ``rst_n`` to the port reset synchronizers (-293 ps against the 1 ns bound),
+  across the die to the corner where the east synchronizer is fixed.
+* ``learn_ready`` to the learn queue's skid register: the input's minimum delay
+  is 0 against the mean clock arrival, the capture flops are clocked later
+  than that mean, and hold repair put three HB4 delay cells (110 to 133 ps
+  each) on a path with a 450 ps budget. The
 partition's insertion delay in its final report (302.9 ps) is not the
 latency that signoff gives the partition (444 ps), so the alignment has to be
 taken from the same extraction as the views before the top is routed.

@@ -84,7 +84,7 @@ routing      4 M4 spacing markers, each where ``read_data[0]`` of a bank 1 macro
 ir           drop 0.77% on VDD and 0.65% on VSS against 0.5%, worst at the
              root delay chain beside the clock pin on the north edge
 structure    23 unread inputs and one constant output, by design; listed under
-             ``[[allow]]`` after this run
+             ``[[allow]]`` after this run, and ``--only structure`` then passes
 ============ ===================================================================
 
 Own checks on the same database: ``scan_shift`` passes (8 chains of 623 or 624

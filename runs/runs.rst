@@ -87,6 +87,17 @@ and routing overflow are given once the run reaches the stage that makes them.
      - not run
      - 36,818 instances with taps
      - 4,682
+   * - T4
+     - connection_table
+     - 8f4400a
+     - clock tree and repair
+     - -455.0
+     - -71,849
+     - -37.8 at FF
+     - not run
+     - not run
+     - 41,735 instances with taps
+     - 5,306
 
 Records
 -------

@@ -25,8 +25,10 @@ Nothing is signed off. The partition is built to GDS and has had a full
 mutants among them). Its misses are 95 ps of setup on two input budgets, the
 drop, clock port skew and slew, and four routing markers at the bank macros'
 bottom read pins (`runs/lookup_pipe-route.rst`). The top is placed, 83 ps short
-of its placement goal, and its clock tree is being reworked. It has no routed
-database, GDS or full `signoff` run yet, so flat timing and skew across the
+of its placement goal, and has a first clock tree (run T4, setup -455 ps after
+repair) whose own registers still spread over 343 ps
+(`runs/connection_table-route.rst`). It has no routed database, GDS or full
+`signoff` run yet, so flat timing and skew across the
 hierarchy are not measured. Open items are in `signoff/pending`. RTL freeze is
 not declared, because these runs still call for RTL changes at the partition's
 update inputs.
