@@ -73,6 +73,13 @@ set_input_delay {*}$core -min 0 [get_ports {scan_enable test_mode scan_in[*]}]
 set_output_delay {*}$core -max 500 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
 
+# Time the last chain on the APB clock
+# Stitching gives the apb_clk flops, the smallest domain, the last chain, so its ports belong to that clock.
+set_input_delay {*}$apb -max 500 [get_ports {scan_in[39]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[39]}]
+set_output_delay {*}$apb -max 500 [get_ports {scan_out[39]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[39]}]
+
 # Asynchronous resets
 # rst_n and apb_rst_n assert asynchronously and only reach the reset synchronizers and the core_ready
 # flag's first stages, so each gets a bound of one core period from the pin and no hold check.
