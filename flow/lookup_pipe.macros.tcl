@@ -14,7 +14,13 @@ set bank_height [um [$bank_master getHeight]]
 set version_master [$db findMaster $::env(VERSION_MACRO)]
 set columns [expr {[llength $banks] / 2}]
 set aisle [expr {($core_ux - $core_lx - $columns * $bank_width) / 2.0}]
-set column_y [expr {$core_uy - 2 * $bank_height}]
+
+# Leave a gap between the two banks of a column
+# The upper bank's read_data[0] pin lies 48 nm above its lower edge, and M4 needs 72 nm to the lower bank's
+# wide blockage, so a wire on that pin broke the spacing when the banks abutted. Ten M4 tracks are taken from
+# the south band, which has 0.6 um to spare above the version macro's keep-out.
+set bank_gap 0.48
+set column_y [expr {$core_uy - 2 * $bank_height - $bank_gap}]
 
 set plan {}
 lappend plan [list $core_lx MY]
@@ -30,7 +36,7 @@ for {set way 0} {$way < $columns} {incr way} {
     set lower [lindex $banks [expr {2 * $way}]]
     set upper [lindex $banks [expr {2 * $way + 1}]]
     place_with_halo $lower $x $column_y $orientation
-    place_with_halo $upper $x [expr {$column_y + $bank_height}] $orientation
+    place_with_halo $upper $x [expr {$column_y + $bank_height + $bank_gap}] $orientation
 }
 
 # Place the version macro at the south end of the west aisle
