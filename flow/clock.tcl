@@ -1,5 +1,10 @@
 # Clock tree adjustments
 
+# Tell whether a level sets an optional flow setting
+proc has_setting {name} {
+    return [expr {[info exists ::env($name)] && $::env($name) ne ""}]
+}
+
 # Find the mean clock arrival of each gated branch of a clock
 # Each register is put under the clock gate that it sits behind, or under the root.
 proc branch_arrivals {clock} {
@@ -211,4 +216,371 @@ proc align_partitions {clock pins} {
         puts [format "cts: %s clocked at %.1f ps, its registers at about %.1f ps, the top's at %.1f ps" $pin_name \
             $arrival [expr {$arrival + $latency}] [register_mean $clock]]
     }
+}
+
+# Parasitics for the new clock wires
+# The tree stage estimates them from placement, and the routing stage from the global routes.
+set ::clock_parasitics -placement
+
+proc is_register {master} {
+    return [regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} [$master getName]]
+}
+
+proc is_clock_buffer {master} {
+    return [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]
+}
+
+# Find the leaf nets below a clock net
+# The search follows buffers only, so it stays inside the branch of one clock gate.
+proc leaf_nets_below {net} {
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set buffers 0
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set master [[$iterm getInst] getMaster]
+            if {[is_clock_buffer $master]} {
+                incr buffers
+                lappend pending [[[$iterm getInst] findITerm Y] getNet]
+            } elseif {[is_register $master]} {
+                incr sinks
+            }
+        }
+        if {$sinks && !$buffers} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+proc nearest_net_driver {nets x y} {
+    set best ""
+    set best_distance 1e30
+    foreach net $nets {
+        lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Move registers off the upper nets of the tree
+# The tree builder leaves a few registers on a net that also drives leaf buffers. Such a register is clocked
+# one leaf buffer early, and its clock pin sees the slew of the long upper wire, so it is moved to the
+# nearest leaf net below.
+proc attach_stray_sinks {} {
+    set moved 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+        set strays {}
+        set buffers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set master [[$iterm getInst] getMaster]
+            if {[is_clock_buffer $master]} { incr buffers }
+            if {[is_register $master]} { lappend strays $iterm }
+        }
+        if {!$buffers || ![llength $strays]} continue
+        set leaves [leaf_nets_below $net]
+        if {![llength $leaves]} continue
+        foreach iterm $strays {
+            lassign [$iterm getAvgXY] found x y
+            set leaf [nearest_net_driver $leaves $x $y]
+            $iterm disconnect
+            $iterm connect $leaf
+            puts "cts: [[$iterm getInst] getName] moved from [$net getName] to [$leaf getName]"
+            incr moved
+        }
+    }
+    estimate_parasitics $::clock_parasitics
+    puts "cts: $moved registers moved to leaf nets"
+}
+
+# Move a point out of the macros and their keep-outs
+# Macros that touch are taken as one, and the point goes to the nearer end of their row, so that a buffer
+# laid there needs only a short move to a legal site.
+proc clear_of_macros {x y} {
+    set spans {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set halo [$inst getHalo]
+        set margin [expr {$halo eq "NULL" ? 0 : [$halo xMax]}]
+        if {$y < [$box yMin] || $y > [$box yMax]} continue
+        lappend spans [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+    }
+    set merged {}
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span left right
+        if {[llength $merged] && $left <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max([lindex $merged end 1], $right)}]
+        } else {
+            lappend merged $span
+        }
+    }
+    foreach span $merged {
+        lassign $span left right
+        if {$x < $left || $x > $right} continue
+        set x [expr {$x - $left < $right - $x ? $left - [dbu 1.0] : $right + [dbu 1.0]}]
+    }
+    return [list $x $y]
+}
+
+# Lay a chain of delay buffers ahead of one pin
+# The buffers are spread evenly on the line from the source net's driver to the pin, clear of the macros, and
+# the chain is laid again until the pin is within half a delay step of the target arrival.
+proc lay_chain {end_iterm source cell target prefix} {
+    set bterms [$source getBTerms]
+    if {[llength $bterms]} {
+        lassign [[lindex $bterms 0] getFirstPinLocation] found source_x source_y
+    } else {
+        lassign [[$source getFirstOutput] getAvgXY] found source_x source_y
+    }
+    lassign [$end_iterm getAvgXY] found end_x end_y
+    set pin_name [[$end_iterm getInst] getName]/[[$end_iterm getMTerm] getName]
+    set start [get_property [get_pins $pin_name] arrival_max_rise]
+    set step $::env(CLOCK_DELAY_STEP_PS)
+    set count [expr {max(1, round(($target - $start) / $step))}]
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set pin [get_pins $pin_name]
+        for {set index 0} {$index < $count} {incr index} {
+            set fraction [expr {($index + 1.0) / ($count + 1.0)}]
+            lassign [clear_of_macros [expr {$source_x + $fraction * ($end_x - $source_x)}] \
+                [expr {$source_y + $fraction * ($end_y - $source_y)}]] x y
+            insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+                -location [list [um $x] [um $y]] -buffer_name ${prefix}_${pass}_$index -net_name ${prefix}_${pass}_$index
+        }
+        estimate_parasitics $::clock_parasitics
+        set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+        if {abs($target - $arrival) <= 0.5 * $step} break
+        set count [expr {max(1, round(($target - $start) / (($arrival - $start) / $count)))}]
+        remove_chain $end_iterm $prefix
+        estimate_parasitics $::clock_parasitics
+    }
+    puts [format "cts: %d %s ahead of %s, clocked at %.1f ps for %.1f ps" $count $cell $pin_name $arrival $target]
+    return $count
+}
+
+# Take out the buffers of one name ahead of a pin
+proc remove_chain {end_iterm prefix} {
+    set net [$end_iterm getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [string match ${prefix}_* [[$driver getInst] getName]]} {
+        set inst [$driver getInst]
+        set input [[$inst findITerm A] getNet]
+        $end_iterm disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        $end_iterm connect $input
+        set net $input
+    }
+}
+
+# Rebuild the tree builder's delay chains
+# The tree builder balances its branches with chains of root-size buffers, each chain piled at one spot, and
+# the chain ahead of the register tree, at the clock pin, had the partition's worst IR drop. Every chain of
+# three or more is replaced by a chain of the given cell spread along its route, for the same arrival. The
+# register tree's chain is made long enough for the ungated registers to meet the latest gated branch.
+# Matched to its old arrival instead, the ungated registers became the latest branch once legalization had
+# moved that chain, and every gated branch got four to seven more delay buffers.
+proc rebuild_delay_chains {clock cell} {
+    set block [ord::get_db_block]
+    set single {}
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_* [$inst getName]]} continue
+        set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set iterm
+        }]
+        if {[llength $loads] == 1} { dict set single $inst [lindex $loads 0] }
+    }
+
+    # Find each chain from its first buffer
+    set chains {}
+    dict for {inst load} $single {
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [dict exists $single [$driver getInst]]} continue
+        set chain [list $inst]
+        while {[dict exists $single [[dict get $single [lindex $chain end]] getInst]]} {
+            lappend chain [[dict get $single [lindex $chain end]] getInst]
+        }
+        if {[llength $chain] >= 3} { lappend chains $chain }
+    }
+
+    set means [branch_arrivals $clock]
+    set gated [dict values [dict remove $means root]]
+    set root_name clkbuf_regs_0_[get_name $clock]
+    set removed 0
+    set added 0
+    foreach chain $chains {
+        set end_iterm [dict get $single [lindex $chain end]]
+        set end_name [[$end_iterm getInst] getName]
+        set target [get_property [get_pins $end_name/[[$end_iterm getMTerm] getName]] arrival_max_rise]
+        if {$end_name eq $root_name && [dict exists $means root] && [llength $gated]} {
+            set target [expr {$target + [tcl::mathfunc::max {*}$gated] - [dict get $means root]}]
+        }
+        set source [[[lindex $chain 0] findITerm A] getNet]
+        $end_iterm disconnect
+        foreach inst $chain {
+            set output [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+        }
+        $end_iterm connect $source
+        estimate_parasitics $::clock_parasitics
+        set prefix [expr {$end_name eq $root_name ? "clkroot" : "clkchain_[llength $chains]_$removed"}]
+        incr added [lay_chain $end_iterm $source $cell $target $prefix]
+        incr removed [llength $chain]
+    }
+    puts "cts: [llength $chains] delay chains, $removed builder delay buffers replaced by $added $cell"
+}
+
+# Bring the ungated registers to the mean
+# The branches behind clock gates are balanced after the chain is laid, and they set the mean, so the chain is
+# shortened or lengthened by whole buffers until the ungated registers are within one step of it. Rounding
+# to the nearest buffer instead swung them from 12 ps before the mean to 12 ps after it and back.
+proc trim_root_chain {clock cell} {
+    set block [ord::get_db_block]
+    set root [$block findInst clkbuf_regs_0_[get_name $clock]]
+    if {$root eq "NULL"} return
+    set root_input [$root findITerm A]
+    set step $::env(CLOCK_DELAY_STEP_PS)
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set means [branch_arrivals $clock]
+        if {![dict exists $means root]} return
+        set offset [expr {[dict get $means root] - [register_mean $clock]}]
+        set count [expr {int($offset / $step)}]
+        puts [format "cts: ungated registers %.1f ps from the mean, %d chain buffers to change" $offset [expr {-$count}]]
+        if {$count == 0} break
+        for {set index 0} {$index < abs($count)} {incr index} {
+            set net [$root_input getNet]
+            set driver [$net getFirstOutput]
+            if {$count > 0} {
+                if {$driver eq "NULL" || ![string match clkroot_* [[$driver getInst] getName]]} break
+                set inst [$driver getInst]
+                set input [[$inst findITerm A] getNet]
+                $root_input disconnect
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+                $root_input connect $input
+            } else {
+                lassign [$root_input getAvgXY] found x y
+                lassign [clear_of_macros $x [expr {$y + [dbu 2.0]}]] x y
+                set pin [get_pins [$root getName]/A]
+                insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+                    -location [list [um $x] [um $y]] -buffer_name clkroot_trim_${pass}_$index \
+                    -net_name clkroot_trim_${pass}_$index
+            }
+        }
+        estimate_parasitics $::clock_parasitics
+    }
+}
+
+# Find the registers on port paths
+# Paths are traced through the netlist from every port but the clock and test controls, across
+# combinational cells, to the first register.
+proc port_registers {skip} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach direction {INPUT OUTPUT} {
+        set pending {}
+        set seen {}
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getIoType] ne $direction || [$bterm getName] in $skip || [$bterm getNet] eq "NULL"} continue
+            lappend pending [$bterm getNet]
+        }
+        while {[llength $pending]} {
+            set net [lindex $pending end]
+            set pending [lreplace $pending end end]
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+                set forward [expr {$direction eq "INPUT"}]
+                if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                if {[is_register $master]} {
+                    dict set found $inst 1
+                    continue
+                }
+                foreach next [$inst getITerms] {
+                    if {$forward ? ![$next isOutputSignal] : ![$next isInputSignal]} continue
+                    if {[$next getNet] ne "NULL" && [[$next getNet] getSigType] ni {POWER GROUND}} {
+                        lappend pending [$next getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# Clock the early port registers near the mean
+# Port budgets count from the mean clock arrival, so an early port register loses setup on its path to the
+# pin. Each early one gets buffers ahead of it on its leaf net. Late ones are only counted: moved to another
+# leaf net, they slowed that net and made more of them late.
+proc band_port_registers {clock band skip} {
+    set registers [port_registers $skip]
+    set step $::env(CLOCK_DELAY_STEP_PS)
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set mean [register_mean $clock]
+        set early {}
+        set late 0
+        foreach inst $registers {
+            set iterm [$inst findITerm CLK]
+            set offset [expr {[get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $mean}]
+            if {$offset < -$band} { dict lappend early [$iterm getNet] [list $iterm $offset] }
+            if {$offset > $band} { incr late }
+        }
+        puts [format "cts: pass %d, mean %.1f ps, %d port registers early and %d late by more than %s ps" $pass \
+            $mean [tcl::mathop::+ 0 {*}[lmap {net items} $early { llength $items }]] $late $band]
+        if {![dict size $early]} break
+
+        set added 0
+        dict for {net items} $early {
+            set count 0
+            set x 0.0
+            set y 0.0
+            foreach item $items {
+                lassign $item iterm offset
+                set count [expr {max($count, round(-$offset / $step))}]
+                lassign [$iterm getAvgXY] found pin_x pin_y
+                set x [expr {$x + $pin_x / [llength $items]}]
+                set y [expr {$y + $pin_y / [llength $items]}]
+            }
+            set pins [lmap item $items { get_pins [[[lindex $item 0] getInst] getName]/CLK }]
+            set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]
+            for {set index 0} {$index < $count} {incr index} {
+                insert_buffer -buffer_cell [lindex $::env(CLOCK_BUFFERS) 0] \
+                    -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -location [list [um $x] [um $y]] \
+                    -buffer_name clkport_${pass}_${index}_$name -net_name clkport_${pass}_${index}_$name
+                incr added
+            }
+        }
+        estimate_parasitics $::clock_parasitics
+        puts "cts: pass $pass, $added buffers ahead of early port registers"
+    }
+}
+
+# Repair hold with the input ports' own nets left alone
+# A delay cell on the net between an input port and its buffer delays every load of the port, also the loads
+# whose setup is short. With those nets held, a first repair places delay only where setup allows, and a
+# second one, free of setup, takes what is left.
+proc repair_hold_past_ports {margin} {
+    set nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        lappend nets [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
+    }
+    set_dont_touch $nets
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 40
+    repair_timing -hold -hold_margin $margin -allow_setup_violations -max_buffer_percent 40
+    unset_dont_touch $nets
+    puts "hold: [llength $nets] input port nets held during hold repair"
 }

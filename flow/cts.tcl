@@ -31,6 +31,25 @@ estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/clock.tcl
 
+# Legalize the tree before adjusting it
+# The builder leaves buffers on the macros, and moving them to rows later shifted the register tree by 33 ps
+# after the port registers had been clocked near the mean.
+if {[has_setting PORT_CLOCK_BAND_PS]} {
+    set_padding
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Keep registers on leaf nets
+if {[has_setting CLOCK_LEAF_SINKS]} {
+    attach_stray_sinks
+}
+
+# Spread the tree builder's delay chains
+if {[has_setting CLOCK_DELAY_CELL]} {
+    rebuild_delay_chains [get_clocks $::env(PARTITION_CLOCK)] $::env(CLOCK_DELAY_CELL)
+}
+
 # Balance the gated branches of each clock
 foreach clock [all_clocks] {
     balance_branches $clock
@@ -43,6 +62,18 @@ if {$::env(PARTITION_MASTER) ne ""} {
 
 # Clock the memories early
 clock_macros_early [get_clocks $::env(PARTITION_CLOCK)]
+
+# Clock the port registers near the mean
+# The buffers added since the tree was legalized are moved to rows first.
+if {[has_setting PORT_CLOCK_BAND_PS]} {
+    set_padding
+    detailed_placement
+    estimate_parasitics -placement
+    if {[has_setting CLOCK_DELAY_CELL]} {
+        trim_root_chain [get_clocks $::env(PARTITION_CLOCK)] $::env(CLOCK_DELAY_CELL)
+    }
+    band_port_registers [get_clocks $::env(PARTITION_CLOCK)] $::env(PORT_CLOCK_BAND_PS) {clk scan_enable test_mode}
+}
 
 # Re-read the constraints on the built tree
 # The port budgets follow the tree once it exists, so the SDC is sourced again with the tree marked built.
@@ -59,7 +90,11 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20
 # The platform bars every xp67 size, which takes the HB delay cells away from hold repair, so scan paths between
 # clock branches would need thousands of plain buffers.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent 40
+if {[has_setting HOLD_PAST_PORTS]} {
+    repair_hold_past_ports $::env(HOLD_MARGIN_PS)
+} else {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent 40
+}
 set_padding
 detailed_placement
 check_placement -verbose
