@@ -39,3 +39,13 @@ FILL_CELLS := DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAP
 	FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 PARTITION_MASTER :=
 PARTITION_CLOCK := core_clk
+
+# clock tree and routing, partition only
+# The flow scripts run these steps only when a level sets them.
+export CLOCK_LEAF_SINKS := 1
+export CLOCK_DELAY_CELL := BUFx4_ASAP7_75t_L
+export PORT_CLOCK_BAND_PS := 20
+export HOLD_PAST_PORTS := 1
+export DATA_SLEW_LIMIT_PS := 280
+export UNDER_TRUNK_ROUTE_ADJUSTMENT := 0.85
+UPPER_ROUTE_ADJUSTMENT := 0.0
