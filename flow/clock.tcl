@@ -567,20 +567,11 @@ proc band_port_registers {clock band skip} {
     }
 }
 
-# Repair hold with the input ports' own nets left alone
-# A delay cell on the net between an input port and its buffer delays every load of the port, also the loads
-# whose setup is short. With those nets held, a first repair places delay only where setup allows, and a
-# second one, free of setup, takes what is left.
+# Repair hold without taking setup from the port paths
+# Repaired free of setup, hold delay landed where an input's late loads share a net with its setup-critical
+# ones, and run P3 lost 95 ps of setup from update_valid and rst_n to lookup_ready. A first repair therefore
+# places delay only where setup allows, and a second one, free of setup, takes what is left.
 proc repair_hold_past_ports {margin} {
-    set nets {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set net [$bterm getNet]
-        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-        lappend nets [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
-    }
-    set_dont_touch $nets
     repair_timing -hold -hold_margin $margin -max_buffer_percent 40
     repair_timing -hold -hold_margin $margin -allow_setup_violations -max_buffer_percent 40
-    unset_dont_touch $nets
-    puts "hold: [llength $nets] input port nets held during hold repair"
 }
