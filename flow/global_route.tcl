@@ -63,13 +63,8 @@ if {[has_setting DATA_SLEW_LIMIT_PS]} {
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-# Routing every net again after repair took 19 ps of hold back from the lookup_key inputs, so a level that
-# keeps hold delay off its port paths adds a last repair to a margin 20 ps wider. That repair is free of
-# setup, because the setup-aware one ran for over ten minutes at the wider margin without ending.
 if {[has_setting HOLD_PAST_PORTS]} {
     repair_hold_past_ports $::env(HOLD_MARGIN_PS)
-    repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN_PS) + 20}] -allow_setup_violations \
-        -max_buffer_percent 40
 } else {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent 40
 }
