@@ -33,12 +33,14 @@ Reset in four states
 netlist gets the partition's RTL). The ASAP7 cell models are read where the
 platform keeps them (``$FLOW_HOME/platforms/asap7/verilog/stdcell``).
 
-Every input except the clocks and resets is X from time 0. At the top,
-``rst_n`` is low for 40 ns and ``apb_rst_n`` for the last 20 ns of that time, so
-both end together at their minimum lengths. At the partition, ``rst_n`` is low
-for 40 core cycles and changes just after a rising edge, as the top's
-synchronized reset does. When the reset ends, every valid, select and test
-input goes to 0, ``learn_ready`` to 1, and data inputs stay X. The partition's
+Every input except the clocks, the resets, ``scan_enable`` and ``test_mode`` is
+X from time 0. The two test inputs are held at 0 for the whole run, as they are
+in functional operation. At the top, ``rst_n`` is low for 40 ns and
+``apb_rst_n`` for the last 20 ns of that time, so both end together at their
+minimum lengths. At the partition, ``rst_n`` is low for 40 core cycles and
+changes just after a rising edge, as the top's synchronized reset does. When the
+reset ends, every valid and select input goes to 0, ``learn_ready`` to 1, and
+data inputs stay X (``scan_in`` included). The partition's
 ``lookup_enable`` is driven 1, so that ``lookup_ready`` rises when the clear
 ends. The harness then samples these outputs in the middle of each of the next
 300 core cycles:
@@ -55,6 +57,21 @@ partition       ``lookup_ready``, ``result_valid``, ``result_hit``,
 The check passes when all 300 samples were taken and no sample is X or Z. Read
 data of a bank macro that is not enabled is X by its model, and that X may
 reach data outputs but never a control output.
+
+Note that a reset acts in a netlist only while ``scan_enable`` is 0, because
+the reset value of a scan flop enters through its D input. With ``scan_enable``
+X during reset, every ``SDFH`` flop takes X unless its D and SI are known and
+equal, and the state that only reset sets stays X after the release. The
+partition's routed netlist failed that way with 1,541 unknown values
+(``lookup_ready``, ``update_credit``, ``stat_update``, ``stat_malformed`` and
+``stat_clear_done`` in every cycle), while the RTL passed, because the RTL uses
+``scan_enable`` only as the clock gates' test enable.
+
+The check was seen to fail on a copy of the partition's routed netlist in which
+the reset was cut from the D input of the ``stat_clear_done`` flop
+(``stat_clear_done`` and ``lookup_ready`` X, 599 unknown values). A run takes
+under 3 s on RTL, about 15 s on the partition's routed netlist, and about 70 s
+on the top's synthesized netlist with the partition's routed one.
 
 Scan shift
 ----------

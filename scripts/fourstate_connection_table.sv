@@ -26,8 +26,11 @@ module fourstate_connection_table;
     reg          apb_pwrite;
     reg [11:0]   apb_paddr;
     reg [31:0]   apb_pwdata;
-    reg          scan_enable;
-    reg          test_mode;
+    // Hold the test inputs low from time 0, as the chip ties them in functional operation. The scan flops
+    // take their synchronous reset through D only while scan_enable is 0, and test_mode selects the reset
+    // synchronizers' bypass, so an X on either during reset would leave a netlist's reset flops unknown.
+    reg          scan_enable = 1'b0;
+    reg          test_mode = 1'b0;
     reg [39:0]   scan_in;
 
     wire [3:0]   lookup_ready;
@@ -138,8 +141,8 @@ module fourstate_connection_table;
     end
 
     // Apply both resets, ending together
-    // rst_n is low for 40 ns and apb_rst_n for 20 ns, their minimum lengths. Every other input is X until the
-    // release and is then driven idle, with data inputs left X.
+    // rst_n is low for 40 ns and apb_rst_n for 20 ns, their minimum lengths. Every other input except the test
+    // pins is X until the release and is then driven idle, with data inputs left X.
     initial begin
         $display("fourstate: inputs X, rst_n low at 0 ns");
         #(RELEASE - 20.0);
@@ -153,8 +156,6 @@ module fourstate_connection_table;
         insert_valid = 1'b0;
         apb_psel = 1'b0;
         apb_penable = 1'b0;
-        scan_enable = 1'b0;
-        test_mode = 1'b0;
         $display("fourstate: both resets released at %0.1f ns, inputs idle", $realtime);
     end
 

@@ -11,8 +11,11 @@ module fourstate_lookup_pipe;
     reg clk = 1'b0;
     reg rst_n = 1'b0;
 
-    reg          scan_enable;
-    reg          test_mode;
+    // Hold the test inputs low from time 0, as the chip ties them in functional operation. The scan flops
+    // take their synchronous reset through D only while scan_enable is 0, so an X on it during reset would
+    // leave a netlist's reset flops unknown.
+    reg          scan_enable = 1'b0;
+    reg          test_mode = 1'b0;
     reg  [7:0]   scan_in;
     reg          lookup_valid;
     reg  [295:0] lookup_key;
@@ -106,16 +109,15 @@ module fourstate_lookup_pipe;
 
     // Hold the reset for its minimum length at the port
     // The port's reset is the top's synchronized reset, low for at least 40 core cycles and changing just
-    // after a rising edge. Every other input is X until the release and is then driven idle, with data
-    // inputs left X. The lookup enable is driven 1, so that lookup_ready rises when the clear ends.
+    // after a rising edge. Every other input except the test pins is X until the release and is then driven
+    // idle, with data inputs left X. The lookup enable is driven 1, so that lookup_ready rises when the
+    // clear ends.
     integer edges = 0;
 
     always @(posedge clk) begin
         edges <= edges + 1;
         if (edges == RESET_CYCLES - 1) begin
             rst_n <= 1'b1;
-            scan_enable <= 1'b0;
-            test_mode <= 1'b0;
             lookup_valid <= 1'b0;
             lookup_enable <= 1'b1;
             update_valid <= 1'b0;
