@@ -108,6 +108,8 @@ module table_insert_router (
     // The synchronized reset crosses the whole top, so the router takes it a
     // cycle late from a register of its own. insert_ready is held low by the
     // reset beside its pin in the meantime.
+    // The copies beside the partitions have the same input, so this one is kept from being merged with them.
+    (* keep *)
     always @(posedge clk) begin
         reset_local_n <= reset_n;
     end

@@ -29,6 +29,8 @@ module table_learn_queue (
     reg  [1:0]   skid_beat;
     reg  [125:0] skid_data;
     reg  [125:0] beat_data;
+    reg          release_ahead;
+    reg          reset_local_n;
 
     wire [319:0] read_record;
     wire         load;
@@ -38,6 +40,8 @@ module table_learn_queue (
     wire         readable;
     wire         has_record;
     wire         has_two_records;
+    wire [1:0]   beat_next;
+    wire         skid_valid_next;
 
     genvar k;
 
@@ -72,6 +76,13 @@ module table_learn_queue (
     assign read_address = release_record ? head_next : head;
     assign readable = release_record ? has_two_records : has_record;
 
+    // register the release for the count
+    // release_ahead is computed from the next state of the drain, so it equals release_record in every
+    // cycle. The count sits near the filter and the drain near the macros, and the register lets the release
+    // cross between them once instead of the count's low bits making the round trip.
+    assign beat_next = load ? ((beat == 2'd2) ? 2'd0 : beat + 2'd1) : beat;
+    assign skid_valid_next = (out_valid & ~learn_ready) ? (skid_valid | load) : 1'b0;
+
     always @* begin
         case (beat)
             2'd0: beat_data = read_record[125:0];
@@ -80,8 +91,16 @@ module table_learn_queue (
         endcase
     end
 
+    // register the reset beside the drain
+    // The synchronized reset crosses the whole top, so the queue takes it a cycle late from a register of its
+    // own. No record can arrive in that cycle, because the partitions are still clearing their tables.
+    (* keep *)
     always @(posedge clk) begin
-        if (!reset_n) begin
+        reset_local_n <= reset_n;
+    end
+
+    always @(posedge clk) begin
+        if (!reset_local_n) begin
             tail <= 6'd0;
             head <= 6'd0;
             beat <= 2'd0;
@@ -91,8 +110,10 @@ module table_learn_queue (
             read_valid <= 1'b0;
             out_valid <= 1'b0;
             skid_valid <= 1'b0;
+            release_ahead <= 1'b0;
         end else begin
             read_valid <= readable;
+            release_ahead <= readable & ~skid_valid_next & (beat_next == 2'd2);
             if (write_enable) begin
                 tail <= tail + 6'd1;
             end
@@ -100,19 +121,15 @@ module table_learn_queue (
                 head <= head_next;
             end
             if (load) begin
-                beat <= (beat == 2'd2) ? 2'd0 : beat + 2'd1;
+                beat <= beat_next;
             end
-            if (out_valid & ~learn_ready) begin
-                skid_valid <= skid_valid | load;
-            end else begin
-                skid_valid <= 1'b0;
-            end
+            skid_valid <= skid_valid_next;
             if (~out_valid | learn_ready) begin
                 out_valid <= skid_valid | load;
             end
-            count <= count + {6'd0, write_enable} - {6'd0, release_record};
-            below63 <= release_record ? (write_enable ? (count < 7'd63) : (count < 7'd64)) : (write_enable ? (count < 7'd62) : (count < 7'd63));
-            below64 <= release_record ? (write_enable ? (count < 7'd64) : 1'b1) : (write_enable ? (count < 7'd63) : (count < 7'd64));
+            count <= count + {6'd0, write_enable} - {6'd0, release_ahead};
+            below63 <= release_ahead ? (write_enable ? (count < 7'd63) : (count < 7'd64)) : (write_enable ? (count < 7'd62) : (count < 7'd63));
+            below64 <= release_ahead ? (write_enable ? (count < 7'd64) : 1'b1) : (write_enable ? (count < 7'd63) : (count < 7'd64));
         end
     end
 
