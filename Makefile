@@ -6,6 +6,9 @@ include flow/$(LEVEL).mk
 # Routing capacity kept back from M5 and above, where the clock trunks run
 UPPER_ROUTE_ADJUSTMENT ?= 0.1
 
+# Delay chains ahead of early clock leaves, off unless a level asks for them
+CLOCK_LEAF_BALANCE ?= 0
+
 # Stage scripts and outside inputs
 # A level may replace a stage's script and name files from another level that its stages read.
 PINS_SCRIPT ?= flow/pins.tcl
@@ -37,7 +40,7 @@ export PLACED_UTILIZATION_MAX CORE_UTILIZATION BANK_MACRO VERSION_MACRO MACRO_HA
 export DIE_WIDTH DIE_HEIGHT PARTITION_CHANNEL NORTH_STRIP EAST_COLUMN FILTER_MACRO QUEUE_MACRO
 export MIN_ROUTING_LAYER TOP_ROUTING_LAYER CLOCK_TRUNK_LAYERS
 export ROUTE_CORNERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS MACRO_CLOCK_PINS HOLD_MARGIN_PS ROUTE_ADJUSTMENT CLOCK_DELAY_STEP_PS MACRO_CLOCK_LEAD_PS FILL_CELLS BLOCK_GDS \
-	PARTITION_MASTER PARTITION_CLOCK PARTITION_CLOCK_REPORT UPPER_ROUTE_ADJUSTMENT
+	PARTITION_MASTER PARTITION_CLOCK PARTITION_CLOCK_REPORT UPPER_ROUTE_ADJUSTMENT CLOCK_LEAF_BALANCE
 
 SETTINGS := $(foreach name,DESIGN RTL_FILES BLACK_BOXES SDC_FILE CLOCK_PERIOD_PS SYNTH_VT CORNERS PLACE_VT \
 	PLACE_DENSITY CORE_UTILIZATION BANK_MACRO VERSION_MACRO MACRO_HALO PIN_SIDE_HALO PIN_LAYER DIE_WIDTH \
@@ -45,7 +48,7 @@ SETTINGS := $(foreach name,DESIGN RTL_FILES BLACK_BOXES SDC_FILE CLOCK_PERIOD_PS
 	CLOCK_TRUNK_LAYERS,$(name)=$($(name)))
 ROUTE_SETTINGS := $(foreach name,ROUTE_CORNERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS MACRO_CLOCK_PINS HOLD_MARGIN_PS \
 	ROUTE_ADJUSTMENT CLOCK_DELAY_STEP_PS MACRO_CLOCK_LEAD_PS FILL_CELLS BLOCK_GDS PARTITION_MASTER PARTITION_CLOCK \
-	UPPER_ROUTE_ADJUSTMENT,$(name)=$($(name)))
+	UPPER_ROUTE_ADJUSTMENT CLOCK_LEAF_BALANCE,$(name)=$($(name)))
 
 .PHONY: all kit synth scan floorplan macros pins taps pdn global_place resize place stitch cts global_route \
 	detail_route finish gds abstract check_floorplan clean_level FORCE
@@ -161,7 +164,7 @@ $(LEVEL_DIR)/detail_route.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/g
 	$(call run_stage,detail_route,$(OPENROAD) flow/detail_route.tcl)
 
 finish: $(LEVEL_DIR)/finish.done
-$(LEVEL_DIR)/finish.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/detail_route.done $(STAGE_COMMON) $(call hash,flow/finish.tcl)
+$(LEVEL_DIR)/finish.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/detail_route.done $(STAGE_COMMON) $(call hash,flow/finish.tcl flow/extract.tcl)
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
 
 gds: $(LEVEL_DIR)/gds.done
@@ -177,7 +180,7 @@ VIEW_SOURCE := $(if $(filter finish,$(VIEW_STAGE)),6_final,3_3_placed)
 
 abstract: $(ABSTRACT_DIR)/abstract.done
 $(ABSTRACT_DIR)/abstract.done: $(LEVEL_DIR)/$(VIEW_STAGE).done $(STAGE_COMMON) \
-		$(call hash,flow/abstract.tcl $(LEVEL_DIR)/$(VIEW_SOURCE).odb)
+		$(call hash,flow/abstract.tcl flow/extract.tcl $(LEVEL_DIR)/$(VIEW_SOURCE).odb)
 	@mkdir -p $(@D)
 	$(call run_stage,abstract,env VIEW_DIR=$(ABSTRACT_DIR) VIEW_SOURCE=$(VIEW_SOURCE) \
 		VIEW_SDC=constraints/$(LEVEL).func.sdc bash -ec 'for part in lef $(VIEW_CORNERS); do \

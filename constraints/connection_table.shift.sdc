@@ -68,13 +68,20 @@ set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata[*] apb_pready apb_pslv
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # Test, north edge
-set_input_delay {*}$core -max 500 [get_ports {scan_enable test_mode scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_enable test_mode scan_in[*]}]
-set_output_delay {*}$core -max 500 [get_ports scan_out[*]]
-set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
+# Stitching gives the apb_clk flops, the smallest domain, the last chain, so its ports belong to that clock.
+# They are left out of the core clock's list, because OpenSTA cannot replace a delay set with a reference pin.
+set core_scan_in {scan_enable test_mode}
+set core_scan_out {}
+for {set chain 0} {$chain < 39} {incr chain} {
+    lappend core_scan_in scan_in\[$chain\]
+    lappend core_scan_out scan_out\[$chain\]
+}
+set_input_delay {*}$core -max 500 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 500 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 
 # Time the last chain on the APB clock
-# Stitching gives the apb_clk flops, the smallest domain, the last chain, so its ports belong to that clock.
 set_input_delay {*}$apb -max 500 [get_ports {scan_in[39]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[39]}]
 set_output_delay {*}$apb -max 500 [get_ports {scan_out[39]}]

@@ -82,7 +82,12 @@ read_sdc $::env(VIEW_SDC)
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 if {$routed} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    source $::env(FLOW_DIR)/extract.tcl
+    extract_layout $views/${::design}_$part.spef
+
+    # Report the register clock arrivals that the view implies
+    # The top aligns its tree to this report, taken like the view with no driver on the clock port.
+    report_clock_arrivals view_$part
 } else {
     estimate_parasitics -placement
 }

@@ -79,6 +79,41 @@ proc balance_branches {clock} {
     puts "cts: [get_name $clock], $inserted branch delay buffers"
 }
 
+# Delay the early leaves
+# Each register is put under the cell that drives its clock pin, and a chain ahead of that cell brings the
+# cell's registers to within one buffer delay below the latest leaf.
+proc balance_leaves {clock} {
+    set step $::env(CLOCK_DELAY_STEP_PS)
+    set inserted 0
+    for {set pass 0} {$pass < 2} {incr pass} {
+        set leaves [dict create]
+        foreach cell [all_registers -clock $clock -edge_triggered] {
+            set inst [sta::sta_to_db_inst $cell]
+            if {[[$inst getMaster] isBlock]} continue
+            set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            dict lappend leaves [[$driver getInst] getName] \
+                [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        }
+        set means [dict map {leaf values} $leaves { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+        set values [lsort -real [dict values $means]]
+        set latest [lindex $values end]
+        puts [format "cts: pass %d, %d leaves from %.1f to %.1f ps" $pass [llength $values] [lindex $values 0] $latest]
+        set count_pass 0
+        dict for {leaf mean} $means {
+            set count [expr {int(($latest - $mean) / $step)}]
+            if {!$count} continue
+            set input [expr {[string match ICG* [[[[ord::get_db_block] findInst $leaf] getMaster] getName]] ? "CLK" : "A"}]
+            delay_pin $leaf/$input $count clkleaf_${pass}_$leaf
+            incr count_pass $count
+        }
+        estimate_parasitics -placement
+        incr inserted $count_pass
+        if {!$count_pass} break
+    }
+    puts "cts: [get_name $clock], $inserted leaf delay buffers"
+}
+
 # Move a block's clock pin up its branch
 # The pin moves one buffer at a time while the buffer's input is clocked no earlier than the target.
 proc hoist_clock_pin {iterm target} {
@@ -121,6 +156,16 @@ proc clock_macros_early {clock} {
     set target [expr {$mean - $::env(MACRO_CLOCK_LEAD_PS) - 0.5 * $::env(CLOCK_DELAY_STEP_PS)}]
     foreach iterm [block_clock_pins [lsort -unique $masters]] {
         set arrival [hoist_clock_pin $iterm $target]
+
+        # Delay a pin that is still early
+        # On a balanced tree the macros' own branch can be clocked well ahead of every register.
+        set count [expr {int(($target - $arrival) / $::env(CLOCK_DELAY_STEP_PS))}]
+        if {$count > 0} {
+            set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            delay_pin $pin_name $count clkmacro_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]
+            estimate_parasitics -placement
+            set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+        }
         puts [format "cts: %s clocked at %.1f ps on %s, registers at %.1f ps" [[$iterm getInst] getName] \
             $arrival [[$iterm getNet] getName] $mean]
     }

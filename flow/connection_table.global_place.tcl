@@ -10,7 +10,7 @@ check_constraints
 
 # Pin the east handshake flops beside their pins
 # insert_ready and learn_valid are each a register gated by the east reset synchronizer, with most of the
-# output budget taken outside, and insert_valid arrives late at the ready and input flops. Left to the
+# output budget taken outside, and insert_valid and learn_ready arrive late at the flops behind them. Left to the
 # placer, these flops and gates landed beside the router's credit logic, up to 380 um from the pins, so they
 # are fixed in the rows just inside the pins first.
 set site [dbu 0.054]
@@ -49,17 +49,26 @@ proc cone {net depth direction} {
     return [lsort -unique $found]
 }
 
-set gates {}
-foreach flop {router.insert_ready$* router.pin_valid$*} {
-    foreach inst [$block getInsts] {
-        if {![string match $flop [$inst getName]]} continue
-        set backward [cone [[$inst findITerm D] getNet] 4 backward]
-        foreach gate [cone [[$block findBTerm insert_valid] getNet] 4 forward] {
-            if {$gate in $backward && $gate ni $gates} { lappend gates $gate }
+set gated {}
+foreach {port flops} {
+    insert_valid {router.insert_ready$* router.pin_valid$*}
+    learn_ready {queue.learn_valid$* queue.release_ahead$*}
+} {
+    set gates {}
+    foreach flop $flops {
+        foreach inst [$block getInsts] {
+            if {![string match $flop [$inst getName]]} continue
+            set backward [cone [[$inst findITerm D] getNet] 4 backward]
+            foreach gate [cone [[$block findBTerm $port] getNet] 4 forward] {
+                if {$gate in $backward && $gate ni $gates} { lappend gates $gate }
+            }
         }
     }
+    puts "global_place: [llength $gates] gates between $port and its flops"
+    foreach gate $gates {
+        lappend gated $port [$gate getName]
+    }
 }
-puts "global_place: [llength $gates] gates between insert_valid and the ready and input flops"
 
 foreach {port pattern} [concat {
     insert_ready router.insert_ready$*
@@ -67,7 +76,8 @@ foreach {port pattern} [concat {
     insert_ready router.reset_local_n$*
     insert_ready east_reset_sync.stages*
     learn_valid queue.learn_valid$*
-} [concat {*}[lmap gate $gates { list insert_valid [$gate getName] }]]] {
+    learn_valid queue.release_ahead$*
+} $gated] {
     set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     foreach inst [$block getInsts] {

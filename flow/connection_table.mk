@@ -47,7 +47,7 @@ PICTURE_SCRIPT := flow/connection_table.picture.tcl
 
 # clock tree and routing
 # The partitions' clock pins are moved ahead of the top's registers by the partition's own insertion delay,
-# which its final clock report gives.
+# which the report beside its slow view gives.
 ROUTE_CORNERS := SS FF
 CLOCK_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
 CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -55,10 +55,13 @@ MACRO_CLOCK_PINS := clk rclk wclk
 HOLD_MARGIN_PS := 10
 ROUTE_ADJUSTMENT := 0.25
 CLOCK_DELAY_STEP_PS := 24
+# The top's registers lie across the whole die, and the tree reached them from 555 to 898 ps, so every leaf
+# buffer is delayed to the latest.
+CLOCK_LEAF_BALANCE := 1
 MACRO_CLOCK_LEAD_PS := 50
 PARTITION_MASTER := lookup_pipe
 PARTITION_CLOCK := core_clk
-PARTITION_CLOCK_REPORT := build/lookup_pipe/reports/finish_clock.txt
+PARTITION_CLOCK_REPORT := build/lookup_pipe/reports/view_SS_clock.txt
 BLOCK_GDS := build/lookup_pipe/6_final.gds
 FILL_CELLS := DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R \
 	FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

@@ -36,6 +36,13 @@ foreach clock [all_clocks] {
     balance_branches $clock
 }
 
+# Balance the leaves of each clock
+if {$::env(CLOCK_LEAF_BALANCE)} {
+    foreach clock [all_clocks] {
+        balance_leaves $clock
+    }
+}
+
 # Clock the hardened blocks ahead of the registers by their own insertion delay
 if {$::env(PARTITION_MASTER) ne ""} {
     align_partitions [get_clocks $::env(PARTITION_CLOCK)] $partition_pins

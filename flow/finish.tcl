@@ -26,11 +26,8 @@ write_def $::level_dir/6_final.def
 write_verilog -remove_cells $fillers $::level_dir/6_final.v
 
 # Report timing on extracted parasitics
-# The parasitics are written and read back, so that every corner loaded gets them. Extracted straight into a
-# session with two corners, the fast corner read hold 80 ps worse than signoff does.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::level_dir/6_final.spef
-read_spef $::level_dir/6_final.spef
+source $::env(FLOW_DIR)/extract.tcl
+extract_layout $::level_dir/6_final.spef
 report_stage_timing finish
 report_hold finish
 report_clock_arrivals finish
