@@ -189,23 +189,26 @@ proc align_partitions {clock pins} {
     set step $::env(CLOCK_DELAY_STEP_PS)
     set buffer [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)]
 
-    # Find the root buffer of the top's tree
-    # It is the first clkbuf_0 cell found downstream of the net that the blocks were on, past any repeater
-    # that an earlier repair put on the port's wire.
+    # Find the root buffers of the top's trees
+    # The tree builder gives the memories and the registers a tree each, whose roots are the clkbuf cells
+    # found downstream of the net that the blocks were on, past any repeater or delay buffer on the port's wire.
     set nets [list [lindex [lindex $pins 0] 1]]
-    set root ""
-    while {$root eq "" && [llength $nets]} {
+    set roots {}
+    while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[string match clkbuf_0_* [$inst getName]]} { set root $inst; break }
-            if {[string match BUF* [[$inst getMaster] getName]]} { lappend nets [[$inst findITerm Y] getNet] }
+            if {[string match clkbuf_* [$inst getName]]} {
+                lappend roots $inst
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
         }
     }
-    if {$root eq ""} { error "cts: no root buffer below [[lindex [lindex $pins 0] 1] getName]" }
-    puts "cts: root buffer of the top's tree is [$root getName]"
+    if {![llength $roots]} { error "cts: no root buffer below [[lindex [lindex $pins 0] 1] getName]" }
+    puts "cts: root buffers of the top's trees are [lmap root $roots { $root getName }]"
 
     # Feed each block from the clock port
     set feeds {}
@@ -236,9 +239,11 @@ proc align_partitions {clock pins} {
         set mean [register_mean $clock]
         set count [expr {int(($needed - $mean) / $step)}]
         if {$count <= 0} break
-        delay_pin [$root getName]/A $count clkdelay_${pass}_registers
+        foreach root $roots {
+            delay_pin [$root getName]/A $count clkdelay_${pass}_[$root getName]
+        }
         estimate_parasitics -placement
-        puts [format "cts: registers at %.1f ps, %d buffers ahead of the top's tree" $mean $count]
+        puts [format "cts: registers at %.1f ps, %d buffers ahead of each of the top's trees" $mean $count]
     }
 
     # Delay the early blocks

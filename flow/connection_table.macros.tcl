@@ -59,7 +59,9 @@ foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
 puts "macros: [expr {[llength $partitions] - 1}] channels kept free of cells"
 
 # Place the filter macros in the middle of the north strip
-# They straddle the channel between pipes 1 and 2, pins facing the decision logic between the two halves.
+# They straddle the channel between pipes 1 and 2, and every macro faces a channel of its own with the pins
+# that stand on its one pin edge. With the macros back to front at the pin-side halo, four of the six faced
+# the next macro's back across 2.16 um, and global routing overflowed there on M2 and M4.
 set filter_master [$db findMaster $::env(FILTER_MACRO)]
 set filter_width [um [$filter_master getWidth]]
 set filter_y [expr {($strip_ly + $core_uy - [um [$filter_master getHeight]]) / 2.0}]
@@ -67,14 +69,15 @@ set pipe1 [[lindex $partitions 1] getBBox]
 set pipe2 [[lindex $partitions 2] getBBox]
 set centre [expr {([um [$pipe1 xMax]] + [um [$pipe2 xMin]]) / 2.0}]
 set logic_gap 12.0
+set pitch [expr {$filter_width + $::env(FILTER_CHANNEL)}]
 set half [expr {[llength $filters] / 2}]
 set index 0
 foreach filter $filters {
     if {$index < $half} {
-        set x [expr {$centre - $logic_gap / 2.0 - ($half - $index) * ($filter_width + $::env(PIN_SIDE_HALO))}]
+        set x [expr {$centre - $logic_gap / 2.0 - $filter_width - ($half - 1 - $index) * $pitch}]
         place_with_halo $filter $x $filter_y MY
     } else {
-        set x [expr {$centre + $logic_gap / 2.0 + ($index - $half) * ($filter_width + $::env(PIN_SIDE_HALO)) + $::env(PIN_SIDE_HALO)}]
+        set x [expr {$centre + $logic_gap / 2.0 + ($index - $half) * $pitch}]
         place_with_halo $filter $x $filter_y R0
     }
     incr index

@@ -27,6 +27,7 @@ MACRO_HALO := 1.08
 PIN_SIDE_HALO := 2.16
 PIN_LAYER := M5
 FILTER_MACRO := fakeregfile_128x64
+FILTER_CHANNEL := 10
 QUEUE_MACRO := fakeregfile_64x64
 
 # pins and power

@@ -115,12 +115,35 @@ spread $names west $strip_ly [expr {$die_uy - $clearance}]
 puts "pins: [llength $names] pins on the west edge"
 incr placed [llength $names]
 
+# Place each partition's scan pins above the partition's own
+# Chains 8p to 8p+7 run through pipe p. From the north centre, the scan outputs of pipes 0 and 3 crossed
+# 340 um of the strip, 260 ps at SS.
+set above {}
+foreach {pipe partition} $partitions {
+    foreach port {scan_in scan_out} {
+        for {set chain 0} {$chain < 8} {incr chain} {
+            set name "$port\[[expr {8 * $pipe + $chain}]\]"
+            set iterm [$partition findITerm "$port\[$chain\]"]
+            if {$iterm eq "NULL"} { error "pins: partition [$partition getName] has no pin $port\[$chain\]" }
+            set box [$iterm getBBox]
+            put_pin $name north [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+            lappend above $name
+        }
+    }
+}
+puts "pins: [llength $above] scan pins above their partitions"
+incr placed [llength $above]
+
 # Place the clock, reset and test pins at the north centre
 # The ports before clk go west of it and the rest east of it, each within a span of the centre.
 set centre [on_track [expr {($die_lx + $die_ux) / 2.0}]]
 set span 25.0
 set names {}
-foreach port $pin_order($::design,north) { lappend names {*}[port_bits $port] }
+foreach port $pin_order($::design,north) {
+    foreach name [port_bits $port] {
+        if {$name ni $above} { lappend names $name }
+    }
+}
 set clock [lsearch -exact $names clk]
 if {$clock < 0} { error "pins: no clk in the north pin order" }
 spread [lrange $names 0 [expr {$clock - 1}]] north [expr {$centre - $span}] [expr {$centre - 1.0}]

@@ -66,6 +66,10 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20
 # The platform bars every xp67 size, which takes the HB delay cells away from hold repair, so scan paths between
 # clock branches would need thousands of plain buffers.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+# Repair hold where setup allows first
+# Repaired at once with setup violations allowed, the top's learn_ready input took two HB4 cells on the net
+# that all the queue's output flops share, and their setup missed by 300 ps.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent 40
 set_padding
 detailed_placement
