@@ -19,6 +19,8 @@ module table_learn_queue (
     reg  [5:0]   head;
     reg  [1:0]   beat;
     reg  [6:0]   count;
+    reg  [6:0]   count_up;
+    reg  [6:0]   count_down;
     reg          below63;
     reg          below64;
     reg          read_valid;
@@ -42,6 +44,8 @@ module table_learn_queue (
     wire         has_two_records;
     wire [1:0]   beat_next;
     wire         skid_valid_next;
+    wire [6:0]   count_up_next;
+    wire [6:0]   count_down_next;
 
     genvar k;
 
@@ -83,6 +87,12 @@ module table_learn_queue (
     assign beat_next = load ? ((beat == 2'd2) ? 2'd0 : beat + 2'd1) : beat;
     assign skid_valid_next = (out_valid & ~learn_ready) ? (skid_valid | load) : 1'b0;
 
+    // keep the count's neighbours ready
+    // count_up and count_down hold count + 1 and count - 1, so the release, which arrives from the drain
+    // across the strip, only selects among registers at the end of the count's path.
+    assign count_up_next = count_up + 7'd1;
+    assign count_down_next = count_down - 7'd1;
+
     always @* begin
         case (beat)
             2'd0: beat_data = read_record[125:0];
@@ -105,6 +115,8 @@ module table_learn_queue (
             head <= 6'd0;
             beat <= 2'd0;
             count <= 7'd0;
+            count_up <= 7'd1;
+            count_down <= 7'h7F;
             below63 <= 1'b1;
             below64 <= 1'b1;
             read_valid <= 1'b0;
@@ -127,7 +139,9 @@ module table_learn_queue (
             if (~out_valid | learn_ready) begin
                 out_valid <= skid_valid | load;
             end
-            count <= count + {6'd0, write_enable} - {6'd0, release_ahead};
+            count <= release_ahead ? (write_enable ? count : count_down) : (write_enable ? count_up : count);
+            count_up <= release_ahead ? (write_enable ? count_up : count) : (write_enable ? count_up_next : count_up);
+            count_down <= release_ahead ? (write_enable ? count_down : count_down_next) : (write_enable ? count : count_down);
             below63 <= release_ahead ? (write_enable ? (count < 7'd63) : (count < 7'd64)) : (write_enable ? (count < 7'd62) : (count < 7'd63));
             below64 <= release_ahead ? (write_enable ? (count < 7'd64) : 1'b1) : (write_enable ? (count < 7'd63) : (count < 7'd64));
         end
