@@ -94,9 +94,13 @@ First review
      - serious
      - Arbiter and filter in the middle of the strip, widest cut about 1,150
        wires, strip about 75 um, to be confirmed from the congestion map.
-     - Run T3: the widest cut (x = 308.9 um) carries 1,497 wires, 36.7% of
-       the free tracks (M2 17.4%, M4 46.6%, M6 57.1%), with no overflow. That
-       is more wires than the 1,150 planned.
+     - Run T3: the widest cut (x = 308.9 um, between the filter macros)
+       carries 1,497 wires, 36.7% of the free tracks (M2 17.4%, M4 46.6%, M6
+       57.1%), with no overflow. That is more wires than the 1,150 planned.
+       After the tree, runs T7 and T10 routed globally with 22,947 and 18,701
+       overflows after three rounds, almost all horizontal where the 33.6 um
+       filter macros halve the strip's height. The strip is 95 um from run
+       T12 on.
    * - R11
      - The filter loop came to 900 to 940 ps at SS with the writes inside it.
      - serious

@@ -384,13 +384,17 @@ Floorplan
 Top
 ~~~
 
-The die is about 690 x 285 um. The four partitions sit in a row along the
+The die is about 690 x 305 um. The four partitions sit in a row along the
 south edge, pipe 0 in the west, with 10 um plain channels between them, their
 south pins straight above the top's lookup and result pins. Over a partition
 the top routes only on M7, so no east-west wire crosses one. A strip of about
-75 um along the north carries the east-west buses on M4 and M6, with the
+95 um along the north carries the east-west buses on M2, M4 and M6, with the
 arbiter and filter macros in its middle above the channel between pipes 1 and
-2. The east column, about 50 um wide, holds the learn queue and the learn and
+2. Each filter macro faces a 10 um channel with its pin edge. The filter
+macros are 33.6 um tall, so where they stand the strip keeps only what lies above
+and below them for the buses. With a 75 um strip, global routing of the top
+overflowed there (18,701 overflows after three rounds, almost all horizontal
+at the filter macros), so the strip is 95 um. The east column, about 50 um wide, holds the learn queue and the learn and
 insert logic beside their pins at the east end of the south edge. The APB block
 is at the west end of the strip. The clock enters at the north edge centre.
 Partition origins are multiples of 0.144 um in x and 0.96 um in y, so the

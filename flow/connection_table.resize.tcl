@@ -22,6 +22,14 @@ repair_timing -setup -setup_margin 0 -max_passes 20 -repair_tns 100
 # default reach, so it is moved out here.
 set_padding
 detailed_placement -max_displacement {3000 600}
+
+# Put back the repeaters of long wires
+# Timing repair takes repeaters off as one of its moves. In run T12 it left an INVx13 driving 600 um to
+# pipe0's update_valid (2,093 ps of slew, -202.2 ps), and repair_design saw no slew limit at the partition's
+# pin, so wires are repaired by length here.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 200
+detailed_placement -max_displacement {3000 600}
 estimate_parasitics -placement
 report_stage_timing resize
 
