@@ -84,6 +84,78 @@ proc balance_branches {clock} {
     puts "cts: [get_name $clock], $inserted branch delay buffers"
 }
 
+# Delay the early leaves
+# Each register is put under the cell that drives its clock pin, and a chain ahead of that cell brings the
+# cell's registers to within one buffer delay below the latest leaf.
+proc balance_leaves {clock} {
+    set step $::env(CLOCK_DELAY_STEP_PS)
+    set inserted 0
+    for {set pass 0} {$pass < 2} {incr pass} {
+        set leaves [dict create]
+        foreach cell [all_registers -clock $clock -edge_triggered] {
+            set inst [sta::sta_to_db_inst $cell]
+            if {[[$inst getMaster] isBlock]} continue
+            set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            dict lappend leaves [[$driver getInst] getName] \
+                [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        }
+        set means [dict map {leaf values} $leaves { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+        set values [lsort -real [dict values $means]]
+        set latest [lindex $values end]
+        puts [format "cts: pass %d, %d leaves from %.1f to %.1f ps" $pass [llength $values] [lindex $values 0] $latest]
+        set count_pass 0
+        dict for {leaf mean} $means {
+            set count [expr {int(($latest - $mean) / $step)}]
+            if {!$count} continue
+            set input [expr {[string match ICG* [[[[ord::get_db_block] findInst $leaf] getMaster] getName]] ? "CLK" : "A"}]
+            delay_pin $leaf/$input $count clkleaf_${pass}_$leaf
+            incr count_pass $count
+        }
+        estimate_parasitics -placement
+        incr inserted $count_pass
+        if {!$count_pass} break
+    }
+    puts "cts: [get_name $clock], $inserted leaf delay buffers"
+}
+
+# Connect clock pins to the nearest leaf buffer that no clock gate feeds
+proc attach_to_leaves {iterms} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]} continue
+        set net [[$inst findITerm A] getNet]
+        set gated 0
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set master [[$driver getInst] getMaster]
+            if {[string match ICG* [$master getName]]} { set gated 1; break }
+            set input [[$driver getInst] findITerm A]
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
+        if {!$gated} { lappend leaves $inst }
+    }
+    if {![llength $leaves]} { error "cts: no ungated leaf buffer to hang the memories on" }
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set best ""
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        $iterm connect [[$best findITerm Y] getNet]
+        puts [format "cts: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+            [$best getName] [um $best_distance]]
+    }
+    estimate_parasitics -placement
+}
+
 # Move a block's clock pin up its branch
 # The pin moves one buffer at a time while the buffer's input is clocked no earlier than the target.
 proc hoist_clock_pin {iterm target} {
@@ -126,6 +198,16 @@ proc clock_macros_early {clock} {
     set target [expr {$mean - $::env(MACRO_CLOCK_LEAD_PS) - 0.5 * $::env(CLOCK_DELAY_STEP_PS)}]
     foreach iterm [block_clock_pins [lsort -unique $masters]] {
         set arrival [hoist_clock_pin $iterm $target]
+
+        # Delay a pin that is still early
+        # On a balanced tree the macros' own branch can be clocked well ahead of every register.
+        set count [expr {int(($target - $arrival) / $::env(CLOCK_DELAY_STEP_PS))}]
+        if {$count > 0} {
+            set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            delay_pin $pin_name $count clkmacro_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]
+            estimate_parasitics -placement
+            set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+        }
         puts [format "cts: %s clocked at %.1f ps on %s, registers at %.1f ps" [[$iterm getInst] getName] \
             $arrival [[$iterm getNet] getName] $mean]
     }
@@ -149,23 +231,26 @@ proc align_partitions {clock pins} {
     set step $::env(CLOCK_DELAY_STEP_PS)
     set buffer [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)]
 
-    # Find the root buffer of the top's tree
-    # It is the first clkbuf_0 cell found downstream of the net that the blocks were on, past any repeater
-    # that an earlier repair put on the port's wire.
+    # Find the root buffers of the top's trees
+    # The tree builder gives the memories and the registers a tree each, whose roots are the clkbuf cells
+    # found downstream of the net that the blocks were on, past any repeater or delay buffer on the port's wire.
     set nets [list [lindex [lindex $pins 0] 1]]
-    set root ""
-    while {$root eq "" && [llength $nets]} {
+    set roots {}
+    while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[string match clkbuf_0_* [$inst getName]]} { set root $inst; break }
-            if {[string match BUF* [[$inst getMaster] getName]]} { lappend nets [[$inst findITerm Y] getNet] }
+            if {[string match clkbuf_* [$inst getName]]} {
+                lappend roots $inst
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
         }
     }
-    if {$root eq ""} { error "cts: no root buffer below [[lindex [lindex $pins 0] 1] getName]" }
-    puts "cts: root buffer of the top's tree is [$root getName]"
+    if {![llength $roots]} { error "cts: no root buffer below [[lindex [lindex $pins 0] 1] getName]" }
+    puts "cts: root buffers of the top's trees are [lmap root $roots { $root getName }]"
 
     # Feed each block from the clock port
     set feeds {}
@@ -196,9 +281,11 @@ proc align_partitions {clock pins} {
         set mean [register_mean $clock]
         set count [expr {int(($needed - $mean) / $step)}]
         if {$count <= 0} break
-        delay_pin [$root getName]/A $count clkdelay_${pass}_registers
+        foreach root $roots {
+            delay_pin [$root getName]/A $count clkdelay_${pass}_[$root getName]
+        }
         estimate_parasitics -placement
-        puts [format "cts: registers at %.1f ps, %d buffers ahead of the top's tree" $mean $count]
+        puts [format "cts: registers at %.1f ps, %d buffers ahead of each of the top's trees" $mean $count]
     }
 
     # Delay the early blocks
@@ -565,13 +652,4 @@ proc band_port_registers {clock band skip} {
         estimate_parasitics $::clock_parasitics
         puts "cts: pass $pass, $added buffers ahead of early port registers"
     }
-}
-
-# Repair hold without taking setup from the port paths
-# Repaired free of setup, hold delay landed where an input's late loads share a net with its setup-critical
-# ones, and run P3 lost 95 ps of setup from update_valid and rst_n to lookup_ready. A first repair therefore
-# places delay only where setup allows, and a second one, free of setup, takes what is left.
-proc repair_hold_past_ports {margin} {
-    repair_timing -hold -hold_margin $margin -max_buffer_percent 40
-    repair_timing -hold -hold_margin $margin -allow_setup_violations -max_buffer_percent 40
 }

@@ -20,6 +20,25 @@ if {$::env(PARTITION_MASTER) ne ""} {
     puts "cts: [llength $partition_pins] partition clock pins taken off the tree"
 }
 
+# Take the memories off the clock at a top
+# The tree builder gives macros a tree of their own, split from the registers' at the root, and the clock
+# gates landed on it. A register pair across the two trees then shared no clock path, and with 5% derate on
+# about 650 ps each, hold repair added thousands of cells in the strip (run T10). The memories are hung on
+# the register tree's leaves once it is built.
+set memory_pins {}
+if {$::env(PARTITION_MASTER) ne ""} {
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [$master getName] eq $::env(PARTITION_MASTER)} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ni $::env(MACRO_CLOCK_PINS) || [$iterm getNet] eq "NULL"} continue
+            lappend memory_pins $iterm
+            $iterm disconnect
+        }
+    }
+    puts "cts: [llength $memory_pins] memory clock pins taken off the tree"
+}
+
 # Build the tree
 # Clock wires are estimated on the lower trunk layer, which the global router gives every net above the leaves.
 set_wire_rc -clock -layer [lindex $::env(CLOCK_TRUNK_LAYERS) 0]
@@ -30,6 +49,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/clock.tcl
+
+# Hang the memories on the nearest ungated leaves
+if {[llength $memory_pins]} {
+    attach_to_leaves $memory_pins
+}
 
 # Legalize the tree before adjusting it
 # The builder leaves buffers on the macros, and moving them to rows later shifted the register tree by 33 ps
@@ -53,6 +77,13 @@ if {[has_setting CLOCK_DELAY_CELL]} {
 # Balance the gated branches of each clock
 foreach clock [all_clocks] {
     balance_branches $clock
+}
+
+# Balance the leaves of each clock
+if {$::env(CLOCK_LEAF_BALANCE)} {
+    foreach clock [all_clocks] {
+        balance_leaves $clock
+    }
 }
 
 # Clock the hardened blocks ahead of the registers by their own insertion delay
@@ -90,11 +121,12 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20
 # The platform bars every xp67 size, which takes the HB delay cells away from hold repair, so scan paths between
 # clock branches would need thousands of plain buffers.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-if {[has_setting HOLD_PAST_PORTS]} {
-    repair_hold_past_ports $::env(HOLD_MARGIN_PS)
-} else {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent 40
-}
+# Repair hold where setup allows first
+# Repaired at once with setup violations allowed, hold delay landed on input nets that late loads share with
+# setup-critical ones: the partition lost 95 ps from update_valid and rst_n to lookup_ready (run P3), and the
+# top's queue output flops 300 ps from learn_ready (run T10).
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent 40
 set_padding
 detailed_placement
 check_placement -verbose
