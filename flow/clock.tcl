@@ -119,43 +119,6 @@ proc balance_leaves {clock} {
     puts "cts: [get_name $clock], $inserted leaf delay buffers"
 }
 
-# Connect clock pins to the nearest leaf buffer that no clock gate feeds
-proc attach_to_leaves {iterms} {
-    set leaves {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match clkbuf_leaf_* [$inst getName]]} continue
-        set net [[$inst findITerm A] getNet]
-        set gated 0
-        while {$net ne "NULL"} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} break
-            set master [[$driver getInst] getMaster]
-            if {[string match ICG* [$master getName]]} { set gated 1; break }
-            set input [[$driver getInst] findITerm A]
-            if {$input eq "NULL"} break
-            set net [$input getNet]
-        }
-        if {!$gated} { lappend leaves $inst }
-    }
-    if {![llength $leaves]} { error "cts: no ungated leaf buffer to hang the memories on" }
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found x y
-        set best ""
-        foreach leaf $leaves {
-            lassign [$leaf getLocation] leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $leaf
-                set best_distance $distance
-            }
-        }
-        $iterm connect [[$best findITerm Y] getNet]
-        puts [format "cts: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-            [$best getName] [um $best_distance]]
-    }
-    estimate_parasitics -placement
-}
-
 # Move a block's clock pin up its branch
 # The pin moves one buffer at a time while the buffer's input is clocked no earlier than the target.
 proc hoist_clock_pin {iterm target} {

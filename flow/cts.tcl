@@ -20,25 +20,6 @@ if {$::env(PARTITION_MASTER) ne ""} {
     puts "cts: [llength $partition_pins] partition clock pins taken off the tree"
 }
 
-# Take the memories off the clock at a top
-# The tree builder gives macros a tree of their own, split from the registers' at the root, and the clock
-# gates landed on it. A register pair across the two trees then shared no clock path, and with 5% derate on
-# about 650 ps each, hold repair added thousands of cells in the strip (run T10). The memories are hung on
-# the register tree's leaves once it is built.
-set memory_pins {}
-if {$::env(PARTITION_MASTER) ne ""} {
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isBlock] || [$master getName] eq $::env(PARTITION_MASTER)} continue
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getName] ni $::env(MACRO_CLOCK_PINS) || [$iterm getNet] eq "NULL"} continue
-            lappend memory_pins $iterm
-            $iterm disconnect
-        }
-    }
-    puts "cts: [llength $memory_pins] memory clock pins taken off the tree"
-}
-
 # Build the tree
 # Clock wires are estimated on the lower trunk layer, which the global router gives every net above the leaves.
 set_wire_rc -clock -layer [lindex $::env(CLOCK_TRUNK_LAYERS) 0]
@@ -49,11 +30,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/clock.tcl
-
-# Hang the memories on the nearest ungated leaves
-if {[llength $memory_pins]} {
-    attach_to_leaves $memory_pins
-}
 
 # Legalize the tree before adjusting it
 # The builder leaves buffers on the macros, and moving them to rows later shifted the register tree by 33 ps
