@@ -98,6 +98,50 @@ and routing overflow are given once the run reaches the stage that makes them.
      - not run
      - 41,735 instances with taps
      - 5,306
+   * - T5
+     - connection_table
+     - c138d13 draft (release kept as a net), flow of fa9e282 with leaf balancing
+     - detailed placement
+     - -298.1
+     - -1,790
+     - not run
+     - not run
+     - not run
+     - 36,913 instances with taps
+     - 4,687
+   * - T6
+     - connection_table
+     - c138d13, flow of 64311dd without the learn_ready pinning
+     - detailed placement
+     - -251.6
+     - -272
+     - not run
+     - not run
+     - not run
+     - 36,939 instances with taps
+     - 4,696
+   * - T7
+     - connection_table
+     - 64311dd
+     - clock tree and repair; global route stopped
+     - -236.9 (placement -132.7)
+     - -38,447
+     - -40.0
+     - 22,947 after 3 rounds (probe)
+     - not run
+     - 46,139 instances with taps
+     - 5,708
+   * - T8
+     - connection_table
+     - 64311dd with scan pins, router flops fixed, all tree roots delayed
+     - clock tree and repair; stopped
+     - -338.3 (placement -146.2)
+     - -72,426
+     - -41.6 at SS
+     - not run
+     - not run
+     - 48,039 instances with taps
+     - 5,839
 
 Records
 -------
@@ -110,3 +154,5 @@ Records
   GDS, and its first full signoff.
 * :doc:`connection_table-route` (T3, T4): the top's placement with the east
   handshake pinned, and its clock tree.
+* :doc:`connection_table-closure` (T5 to T11): the top's placement closure,
+  the partition views' extraction, the top's clock tree and its first route.
