@@ -32,6 +32,21 @@ the release in every cycle, and the count paths left the report from T7 on.
 In T6 that register was placed beside the count, 500 um from ``learn_ready``,
 so it is fixed beside the east pins with the other flops behind that input.
 
+Run T14 meets the placement goal: after detailed placement, setup at SS is
++0.4 ps with no failing endpoint (+0.2 ps after stitching), 39,180 instances
+with taps, and ``make check_floorplan`` passes its 21 checks on it. Two changes
+took T11's -69.4 ps there. The count keeps ``count + 1`` and ``count - 1`` in
+registers, so the release only selects among them at the end of the path.
+Timing repair had also taken the repeaters off ``pipe0``'s ``update_valid``
+wire and left an INVx13 driving 600 um at 2,093 ps of slew (T12, -202.2 ps, the
+one failing endpoint), which ``repair_design`` did not see because the
+partition's pin has no slew limit. The resize stage now repairs wires by
+length (200 um) after timing repair::
+
+    stage place
+    setup WNS 0.4 ps, TNS 0.0 ps
+    cells 39180, cell area 4715.5 um2, macro area 127833.6 um2, utilization 63.2%
+
 From T7 the worst paths were the partitions' scan outputs, which crossed
 340 um of the strip to the scan ports at the north centre. The scan ports of
 chains 8p to 8p+7 now stand above pipe p's own scan pins. Fixing the router's
@@ -79,6 +94,20 @@ Three faults showed:
   register, so hold repair put two HB4 cells (250 ps) on the input net that
   every queue output flop shares, and setup then missed by 303 ps.
 
+In T10 the memories were still on their own tree, with the clock gates, and
+the registers' tree was delayed with it. After repair setup was -229.3 ps, all
+on ``learn_ready`` to the queue's output and skid flops, and hold -36.9 ps
+(TNS -10.8 ns). Register clock arrivals (late, at SS) ran from 815 to 972 ps
+with a mean of 889 ps, and the queue's output flops were captured about 130 ps
+ahead of the reference register of the input budget.
+
+Run T13 took the memories off the clock before the tree and hung each on its
+nearest ungated leaf buffer. Several landed on one leaf
+(``clkbuf_leaf_172_clk_regs``, 29 pins, 232 fF, 365 ps of slew), hold repair
+then put ten HB4 cells on a queue address path, and setup was -622.9 ps. Hold
+after repair did improve to -21.1 ps (TNS -4.0 ns). The change was taken back,
+because the memories need a buffer of their own at each leaf first.
+
 Global routing
 --------------
 
@@ -89,3 +118,35 @@ filter macros, and in the channel between pipes 1 and 2. Each filter macro
 has all its pins on one edge, and four of the six faced the next macro's back
 across the 2.16 um pin-side halo. Run T10 gives each filter macro a 10 um
 channel in front of its pins.
+
+After the tree of T10, with the filter macros facing their channels, three
+rounds still left 18,701 overflows (10,180 on M2, 4,037 on M4, 3,133 on M6).
+Taking the clock layer restriction off every clock net left 17,272, so the
+trunk layers are not the cause. At placement the same designs route globally
+with no overflow, so the overflow comes with the cells that the tree and its
+repair add in the strip (T10: 37,944 instances placed, 48,435 after the tree).
+The filter macros are 33.6 um tall and stand in the middle of the strip, which
+left about 40 um above and below them for the buses there. From T12 the strip
+is 95 um. At placement (T14) its widest cut holds 1,384 wires, 26.8% of the
+free tracks, with no overflow::
+
+    north strip: y 217.92 to 313.74 um, 95.82 um tall
+    widest cut: x 304.9 um, 1384 wires on horizontal layers
+    overflowed global-route cells: 0 in the strip, 0 in the die
+
+The tree of T12 (95 um strip, stage stopped after saving its database) routed
+globally with 2,747 overflows after the same three rounds (M6 1,199, M7 750,
+M2 495), against 18,701 for T10 on the 75 um strip. What is left lies at the
+filter macros and over pipe 3, where only M7 is free. The flow's own global
+route, with its 100 rounds, was not run on it.
+
+Not run
+-------
+
+No run has routed the top globally after a tree on the 95 um strip, or
+detailed-routed it, so the top has no GDS and no full signoff. T12's clock tree
+stage saved its database and then stopped on its script, which had been edited
+during the run. T13 and T14 were stopped after the T13 result. The top's clock
+latency (about 890 ps) is the next work: with 5% derate, the separate memory
+and register trees and the leaf chains cost about 80 ps on paths between
+branches.

@@ -142,6 +142,72 @@ and routing overflow are given once the run reaches the stage that makes them.
      - not run
      - 48,039 instances with taps
      - 5,839
+   * - T10
+     - connection_table
+     - b8e63ad (RTL of c138d13)
+     - clock tree and repair; global route stopped in its overflow rounds
+     - -229.3 (placement -79.9)
+     - -48,351
+     - -36.9
+     - 18,701 after 3 rounds (probe)
+     - not run
+     - 48,435 instances with taps
+     - 5,852
+   * - T11
+     - connection_table
+     - cf08b2e RTL, flow of b8e63ad
+     - detailed placement
+     - -69.4
+     - -2,163
+     - not run
+     - 0 (global route estimate)
+     - not run
+     - 38,093 instances with taps
+     - 4,717
+   * - T12
+     - connection_table
+     - cf08b2e with the 95 um strip
+     - clock tree and repair (stage stopped after saving)
+     - -397.7 (placement -202.2)
+     - -45,521
+     - -3.7
+     - 0 at placement (estimate)
+     - not run
+     - 47,193 instances with taps
+     - 5,567
+   * - T13
+     - connection_table
+     - T12 with the memories hung on register leaves
+     - clock tree and repair; stopped
+     - -622.9
+     - -67,582
+     - -21.1
+     - not run
+     - not run
+     - 49,552 instances with taps
+     - 5,816
+   * - T14
+     - connection_table
+     - 8b22ba4
+     - detailed placement and stitching; stopped in the clock tree
+     - +0.4
+     - 0
+     - not run
+     - 0 (global route estimate)
+     - not run
+     - 39,180 instances with taps
+     - 4,716
+   * - P4
+     - lookup_pipe
+     - pipe-fixes at 15b9d5a (RTL of 66fe643)
+     - GDS, full signoff
+     - +0.09
+     - 0
+     - -8.9 at FF
+     - 0
+     - 0 markers, 0 router violations
+     - 30,823
+     - 4,743
 
 Records
 -------
@@ -154,5 +220,6 @@ Records
   GDS, and its first full signoff.
 * :doc:`connection_table-route` (T3, T4): the top's placement with the east
   handshake pinned, and its clock tree.
-* :doc:`connection_table-closure` (T5 to T11): the top's placement closure,
-  the partition views' extraction, the top's clock tree and its first route.
+* :doc:`connection_table-closure` (T5 to T14): the top's placement closure,
+  the partition views' extraction, and the top's clock tree and congestion.
+* :doc:`lookup_pipe-closure` (P4): the partition's second route and signoff.
