@@ -46,7 +46,7 @@ its placement and the top has not been routed since.
 | Lookup rate | 1 per pipe per cycle | 1.0 (`bench_lookup_rate`) | bench at cf08b2e |
 | Lookup latency | at most 11 cycles | 9 (`bench_lookup_latency_cycles`) | bench at cf08b2e |
 | Coverage | 90% of lines and branches | top 99.6% lines, 99.5% branches (at 66fe643); partition 100% and 100% | signoff coverage, P4 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 19 of 20 (at c138d13); partition 30 of 30 and 19 of 20 | signoff mutants, P4 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 19 of 20 (at cf08b2e); partition 30 of 30 and 19 of 20 | signoff mutants, P4 |
 | Cells, partition | about 22,000 as placed | 30,823 routed, without fill and taps | P4 |
 | Cells, top own | about 15,000 | 19,581 synthesized | T14 |
 | Macros | 47 | 47 (4 x 9 + 11) | P4, T14 |
