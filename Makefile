@@ -9,12 +9,17 @@ UPPER_ROUTE_ADJUSTMENT ?= 0.1
 # Delay chains ahead of early clock leaves, off unless a level asks for them
 CLOCK_LEAF_BALANCE ?= 0
 
+# A leaf buffer farther than this from its registers' centre is moved back to them on the routed database
+ECO_LEAF_DISTANCE_UM ?= 30
+
 # Stage scripts and outside inputs
 # A level may replace a stage's script and name files from another level that its stages read.
 PINS_SCRIPT ?= flow/pins.tcl
 PDN_SCRIPT ?= flow/pdn.tcl
 GLOBAL_PLACE_SCRIPT ?= flow/global_place.tcl
 DETAIL_PLACE_SCRIPT ?= flow/detail_place.tcl
+CTS_SCRIPT ?= flow/cts.tcl
+CLOCK_SCRIPTS ?= flow/clock.tcl
 RESIZE_SCRIPT ?= flow/resize.tcl
 PICTURE_SCRIPT ?= flow/picture.tcl
 SYNTH_INPUTS ?=
@@ -40,7 +45,7 @@ export PLACED_UTILIZATION_MAX CORE_UTILIZATION BANK_MACRO VERSION_MACRO MACRO_HA
 export DIE_WIDTH DIE_HEIGHT PARTITION_CHANNEL NORTH_STRIP EAST_COLUMN FILTER_MACRO FILTER_CHANNEL QUEUE_MACRO
 export MIN_ROUTING_LAYER TOP_ROUTING_LAYER CLOCK_TRUNK_LAYERS
 export ROUTE_CORNERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS MACRO_CLOCK_PINS HOLD_MARGIN_PS ROUTE_ADJUSTMENT CLOCK_DELAY_STEP_PS MACRO_CLOCK_LEAD_PS FILL_CELLS BLOCK_GDS \
-	PARTITION_MASTER PARTITION_CLOCK PARTITION_CLOCK_REPORT UPPER_ROUTE_ADJUSTMENT CLOCK_LEAF_BALANCE
+	PARTITION_MASTER PARTITION_CLOCK PARTITION_CLOCK_REPORT UPPER_ROUTE_ADJUSTMENT CLOCK_LEAF_BALANCE ECO_LEAF_DISTANCE_UM
 
 SETTINGS := $(foreach name,DESIGN RTL_FILES BLACK_BOXES SDC_FILE CLOCK_PERIOD_PS SYNTH_VT CORNERS PLACE_VT \
 	PLACE_DENSITY CORE_UTILIZATION BANK_MACRO VERSION_MACRO MACRO_HALO PIN_SIDE_HALO PIN_LAYER DIE_WIDTH \
@@ -49,9 +54,10 @@ SETTINGS := $(foreach name,DESIGN RTL_FILES BLACK_BOXES SDC_FILE CLOCK_PERIOD_PS
 ROUTE_SETTINGS := $(foreach name,ROUTE_CORNERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS MACRO_CLOCK_PINS HOLD_MARGIN_PS \
 	ROUTE_ADJUSTMENT CLOCK_DELAY_STEP_PS MACRO_CLOCK_LEAD_PS FILL_CELLS BLOCK_GDS PARTITION_MASTER PARTITION_CLOCK \
 	UPPER_ROUTE_ADJUSTMENT CLOCK_LEAF_BALANCE,$(name)=$($(name)))
+ECO_SETTINGS := ECO_LEAF_DISTANCE_UM=$(ECO_LEAF_DISTANCE_UM)
 
 .PHONY: all kit synth scan floorplan macros pins taps pdn global_place resize place stitch cts global_route \
-	detail_route finish gds abstract check_floorplan clean_level FORCE
+	detail_route eco finish gds abstract check_floorplan clean_level FORCE
 all: place
 
 # Content stamps
@@ -70,6 +76,10 @@ $(HASH_DIR)/settings.sha256: FORCE
 $(HASH_DIR)/route_settings.sha256: FORCE
 	@mkdir -p $(@D)
 	@echo '$(ROUTE_SETTINGS)' | sha256sum | cmp -s - $@ || { echo '$(ROUTE_SETTINGS)' | sha256sum > $@; }
+
+$(HASH_DIR)/eco_settings.sha256: FORCE
+	@mkdir -p $(@D)
+	@echo '$(ECO_SETTINGS)' | sha256sum | cmp -s - $@ || { echo '$(ECO_SETTINGS)' | sha256sum > $@; }
 
 build/kit/hash/kit.sha256: FORCE
 	@mkdir -p $(@D)
@@ -152,8 +162,8 @@ $(LEVEL_DIR)/stitch.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/place.d
 	$(call run_stage,stitch,$(OPENROAD) flow/stitch.tcl)
 
 cts: $(LEVEL_DIR)/cts.done
-$(LEVEL_DIR)/cts.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/stitch.done $(STAGE_COMMON) $(call hash,flow/cts.tcl flow/clock.tcl $(PARTITION_CLOCK_REPORT))
-	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+$(LEVEL_DIR)/cts.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/stitch.done $(STAGE_COMMON) $(call hash,$(CTS_SCRIPT) $(CLOCK_SCRIPTS) $(PARTITION_CLOCK_REPORT))
+	$(call run_stage,cts,$(OPENROAD) $(CTS_SCRIPT))
 
 global_route: $(LEVEL_DIR)/global_route.done
 $(LEVEL_DIR)/global_route.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/cts.done $(STAGE_COMMON) $(call hash,flow/global_route.tcl)
@@ -163,8 +173,13 @@ detail_route: $(LEVEL_DIR)/detail_route.done
 $(LEVEL_DIR)/detail_route.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/global_route.done $(STAGE_COMMON) $(call hash,flow/detail_route.tcl)
 	$(call run_stage,detail_route,$(OPENROAD) flow/detail_route.tcl)
 
+eco: $(LEVEL_DIR)/eco.done
+$(LEVEL_DIR)/eco.done: $(HASH_DIR)/route_settings.sha256 $(HASH_DIR)/eco_settings.sha256 $(LEVEL_DIR)/detail_route.done $(STAGE_COMMON) \
+		$(call hash,flow/eco.tcl flow/extract.tcl)
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+
 finish: $(LEVEL_DIR)/finish.done
-$(LEVEL_DIR)/finish.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/detail_route.done $(STAGE_COMMON) $(call hash,flow/finish.tcl flow/extract.tcl)
+$(LEVEL_DIR)/finish.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/eco.done $(STAGE_COMMON) $(call hash,flow/finish.tcl flow/extract.tcl)
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
 
 gds: $(LEVEL_DIR)/gds.done

@@ -1,0 +1,142 @@
+# Repair on the routed database
+# Hold, slew and clock-leaf misses that show only on extracted parasitics are repaired here, with only the new,
+# resized and moved cells legalized, and the design is then routed again on the updated guides. On run P4 the routed partition missed hold by 8.9 ps on six
+# scan hops and the slew limit on three pins, all of which the global-route estimate had passed.
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock.tcl
+source $::env(FLOW_DIR)/extract.tcl
+
+set ::env(CORNERS) $::env(ROUTE_CORNERS)
+load_stage 5_2_routed
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+extract_layout $::level_dir/5_2_routed.spef
+report_stage_timing eco_before
+report_hold eco_before
+
+# The pins of every signal net, with the place of each pin's cell and its master
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+                [[$inst getMaster] getName]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+# Move leaf buffers back to their registers
+# A leaf buffer that legalization put far from its registers drives a long wire, and on run P4 one such buffer
+# gave 11 clock pins 94.8 ps of slew at TT against 60 ps. Each leaf buffer whose registers' centre lies more
+# than ECO_LEAF_DISTANCE_UM away goes to the register nearest that centre, where the rows have room, and is
+# legalized from there.
+proc move_far_leaves {distance} {
+    set moved [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_clock_buffer [[$driver getInst] getMaster]]} continue
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [is_register [[$iterm getInst] getMaster]]} { lappend sinks $iterm }
+        }
+        if {[llength $sinks] < 2} continue
+        set x 0.0
+        set y 0.0
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set x [expr {$x + double($pin_x) / [llength $sinks]}]
+            set y [expr {$y + double($pin_y) / [llength $sinks]}]
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) <= [dbu $distance]} continue
+        set nearest ""
+        set best 1e30
+        foreach iterm $sinks {
+            lassign [[$iterm getInst] getLocation] inst_x inst_y
+            set gap [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+            if {$gap < $best} {
+                set best $gap
+                set nearest [$iterm getInst]
+            }
+        }
+        set inst [$driver getInst]
+        lassign [$nearest getLocation] new_x new_y
+        puts [format "eco: %s moved %.1f um to %s, beside its %d registers" [$inst getName] \
+            [um [expr {abs($driver_x - $x) + abs($driver_y - $y)}]] [$nearest getName] [llength $sinks]]
+        $inst setLocation $new_x $new_y
+        $inst setPlacementStatus PLACED
+        dict set moved [$inst getName] 1
+    }
+    puts "eco: [dict size $moved] leaf buffers moved"
+    return $moved
+}
+
+set before [net_signatures]
+set masters_before [dict create]
+foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
+
+global_route -start_incremental
+set moved_leaves [move_far_leaves $::env(ECO_LEAF_DISTANCE_UM)]
+if {[has_setting DATA_SLEW_LIMIT_PS]} {
+    set_max_transition $::env(DATA_SLEW_LIMIT_PS) [current_design]
+}
+repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent 10
+# Repair the slews that the hold cells made
+# In run P5 a hold cell added here drove a net to 374 ps at SS, against the 320 ps limit.
+repair_design -slew_margin 10 -cap_margin 10
+
+# Legalize only the new, resized and moved cells
+# Every other cell is locked, so that the placement, and with it the timing just repaired, stays as it was.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        continue
+    }
+    if {[dict exists $moved_leaves $name]} continue
+    lappend locked $inst
+}
+foreach inst $locked { $inst setPlacementStatus LOCKED }
+set_padding
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Route every net again on the updated guides
+# Routing only the nets whose pins changed or moved stopped the detailed router on connectivity breaks in
+# nets that the repair had not touched (run P5), so every signal wire is taken out and routed again.
+set after [net_signatures]
+set changed 0
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} { incr changed }
+}
+puts "eco: $changed nets changed"
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $::level_dir/reports/eco_congestion.rpt
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_ROUTING_LAYER)
+detailed_route -output_drc $::level_dir/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+puts "eco: [detailed_route_num_drvs] violations left"
+
+# Save before extraction, which drops the router's patches
+# Saved after it in run P5, the database lost them, and signoff found 3,031 corner-spacing markers on M2 to M6
+# and two wires missing from the GDS.
+save_stage 5_3_eco
+extract_layout $::level_dir/5_3_eco.spef
+report_stage_timing eco
+report_hold eco
+report_clock_arrivals eco
