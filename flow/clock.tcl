@@ -575,7 +575,14 @@ proc port_registers {skip} {
 # pin. Each early one gets buffers ahead of it on its leaf net. Late ones are only counted: moved to another
 # leaf net, they slowed that net and made more of them late.
 proc band_port_registers {clock band skip} {
-    set registers [port_registers $skip]
+    # Only the registers of this clock count; the top's APB registers lie on port paths of another clock.
+    set registers {}
+    foreach inst [port_registers $skip] {
+        set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+        if {[lsearch -exact [lmap item $clocks { get_name $item }] [get_name $clock]] >= 0} {
+            lappend registers $inst
+        }
+    }
     set step $::env(CLOCK_DELAY_STEP_PS)
     for {set pass 0} {$pass < 3} {incr pass} {
         set mean [register_mean $clock]

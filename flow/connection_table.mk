@@ -56,10 +56,15 @@ MACRO_CLOCK_PINS := clk rclk wclk
 HOLD_MARGIN_PS := 10
 ROUTE_ADJUSTMENT := 0.25
 CLOCK_DELAY_STEP_PS := 24
-# The top's registers lie across the whole die, and the tree reached them from 555 to 898 ps, so every leaf
-# buffer is delayed to the latest.
-CLOCK_LEAF_BALANCE := 1
+# The top's tree stage balances its branches to a target near the latest register and gives the partitions
+# chains of their own (flow/connection_table.clock.tcl).
+CTS_SCRIPT := flow/connection_table.cts.tcl
+CLOCK_SCRIPTS := flow/clock.tcl flow/connection_table.clock.tcl
+export CLOCK_TARGET_QUANTILE := 0.995
 MACRO_CLOCK_LEAD_PS := 50
+# The registers behind the core clock's ports are brought to within 20 ps of the mean, as in the partition:
+# learn_ready's capture flops sat 130 ps early in run T10 and lost setup against their budget.
+export PORT_CLOCK_BAND_PS := 20
 PARTITION_MASTER := lookup_pipe
 PARTITION_CLOCK := core_clk
 PARTITION_CLOCK_REPORT := build/lookup_pipe/reports/view_SS_clock.txt

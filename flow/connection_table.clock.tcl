@@ -1,0 +1,247 @@
+# Clock tree adjustments of the top
+# The top's registers lie in the north strip, the east column and a few rows along the south edge, around
+# the four partitions. The tree builder's tree reached them from 442 to 760 ps at SS (probe on the T15
+# placement): 6,100 of 6,909 registers before 575 ps, and a tail in the east column's south end and along
+# the south edge, 300 to 650 um of wire from the clock port. Delaying each early leaf to the latest took
+# 5,173 buffers and, with their load, moved the latest leaf to 916 ps. Here the delay goes instead on the
+# highest branch whose registers are all early, so one chain serves a whole subtree, and the partitions'
+# clock pins get chains of their own from the port.
+
+# Input pin of a clock tree cell, and its output net
+proc tree_input {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return [$inst findITerm CLK] }
+    return [$inst findITerm A]
+}
+
+proc tree_output_net {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return [[$inst findITerm GCLK] getNet] }
+    return [[$inst findITerm Y] getNet]
+}
+
+proc pin_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# The loads of a clock net that the tree balances
+# Each load is a list of its kind (node, register or macro) and its input pin. Memories count with their
+# lead, so that they end up the lead ahead of the registers.
+proc tree_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            if {[[$iterm getMTerm] getName] in $::env(MACRO_CLOCK_PINS) && [$master getName] ne $::env(PARTITION_MASTER)} {
+                lappend loads [list macro $iterm]
+            }
+        } elseif {[is_register $master]} {
+            if {[[$iterm getMTerm] getName] eq "CLK"} { lappend loads [list register $iterm] }
+        } elseif {[is_clock_buffer $master] || [string match ICG* [$master getName]]} {
+            if {[tree_output_net $inst] ne "NULL"} { lappend loads [list node $iterm] }
+        }
+    }
+    return $loads
+}
+
+# Latest arrival below each load, memories counted with their lead
+proc subtree_late {kind iterm late_name} {
+    upvar 1 $late_name late
+    if {[dict exists $late $iterm]} { return [dict get $late $iterm] }
+    switch $kind {
+        register { set value [pin_arrival $iterm] }
+        macro { set value [expr {[pin_arrival $iterm] + $::env(MACRO_CLOCK_LEAD_PS)}] }
+        node {
+            set value -1e30
+            foreach load [tree_loads [tree_output_net [$iterm getInst]]] {
+                set value [expr {max($value, [subtree_late {*}$load late])}]
+            }
+        }
+    }
+    dict set late $iterm $value
+    return $value
+}
+
+# Lay a given number of buffers on the line from a net's driver to one of its pins
+proc lay_line {end_iterm source cell count prefix} {
+    set bterms [$source getBTerms]
+    if {[llength $bterms]} {
+        lassign [[lindex $bterms 0] getFirstPinLocation] found source_x source_y
+    } else {
+        lassign [[$source getFirstOutput] getAvgXY] found source_x source_y
+    }
+    lassign [$end_iterm getAvgXY] found end_x end_y
+    for {set index 0} {$index < $count} {incr index} {
+        set fraction [expr {($index + 1.0) / ($count + 1.0)}]
+        lassign [clear_of_macros [expr {$source_x + $fraction * ($end_x - $source_x)}] \
+            [expr {$source_y + $fraction * ($end_y - $source_y)}]] x y
+        set pin [get_pins [[$end_iterm getInst] getName]/[[$end_iterm getMTerm] getName]]
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location [list [um $x] [um $y]] -buffer_name ${prefix}_$index -net_name ${prefix}_$index
+    }
+}
+
+# Lay a chain of delay buffers ahead of one pin
+# As lay_chain in clock.tcl, spread on the line from the source net's driver to the pin, but the chain that
+# comes nearest the target is kept: with 30 to 35 ps a buffer at the top, a chain of whole buffers can miss
+# the target by more than half a step every time, and lay_chain then took its last try away.
+proc lay_top_chain {end_iterm source cell target prefix} {
+    set bterms [$source getBTerms]
+    if {[llength $bterms]} {
+        lassign [[lindex $bterms 0] getFirstPinLocation] found source_x source_y
+    } else {
+        lassign [[$source getFirstOutput] getAvgXY] found source_x source_y
+    }
+    lassign [$end_iterm getAvgXY] found end_x end_y
+    set step $::env(CLOCK_DELAY_STEP_PS)
+    set start [pin_arrival $end_iterm]
+    set count [expr {max(1, round(($target - $start) / $step))}]
+    set tried [dict create]
+    set last 0
+    for {set pass 0} {1} {incr pass} {
+        for {set index 0} {$index < $count} {incr index} {
+            set fraction [expr {($index + 1.0) / ($count + 1.0)}]
+            lassign [clear_of_macros [expr {$source_x + $fraction * ($end_x - $source_x)}] \
+                [expr {$source_y + $fraction * ($end_y - $source_y)}]] x y
+            set pin [get_pins [[$end_iterm getInst] getName]/[[$end_iterm getMTerm] getName]]
+            insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+                -location [list [um $x] [um $y]] -buffer_name ${prefix}_${pass}_$index -net_name ${prefix}_${pass}_$index
+        }
+        estimate_parasitics $::clock_parasitics
+        set arrival [pin_arrival $end_iterm]
+        dict set tried $count [expr {abs($target - $arrival)}]
+        if {$last || abs($target - $arrival) <= 0.5 * $step || $pass == 3} break
+        set next [expr {max(1, round(($target - $start) / (($arrival - $start) / $count)))}]
+        if {[dict exists $tried $next]} {
+            # Between two lengths: keep the nearer one
+            if {[dict get $tried $next] >= [dict get $tried $count]} break
+            set last 1
+        }
+        remove_chain $end_iterm $prefix
+        estimate_parasitics $::clock_parasitics
+        set count $next
+    }
+    puts [format "cts: %d %s ahead of %s, clocked at %.1f ps for %.1f ps" $count $cell \
+        [[$end_iterm getInst] getName]/[[$end_iterm getMTerm] getName] $arrival $target]
+    return $count
+}
+
+# Register arrivals of a clock, without the blocks
+proc register_arrivals {clock} {
+    set values {}
+    foreach cell [all_registers -clock $clock -edge_triggered] {
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+            lappend values [get_property $pin arrival_max_rise]
+        }
+    }
+    return [lsort -real $values]
+}
+
+# Delay each branch whose registers are all early
+# From the port down, a buffer, clock gate or memory whose latest register lies a delay step or more before
+# the target gets a chain ahead of it, and the search stops there; otherwise it goes on below. Registers get
+# no chain of their own: a leaf net's registers are clocked within a few picoseconds of each other. Passes
+# repeat, because the chains' loads move the arrivals a little.
+proc balance_subtrees {clock target cell} {
+    set step $::env(CLOCK_DELAY_STEP_PS)
+    set port_net [[[ord::get_db_block] findBTerm [get_name [get_property $clock sources]]] getNet]
+    set total 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set late [dict create]
+        set pending [list $port_net]
+        set chains 0
+        while {[llength $pending]} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            foreach load [tree_loads $net] {
+                lassign $load kind iterm
+                set below [subtree_late $kind $iterm late]
+                # The partitions' feed has no register of the top below it
+                if {$kind eq "register" || $below < -1e29} continue
+                set need [expr {$target - $below}]
+                if {$need >= $step} {
+                    set name [regsub -all {[^A-Za-z0-9_]} [[$iterm getInst] getName] _]
+                    incr total [lay_top_chain $iterm $net $cell [expr {[pin_arrival $iterm] + $need}] clkbranch_${pass}_$name]
+                    incr chains
+                } elseif {$kind eq "node"} {
+                    lappend pending [tree_output_net [$iterm getInst]]
+                }
+            }
+        }
+        set values [register_arrivals $clock]
+        puts [format "cts: pass %d, %d chains, registers from %.1f to %.1f ps, target %.1f ps" $pass $chains \
+            [lindex $values 0] [lindex $values end] $target]
+        if {!$chains} break
+    }
+    puts "cts: [get_name $clock], $total branch delay buffers"
+}
+
+# Feed the partitions from the clock port
+# Each partition's clock pin lies 150 to 400 um from the port. Hung straight on the port's net, the pins were
+# clocked at 756 to 1,090 ps, against about 300 ps needed, and repair_clock_nets at 60 um rebuffered the whole
+# tree. The pins get a root buffer of their own beside the port and a buffer every 80 um on the line to each
+# pin, before the top's tree is balanced.
+proc feed_partitions {pins} {
+    set block [ord::get_db_block]
+    set port_net [lindex [lindex $pins 0] 1]
+    lassign [[lindex [$port_net getBTerms] 0] getFirstPinLocation] found x y
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)] clkpart_root]
+    lassign [clear_of_macros $x [expr {$y - [dbu 4.0]}]] x y
+    $feed setLocation $x $y
+    $feed setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clkpart_root]
+    $net setSigType CLOCK
+    [$feed findITerm A] connect $port_net
+    [$feed findITerm Y] connect $net
+    foreach item $pins {
+        [lindex $item 0] connect $net
+    }
+    estimate_parasitics $::clock_parasitics
+    foreach item $pins {
+        set iterm [lindex $item 0]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set count [expr {int(ceil((abs($pin_x - $x) + abs($pin_y - $y)) / double([dbu 80.0])))}]
+        lay_line $iterm $net [lindex $::env(CLOCK_BUFFERS) 0] $count clkfeed_[[$iterm getInst] getName]
+    }
+    estimate_parasitics $::clock_parasitics
+    foreach item $pins {
+        set iterm [lindex $item 0]
+        puts [format "cts: %s/clk fed at %.1f ps" [[$iterm getInst] getName] [pin_arrival $iterm]]
+    }
+}
+
+# Clock the partitions their own insertion delay ahead of the registers
+# Each partition's clock pin gets a chain of its own until the partition's registers meet the mean of the
+# top's.
+proc partition_latency {clock} {
+    set file [open $::env(PARTITION_CLOCK_REPORT)]
+    set text [read $file]
+    close $file
+    if {![regexp "[get_name $clock] registers: \[0-9\]+ pins, arrival min \[0-9.\]+ mean (\[0-9.\]+)" $text \
+        -> latency]} {
+        error "cts: no register arrival for [get_name $clock] in $::env(PARTITION_CLOCK_REPORT)"
+    }
+    return $latency
+}
+
+proc align_partition_pins {clock pins cell} {
+    set latency [partition_latency $clock]
+    set values [register_arrivals $clock]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "cts: partition insertion delay %.1f ps, top registers' mean %.1f ps" $latency $mean]
+    set step $::env(CLOCK_DELAY_STEP_PS)
+    foreach item $pins {
+        set iterm [lindex $item 0]
+        set name [[$iterm getInst] getName]
+        set target [expr {$mean - $latency}]
+        if {$target - [pin_arrival $iterm] >= 0.5 * $step} {
+            lay_top_chain $iterm [$iterm getNet] $cell $target clkpart_$name
+        }
+        set arrival [pin_arrival $iterm]
+        puts [format "cts: %s/clk clocked at %.1f ps, its registers at about %.1f ps, the top's at %.1f ps" $name \
+            $arrival [expr {$arrival + $latency}] $mean]
+    }
+}
