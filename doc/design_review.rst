@@ -102,7 +102,9 @@ First review
        filter macros halve the strip's height. The strip is 95 um from run
        T12 on: its tree leaves 2,747 overflows after three rounds, and at
        placement (T14) the widest cut holds 1,384 wires, 26.8% of the free
-       tracks. The top is not routed after a tree yet.
+       tracks. After the top's own tree (T16) a hundred rounds left 1,066
+       overflows, on M6 and M7 only, and the congestion report places them in
+       the 1.8 um rows below the partitions, not in the strip.
    * - R11
      - The filter loop came to 900 to 940 ps at SS with the writes inside it.
      - serious
@@ -118,9 +120,9 @@ First review
      - Minimum-width bundles on free M6 and M7 tracks. IR split 0.5% in the
        partition and 2.5% at the top.
      - Runs P3 and P4: the rules report finds no shape on a reserved track.
-       Signoff's drop in the partition is 0.504% on VDD and 0.750% on VSS in
-       P4 (0.77% and 0.65% in P3), over the 0.5% share, worst at clock delay
-       buffers. The top is not routed yet.
+       Signoff's drop in the partition is 0.644% on VDD and 0.580% on VSS in
+       P5 (0.504% and 0.750% in P4, 0.77% and 0.65% in P3), over the 0.5%
+       share, worst at clock delay buffers. The top is not routed yet.
    * - R13
      - Partitions on a 0.32 um grid at a 160 um pitch put the M5 pins of pipes
        1 and 2 off the top's tracks.
@@ -138,7 +140,9 @@ First review
        global route, hold repair after the tree took 3,751 cells, and signoff's
        hold at FF is +1.7 ps with 30,681 placed cells. Run P4 repairs hold
        where setup allows first; its hold at FF is -8.9 ps on six scan hops
-       between clock branches, none at a macro.
+       between clock branches, none at a macro. Run P5 repairs hold again on
+       the extracted routed database: -1.3 ps at FF on one scan hop, none at
+       a macro, with 31,034 placed cells.
    * - R15
      - The version macro, turned to fit the south band, has its M4 supply
        stripes parallel to M5, so no strap crosses them.

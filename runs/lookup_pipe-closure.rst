@@ -71,3 +71,73 @@ Global routing did not repeat on the same tree: one run ended with hold at
 -4.0 ps at FF and another at +3.2 ps, and routing every net again after repair
 gave back up to 19 ps of hold. Clock slew and the VSS drop showed only at
 signoff. No ECO was run.
+
+Run P5: a repair round on the routed partition
+==============================================
+
+Run P5 rebuilt the partition from an empty build folder with
+``make gds LEVEL=lookup_pipe`` on 8 threads, on the flow of commit a4a1b92
+(partition RTL of 66fe643), wrote its views with
+``make abstract LEVEL=lookup_pipe VIEW_STAGE=finish``, and was judged by
+``signoff run signoff/lookup_pipe.toml --record``. Up to detailed routing its
+flow is P4's, merged on main. The new stage ``eco`` (``flow/eco.tcl``) sits
+between detailed routing and fill: it extracts the routed database, moves leaf
+buffers more than 30 um from their registers' centre back beside them, repairs
+slew and hold on the extracted parasitics, legalizes only the new, resized and
+moved cells, and routes the design again on the updated guides.
+
+======================================= ============== ======================
+Stage (flow's own report)               Setup at SS    Hold at FF
+======================================= ============== ======================
+detailed placement (ideal clocks)       +45.2 ps
+clock tree and repair                   -31.3 ps       +4.2 ps
+global route and repair                 +5.0 ps        -4.0 ps
+detailed route, extracted               +30.6 ps       -10.7 ps, TNS -29.7 ps
+repair round, routed again, extracted   +26.3 ps       -1.3 ps, 1 endpoint
+======================================= ============== ======================
+
+The repair round moved six leaf buffers by 30.8 to 69.3 um, among them
+``clkbuf_3_2__f_clk_regs`` with its 11 registers, the leaf whose distance gave
+P4 its 94.8 ps of clock slew; resized 9 cells and added 19 buffers for 24 slew misses; and added 247
+hold cells for 282 endpoints at a 15 ps margin. 546 nets changed, and the
+detailed router ended with no violation (1,586 s for the stage, against 1,034 s
+for the first detailed route).
+
+Its first version routed only the changed nets. The detailed router then
+stopped on connectivity breaks in nets that the repair had not touched, so the
+stage routes every net again. Its second version saved the database after
+extraction, which drops the router's patches: signoff read 3,031
+corner-spacing markers on M2 to M6 and two wires missing from the GDS. The
+database is now saved first.
+
+Signoff
+-------
+
+``SIGNOFF FAIL`` with 23 groups passed (DRC, LVS, routing, equivalence,
+gate-level simulation, crossings, power, bench, coverage at 100% of lines and
+branches, and mutants at 100% and 95% in control among them). ``clocks``
+failed only because its open item had nothing left under it: clock pin slew
+now passes, and the row is removed. Open:
+
+* slack: setup -0.6 ps at SS on one endpoint (``rst_n`` to
+  ``write_buffer.age[2]``), hold -1.3 ps at FF on one scan hop
+  (``stage_l1_copy.stored[43]`` to ``intake.input_register.q[102]``, SI), in
+  both modes. The flow's own report, with the flow's port constraints, gave
+  +26.3 ps of setup.
+* electrical: two pins at 374.5 ps against 320 ps, on the net of hold cell
+  ``hold11588``. The round repairs slew after its hold repair, but on
+  parasitics that give the new nets no wire (``EST-0027``), so it did not see
+  them.
+* ir: 0.644% on VDD and 0.580% on VSS against 0.5%, now at the memories'
+  clock delay buffers along the north edge (y 213.3 to 213.6 um). P4's worst
+  point, the stacked chain beside ``hash.partial_register``'s clock gate, is no
+  longer the worst.
+
+Clock latency 514 ps and skew 82.7 ps at SS, port skew 33.4 ps (signoff
+figures). The SS view gives the top a register insertion delay of 498.6 ps
+(``reports/view_SS_clock.txt``).
+
+Own checks on the final database: ``scan_shift`` passes (8 chains),
+``fourstate_reset`` passes, ``slvt_share`` passes (0 of 31,034 cells),
+``utilization`` passes (54.7%), and ``rules_report`` fails rule (c) with 85
+clock wires off M5 and M6 (57 in P4).
