@@ -19,6 +19,8 @@ PDN_SCRIPT ?= flow/pdn.tcl
 GLOBAL_PLACE_SCRIPT ?= flow/global_place.tcl
 DETAIL_PLACE_SCRIPT ?= flow/detail_place.tcl
 CTS_SCRIPT ?= flow/cts.tcl
+GLOBAL_ROUTE_SCRIPT ?= flow/global_route.tcl
+ECO_SCRIPT ?= flow/eco.tcl
 CLOCK_SCRIPTS ?= flow/clock.tcl
 RESIZE_SCRIPT ?= flow/resize.tcl
 PICTURE_SCRIPT ?= flow/picture.tcl
@@ -166,8 +168,8 @@ $(LEVEL_DIR)/cts.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/stitch.don
 	$(call run_stage,cts,$(OPENROAD) $(CTS_SCRIPT))
 
 global_route: $(LEVEL_DIR)/global_route.done
-$(LEVEL_DIR)/global_route.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/cts.done $(STAGE_COMMON) $(call hash,flow/global_route.tcl)
-	$(call run_stage,global_route,$(OPENROAD) flow/global_route.tcl)
+$(LEVEL_DIR)/global_route.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/cts.done $(STAGE_COMMON) $(call hash,$(GLOBAL_ROUTE_SCRIPT))
+	$(call run_stage,global_route,$(OPENROAD) $(GLOBAL_ROUTE_SCRIPT))
 
 detail_route: $(LEVEL_DIR)/detail_route.done
 $(LEVEL_DIR)/detail_route.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/global_route.done $(STAGE_COMMON) $(call hash,flow/detail_route.tcl)
@@ -175,8 +177,8 @@ $(LEVEL_DIR)/detail_route.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/g
 
 eco: $(LEVEL_DIR)/eco.done
 $(LEVEL_DIR)/eco.done: $(HASH_DIR)/route_settings.sha256 $(HASH_DIR)/eco_settings.sha256 $(LEVEL_DIR)/detail_route.done $(STAGE_COMMON) \
-		$(call hash,flow/eco.tcl flow/extract.tcl)
-	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+		$(call hash,$(ECO_SCRIPT) flow/extract.tcl)
+	$(call run_stage,eco,$(OPENROAD) $(ECO_SCRIPT))
 
 finish: $(LEVEL_DIR)/finish.done
 $(LEVEL_DIR)/finish.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/eco.done $(STAGE_COMMON) $(call hash,flow/finish.tcl flow/extract.tcl)

@@ -430,8 +430,15 @@ and M6 in the partition and on M6 and M7 at the top.
 At the top, each partition's clock pin must be clocked ahead of the top's
 registers by the partition's own insertion delay, which is the mean register
 arrival in the partition's final clock report. A register in a partition and
-one in the top are then clocked together. Where the partition pins cannot be
-clocked that early, the top's register tree is delayed instead. Skew across
+one in the top are then clocked together. The partition pins hang on a root
+buffer of their own beside the clock port, with a buffer every 80 um on the
+line to each pin. The top's registers lie in the north strip, the east column
+and along the south edge, so the builder's tree reaches them over a wide
+range; each branch whose registers are all early gets one chain of buffers at
+its top, until they meet a target near the latest register (the 99.5%
+quantile of the arrivals, or later where the partitions' fed pins plus their
+insertion delay need it). Each partition pin then gets a chain of its own up
+to the top's mean less its insertion delay. Skew across
 the hierarchy is the spread of register clock arrivals at SS over the top and
 all four partitions, and must stay within 100 ps.
 

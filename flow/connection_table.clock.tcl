@@ -84,31 +84,17 @@ proc lay_line {end_iterm source cell count prefix} {
 }
 
 # Lay a chain of delay buffers ahead of one pin
-# As lay_chain in clock.tcl, spread on the line from the source net's driver to the pin, but the chain that
+# As lay_chain in clock.tcl, spread by lay_line on the line from the source net's driver to the pin, but the chain that
 # comes nearest the target is kept: with 30 to 35 ps a buffer at the top, a chain of whole buffers can miss
 # the target by more than half a step every time, and lay_chain then took its last try away.
 proc lay_top_chain {end_iterm source cell target prefix} {
-    set bterms [$source getBTerms]
-    if {[llength $bterms]} {
-        lassign [[lindex $bterms 0] getFirstPinLocation] found source_x source_y
-    } else {
-        lassign [[$source getFirstOutput] getAvgXY] found source_x source_y
-    }
-    lassign [$end_iterm getAvgXY] found end_x end_y
     set step $::env(CLOCK_DELAY_STEP_PS)
     set start [pin_arrival $end_iterm]
     set count [expr {max(1, round(($target - $start) / $step))}]
     set tried [dict create]
     set last 0
     for {set pass 0} {1} {incr pass} {
-        for {set index 0} {$index < $count} {incr index} {
-            set fraction [expr {($index + 1.0) / ($count + 1.0)}]
-            lassign [clear_of_macros [expr {$source_x + $fraction * ($end_x - $source_x)}] \
-                [expr {$source_y + $fraction * ($end_y - $source_y)}]] x y
-            set pin [get_pins [[$end_iterm getInst] getName]/[[$end_iterm getMTerm] getName]]
-            insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
-                -location [list [um $x] [um $y]] -buffer_name ${prefix}_${pass}_$index -net_name ${prefix}_${pass}_$index
-        }
+        lay_line $end_iterm $source $cell $count ${prefix}_$pass
         estimate_parasitics $::clock_parasitics
         set arrival [pin_arrival $end_iterm]
         dict set tried $count [expr {abs($target - $arrival)}]
@@ -182,8 +168,9 @@ proc balance_subtrees {clock target cell} {
 # Feed the partitions from the clock port
 # Each partition's clock pin lies 150 to 400 um from the port. Hung straight on the port's net, the pins were
 # clocked at 756 to 1,090 ps, against about 300 ps needed, and repair_clock_nets at 60 um rebuffered the whole
-# tree. The pins get a root buffer of their own beside the port and a buffer every 80 um on the line to each
-# pin, before the top's tree is balanced.
+# tree. The pins get a root buffer of their own beside the port and a root-size buffer every 120 um on the line
+# to each pin, before the top's tree is balanced. With a BUFx4 every 80 um the farthest pin was fed at 405 ps,
+# which would have put every register of the top after 900 ps.
 proc feed_partitions {pins} {
     set block [ord::get_db_block]
     set port_net [lindex [lindex $pins 0] 1]
@@ -203,8 +190,8 @@ proc feed_partitions {pins} {
     foreach item $pins {
         set iterm [lindex $item 0]
         lassign [$iterm getAvgXY] found pin_x pin_y
-        set count [expr {int(ceil((abs($pin_x - $x) + abs($pin_y - $y)) / double([dbu 80.0])))}]
-        lay_line $iterm $net [lindex $::env(CLOCK_BUFFERS) 0] $count clkfeed_[[$iterm getInst] getName]
+        set count [expr {int(ceil((abs($pin_x - $x) + abs($pin_y - $y)) / double([dbu 120.0])))}]
+        lay_line $iterm $net $::env(CLOCK_ROOT_BUFFER) $count clkfeed_[[$iterm getInst] getName]
     }
     estimate_parasitics $::clock_parasitics
     foreach item $pins {
@@ -245,3 +232,4 @@ proc align_partition_pins {clock pins cell} {
             $arrival [expr {$arrival + $latency}] $mean]
     }
 }
+

@@ -71,7 +71,7 @@ align_partition_pins $core_clock $partition_pins $delay_cell
 set_padding
 detailed_placement
 estimate_parasitics -placement
-band_port_registers $core_clock $::env(PORT_CLOCK_BAND_PS) {clk apb_clk scan_enable test_mode}
+band_port_registers $core_clock $::env(TOP_PORT_BAND_PS) {clk apb_clk scan_enable test_mode}
 
 # Re-read the constraints on the built tree
 set ::clock_tree_built 1
@@ -84,6 +84,11 @@ save_stage 4_0_tree
 # Repair setup and hold
 # Hold is repaired first where setup allows, then without that limit, as in the partition's tree stage.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20
+# Repair slews and long wires after timing repair
+# The partitions' pins have no slew limit of their own. In run T16 timing repair left a CKINVDCx16 driving
+# 600 um to pipe0's update_valid at 2,124 ps of slew, and setup there missed by 242 ps.
+set_max_transition $::env(DATA_SLEW_LIMIT_PS) [current_design]
+repair_design -max_wire_length 200 -slew_margin 10 -cap_margin 10
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent 40

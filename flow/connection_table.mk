@@ -62,9 +62,14 @@ CTS_SCRIPT := flow/connection_table.cts.tcl
 CLOCK_SCRIPTS := flow/clock.tcl flow/connection_table.clock.tcl
 export CLOCK_TARGET_QUANTILE := 0.995
 MACRO_CLOCK_LEAD_PS := 50
-# The registers behind the core clock's ports are brought to within 20 ps of the mean, as in the partition:
-# learn_ready's capture flops sat 130 ps early in run T10 and lost setup against their budget.
-export PORT_CLOCK_BAND_PS := 20
+# The port registers of the core clock are brought to within 20 ps of the mean, as in the partition, and data
+# slews are held to 280 ps from the tree stage on: the partitions' pins have no slew limit of their own.
+export TOP_PORT_BAND_PS := 20
+export DATA_SLEW_LIMIT_PS := 280
+# Global routing accepts overflow at the top and reports it, and the routed top is taken to fill without the
+# repair round (flow/connection_table.global_route.tcl, flow/connection_table.eco.tcl).
+GLOBAL_ROUTE_SCRIPT := flow/connection_table.global_route.tcl
+ECO_SCRIPT := flow/connection_table.eco.tcl
 PARTITION_MASTER := lookup_pipe
 PARTITION_CLOCK := core_clk
 PARTITION_CLOCK_REPORT := build/lookup_pipe/reports/view_SS_clock.txt

@@ -150,3 +150,79 @@ during the run. T13 and T14 were stopped after the T13 result. The top's clock
 latency (about 890 ps) is the next work: with 5% derate, the separate memory
 and register trees and the leaf chains cost about 80 ps on paths between
 branches.
+
+Runs T15 and T16: the top's own tree stage
+==========================================
+
+Both runs start from an empty build folder. T15 was placed on views written
+from P5's placed database and served as a probe of the tree stage; T16 was
+placed and given its tree on the views of P5's routed database. The stage
+commands are those of ``make gds LEVEL=connection_table`` on 8 threads.
+
+Why the leaves could not all be delayed to the latest
+-----------------------------------------------------
+
+On T15's placement the tree builder reached the top's 6,909 registers from
+442 to 760 ps at SS, 6,100 of them before 575 ps. The tail lay in the east
+column's south end (421 registers, mean 635 ps) and in the rows along the
+south edge (mean 740 to 760 ps), 300 to 650 um of wire from the clock port at
+the north edge. The latest register's path ran through six of the builder's
+delay buffers at the register tree's root (115 ps), an H-tree centred on the
+die, and three repeaters along the south edge. Delaying every early leaf to
+the latest took 5,173 buffers and, with their load, moved the latest leaf to
+916 ps, with the partitions' pins at 832 to 845 ps.
+
+The top now has its own tree stage (``flow/connection_table.cts.tcl`` and
+``flow/connection_table.clock.tcl``). From the port down, a buffer, clock gate
+or memory whose latest register lies a delay step or more before the target
+gets one chain at its top, so a whole branch shares it; registers get no chain
+of their own. The target is the 99.5% quantile of the register arrivals, and
+at least the latest partition pin's feed plus the partition's insertion delay.
+On the probe the registers ended within 700 to 775 ps with 95 chain buffers.
+
+The partitions hang on a root buffer of their own beside the port. With a
+BUFx4 every 80 um on the line to each pin, pipe0's pin was fed at 405 ps, which
+would have put every register of the top after 900 ps; with a BUFx12f every
+120 um the pins are fed at 175 to 277 ps. In T16 the target became 798.7 ps
+(277 ps plus the partition's 498.6 ps and a step), the top's registers ended
+between 691.6 and 807.4 ps (mean 776.9 ps) with 120 chain buffers, and the
+partitions' registers at about 767 to 789 ps.
+
+Misses after the tree
+---------------------
+
+T16's tree stage ended with setup -348.1 ps and hold +8.4 ps. Two causes:
+
+* ``learn_ready``: its registers (the queue's output and skid flops, 23 on
+  one net) are clocked near the mean, and the input has a minimum delay of
+  0 ps against the reference register. With 5% derate on about 780 ps of
+  latency, less the shared part of the path, hold needs roughly 75 ps of data
+  delay there, and hold repair put an HB4 on the port's net and a BUFx2 and an
+  HB4 on the shared net behind the input buffer (480 ps with their slews).
+  Setup from ``learn_ready`` then missed by 348 ps. Clocking those registers
+  80 ps ahead of the mean from leaf buffers of their own on earlier nets was
+  tried on the probe and left them 20 to 56 ps after the mean, so it was taken
+  out again.
+* ``router.transport_valid[0]`` to ``pipe0/update_valid`` (-242 ps): timing
+  repair left a CKINVDCx16 driving 600 um at 2,124 ps of slew, which the tree
+  stage did not see because the partition's pin has no slew limit. The tree
+  stage now repairs slew at 280 ps and wires by length (200 um) after timing
+  repair, as the resize stage does.
+
+Global routing
+--------------
+
+T16 did not route: after 100 rounds (75 minutes) 1,066 overflows remained,
+601 on M6 and 463 on M7, with M2 to M5 clear. With the clock nets free to use
+every layer, ten rounds left 1,277, nearly all on M2 (1,272); with no capacity
+kept back on M5 to M7 and the clock nets on their layers, ten rounds left
+3,343. The congestion report names gcells in the rows below the partitions
+(y 1.7 to 3.4 um). Those rows are 1.8 um tall between the die's core edge
+and the partitions, which block M1 to M6 above them. Below y = 6 um, counted
+across the die with the foot of the east column, the tree stage's database
+holds 1,605 BUFx2 (the lookup and result pins' port buffers), 131 scan flops,
+165 hold cells and pins of 31 clock nets. The overflow comes from that floorplan: the flops
+and clock leaves that the placer put there have no room to be routed. The
+top's global route now accepts overflow and reports it
+(``flow/connection_table.global_route.tcl``), so that the top can be routed
+and judged while the floorplan is reworked.

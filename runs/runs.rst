@@ -208,6 +208,39 @@ and routing overflow are given once the run reaches the stage that makes them.
      - 0 markers, 0 router violations
      - 30,823
      - 4,743
+   * - P5
+     - lookup_pipe
+     - a4a1b92 (RTL of 66fe643)
+     - GDS, full signoff
+     - -0.6 (signoff)
+     - -0.6
+     - -1.3 at FF
+     - 0
+     - 0 markers, 0 router violations
+     - 31,034
+     - 4,764
+   * - T15
+     - connection_table
+     - c76e7a7 on the views of P5's placed database (probe)
+     - detailed placement; clock tree stage probes only
+     - +17.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 39,216 instances with taps
+     - 4,785
+   * - T16
+     - connection_table
+     - c76e7a7 with the 120 um partition feed, views of P5
+     - clock tree and repair; global route failed on overflow
+     - -348.1 (placement -28.1)
+     - -45,580
+     - +8.4 (tree stage)
+     - 1,066 after 100 rounds (M6 601, M7 463)
+     - not run
+     - 43,456 instances with taps
+     - 5,194
 
 Records
 -------
@@ -222,4 +255,5 @@ Records
   handshake pinned, and its clock tree.
 * :doc:`connection_table-closure` (T5 to T14): the top's placement closure,
   the partition views' extraction, and the top's clock tree and congestion.
-* :doc:`lookup_pipe-closure` (P4): the partition's second route and signoff.
+* :doc:`lookup_pipe-closure` (P4, P5): the partition's second route and
+  signoff, and the repair round on the routed database.
