@@ -113,11 +113,13 @@ database is now saved first.
 Signoff
 -------
 
-``SIGNOFF FAIL`` with 23 groups passed (DRC, LVS, routing, equivalence,
-gate-level simulation, crossings, power, bench, coverage at 100% of lines and
-branches, and mutants at 100% and 95% in control among them). ``clocks``
-failed only because its open item had nothing left under it: clock pin slew
-now passes, and the row is removed. Open:
+The first run ended in ``SIGNOFF FAIL`` with 23 groups passed: ``clocks``
+failed only because its open item had nothing left under it, since clock pin
+slew now passes. With that row removed, the recorded run ends in
+``SIGNOFF OPEN`` with 24 groups passed (DRC, LVS, routing, clocks,
+equivalence, gate-level simulation, crossings, power, bench, coverage at 100%
+of lines and branches, and mutants at 100% and 95% in control among them).
+Open:
 
 * slack: setup -0.6 ps at SS on one endpoint (``rst_n`` to
   ``write_buffer.age[2]``), hold -1.3 ps at FF on one scan hop
