@@ -22,7 +22,8 @@ foreach net [[ord::get_db_block] getNets] {
 # 1.8 um tall, which hold the lookup and result port buffers and registers that the placer put beside the
 # partitions' south pins, and where the partitions leave no layer above. That is the floorplan's fault, so
 # the top is routed with what overflow remains, and the overflow is reported for the next floorplan.
-global_route -congestion_iterations 30 -allow_congestion \
+# With thirty rounds the router gave up on T17 (GRT-0232, 1,504 overflows); with ten it ends with a warning.
+global_route -congestion_iterations 10 -allow_congestion \
     -congestion_report_file $::level_dir/reports/global_route_congestion.rpt -verbose
 
 # Repair on routed parasitics
