@@ -110,25 +110,6 @@ foreach {port pattern} [concat {
 }
 if {[llength $fixed] < 6} { error "global_place: fixed only [llength $fixed] east handshake flops" }
 
-# Keep cells out of the rows below the partitions
-# Those rows are 1.8 um tall between the core's south edge and the partitions, which block M1 to M6 above
-# them. In run T16 the placer put 131 flops, their clock leaves and 165 hold cells there beside the
-# partitions' south pins, and global routing overflowed on M6 and M7 there (1,066 after 100 rounds). The rows
-# are blocked from the west edge to the east edge of the last partition; the south ports there reach the
-# partitions' pins with no buffer (flow/connection_table.resize.tcl).
-set south_top [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} continue
-    [$inst getBBox] yMin
-}]]
-set south_east [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} continue
-    [$inst getBBox] xMax
-}]]
-# The blockage is soft: the placer keeps cells out, and the rows' tap cells stay legal.
-[odb::dbBlockage_create $block [$core xMin] [$core yMin] $south_east $south_top] setSoft
-puts [format "global_place: rows below the partitions blocked, x %.2f to %.2f um, y %.2f to %.2f um" \
-    [um [$core xMin]] [um $south_east] [um [$core yMin]] [um $south_top]]
-
 # Place timing-driven
 set_padding
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_ROUTING_LAYER)

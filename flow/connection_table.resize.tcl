@@ -6,28 +6,8 @@ load_stage 3_1_global
 estimate_parasitics -placement
 
 # Buffer the ports and repair slew, capacitance and fanout
-# A port that only meets a partition's pin, as every lookup and result pin does, keeps no buffer: the rows
-# below the partitions are kept free of cells (flow/connection_table.global_place.tcl), and the port stands
-# right below its pin.
+# Every port gets a buffer, so each lookup and result pin has one in the rows below its partition.
 buffer_ports
-set block [ord::get_db_block]
-set direct {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        set other [[$inst findITerm [expr {[$iterm getMTerm] eq [[$inst findITerm A] getMTerm] ? "Y" : "A"}]] getNet]
-        set loads [lmap item [$other getITerms] { if {$item eq [$inst findITerm A] || $item eq [$inst findITerm Y]} continue; set item }]
-        if {[llength $loads] && [llength [lmap item $loads { if {[[[$item getInst] getMaster] getName] eq $::env(PARTITION_MASTER)} continue; set item }]] == 0} {
-            lappend direct [$inst getName]
-        }
-    }
-}
-if {[llength $direct]} { remove_buffers {*}$direct }
-set kept [llength [lmap name $direct { if {[$block findInst $name] eq "NULL"} continue; set name }]]
-puts "resize: [expr {[llength $direct] - $kept}] of [llength $direct] port buffers between a port and a partition pin removed"
 repair_design -slew_margin 10 -cap_margin 10
 repair_tie_fanout -separation 2 [lindex $::kit(tie_low) 0]/[lindex $::kit(tie_low) 1]
 repair_tie_fanout -separation 2 [lindex $::kit(tie_high) 0]/[lindex $::kit(tie_high) 1]
