@@ -216,13 +216,50 @@ T16 did not route: after 100 rounds (75 minutes) 1,066 overflows remained,
 601 on M6 and 463 on M7, with M2 to M5 clear. With the clock nets free to use
 every layer, ten rounds left 1,277, nearly all on M2 (1,272); with no capacity
 kept back on M5 to M7 and the clock nets on their layers, ten rounds left
-3,343. The congestion report names gcells in the rows below the partitions
-(y 1.7 to 3.4 um). Those rows are 1.8 um tall between the die's core edge
-and the partitions, which block M1 to M6 above them. Below y = 6 um, counted
-across the die with the foot of the east column, the tree stage's database
-holds 1,605 BUFx2 (the lookup and result pins' port buffers), 131 scan flops,
-165 hold cells and pins of 31 clock nets. The overflow comes from that floorplan: the flops
-and clock leaves that the placer put there have no room to be routed. The
-top's global route now accepts overflow and reports it
-(``flow/connection_table.global_route.tcl``), so that the top can be routed
-and judged while the floorplan is reworked.
+3,343. The congestion report names only two or three gcells, all in the rows
+below the partitions (y 1.7 to 3.4 um); it does not say where the M6 and M7
+overflows lie. Those rows are 1.8 um tall between the core's south edge
+and the partitions, which block M1 to M6 above them. Under the partitions
+(x below 612.1 um, y below 2.88 um) the tree stage's database of run T17
+holds 1,363 BUFx2, the port buffers of the lookup and result pins, with 12
+flops and pins of 7 clock nets. Each port buffer stands beside its port and
+its partition pin, but with some 1,400 of them in rows 580 um long they are
+spread sideways, and their wires run along rows that have little room above
+them. That reading was tested in run T18 and did not hold (below).
+
+Runs T17 and T18
+================
+
+T17 is the top on the committed flow of 519b535 with P5's final views:
+placement -49.8 ps, and after the tree stage setup -246.1 ps (TNS -55,679 ps)
+and hold +9.4 ps, with the top's registers from 689.7 to 831.0 ps (mean
+794.8 ps) over 73 chain buffers, and the partitions' registers at about 797
+to 808 ps. The worst paths are again ``learn_ready`` to the queue's output
+flops; ``transport_valid`` to pipe0 is no longer among them. Global routing
+with thirty rounds and overflow accepted ended in ``GRT-0232`` (congestion too
+high) with 1,504 overflows (M6 1,054, M7 447); with ten rounds it ended with
+2,374 (M6 1,305, M7 545, M2 511), and its repair then ran 25 minutes without
+finishing its first pass, so the run was stopped.
+
+T18 tested the rows below the partitions as the cause, on T17's synthesis
+and floorplan: a soft placement blockage over those rows, and no port
+buffer on the 1,412 ports that meet only a partition pin. The rows then held
+12 port buffers and 6 flops instead of 1,363 and 12, placement was -51.6 ps,
+and after the tree setup was -330.8 ps (``learn_ready``). Ten rounds of global
+routing still left 1,956 overflows (M6 741, M7 557, M3 377, M2 266), so the
+change was taken back (a hard blockage had stopped legalization on the rows'
+tap cells).
+
+Where the overflow lies
+-----------------------
+
+The global router writes its congestion to the database as markers. Ten
+rounds on T17's tree gave 1,754 of them: about 710 around the filter macros
+in the middle of the north strip (x 250 to 350 um, y 200 to 280 um), about
+1,000 whose boxes start at x 450 to 650 um and y 20 to 120 um, that is over
+pipe3 and the east column, and about ten in the rows below the partitions. No
+net has a horizontal guide inside pipe3's outline, so the second group lies
+in the east column or spans into it; which nets make it is not yet known.
+The top's global route accepts overflow and reports it
+(``flow/connection_table.global_route.tcl``), and the next floorplan work is
+the east column beside pipe3 and the strip around the filter macros.

@@ -241,6 +241,28 @@ and routing overflow are given once the run reaches the stage that makes them.
      - not run
      - 43,456 instances with taps
      - 5,194
+   * - T17
+     - connection_table
+     - 519b535, views of P5
+     - clock tree and repair; global route overflowed, stopped in its repair
+     - -246.1 (placement -49.8)
+     - -55,679
+     - +9.4 (tree stage)
+     - 1,504 after 30 rounds (GRT-0232), 2,374 after 10
+     - not run
+     - 44,170 instances with taps
+     - 5,315
+   * - T18
+     - connection_table
+     - T17 with the rows below the partitions blocked and no port buffers there (taken back)
+     - clock tree and repair; global route stopped in its repair
+     - -330.8 (placement -51.6)
+     - -66,014
+     - +9.4 (tree stage)
+     - 1,956 after 10 rounds
+     - not run
+     - 42,779 instances with taps
+     - 5,226
 
 Records
 -------
@@ -253,7 +275,8 @@ Records
   GDS, and its first full signoff.
 * :doc:`connection_table-route` (T3, T4): the top's placement with the east
   handshake pinned, and its clock tree.
-* :doc:`connection_table-closure` (T5 to T14): the top's placement closure,
-  the partition views' extraction, and the top's clock tree and congestion.
+* :doc:`connection_table-closure` (T5 to T18): the top's placement closure,
+  the partition views' extraction, the top's own tree stage, and where its
+  global routing overflows.
 * :doc:`lookup_pipe-closure` (P4, P5): the partition's second route and
   signoff, and the repair round on the routed database.

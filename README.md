@@ -9,58 +9,61 @@ a 64-record learn queue that drains to the control plane, which answers with
 inserts and deletes. The block is four hardened `lookup_pipe` partitions under
 the `connection_table` top, with 47 SRAM macros.
 
-![lookup_pipe after detailed routing, run P4](runs/pictures/lookup_pipe_routed.png)
+![lookup_pipe after detailed routing, run P5](runs/pictures/lookup_pipe_routed.png)
 
-The picture is one partition after detailed routing (run P4, supply nets
-hidden): the four ways' bank columns at the west edge, back to back in the
-middle and at the east edge, the version macro at the south end of the west
-aisle, and the logic in the two aisles. The top after placement is in
+The picture is one partition after detailed routing and the repair round
+(run P5, supply nets hidden, written by `scripts/routed_picture.tcl`): the
+four ways' bank columns at the west edge, back to back in the middle and at
+the east edge, the version macro at the south end of the west aisle, and the
+logic in the two aisles. The top after placement is in
 `runs/pictures/connection_table_placed.png` (run T14).
 
 ## Status
 
-Nothing is signed off. The partition is built to GDS and judged by a full
-`signoff` run in both modes (run P4), which ends in SIGNOFF OPEN with 23 groups
-passed, DRC, LVS, equivalence, gate-level simulation, crossings, bench,
-coverage and mutants among them, and four groups open on the misses listed in
-`signoff/pending`. Setup is met at SS and the routing markers
-are gone. Its misses are 8.9 ps of hold at FF on six scan hops, clock pin slew
-at 11 pins, three data pins over the slew limit, and the drop on VSS
-(`runs/lookup_pipe-closure.rst`).
+Nothing is signed off. The partition is built to GDS from an empty build
+folder and judged by a full `signoff` run in both modes (run P5), which ends
+in SIGNOFF OPEN with 24 groups passed, DRC, LVS, routing, clocks,
+equivalence, gate-level simulation, crossings, bench, coverage and mutants
+among them. Open are one setup endpoint at -0.6 ps, one hold endpoint at
+-1.3 ps, two pins at 374.5 ps of slew, and IR drop of 0.644% against 0.5%
+(`runs/lookup_pipe-closure.rst`, `signoff/pending`).
 
-The top meets its placement goal (run T14, +0.4 ps at SS with ideal clocks)
-on a 95 um north strip. Its clock trees so far put its registers at about
-890 ps, and after the tree and repair setup is -229.3 ps, all from
-`learn_ready` to the learn queue's output flops, with hold at -36.9 ps (run
-T10). It has not been routed after a tree on the wider strip, so it has no
-GDS or full `signoff` run, and flat timing, skew across the hierarchy, the
-top's drop and the scan shift through the final top netlist are not measured
-(`runs/connection_table-closure.rst`). Open items are in `signoff/pending`.
-RTL freeze is not declared, because the top's RTL changed in this round for
-its placement and the top has not been routed since.
+The top is placed within its goal and has its own tree stage, which clocks
+the top's registers from about 690 to 830 ps at SS and the partitions'
+registers within about 13 ps of the top's mean (run T17). It is not routed:
+global routing after the tree leaves 1,066 overflows after 100 rounds (T16)
+and 2,374 after ten (T17), on M6 and M7 above all, around the filter macros
+and beside pipe3; keeping cells and port buffers out of the rows below the
+partitions only brought that to 1,956 (T18).
+After the tree, setup misses by 246 ps from `learn_ready`, whose shared net
+takes hold cells. So the top has no GDS and no full `signoff` run, and flat
+timing, skew across the hierarchy, the top's drop and the scan shift through
+a final top netlist are not measured (`runs/connection_table-closure.rst`).
+RTL freeze is not declared: the `learn_ready` path may need a registered
+ready, and the top has not been routed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | setup +0.09 ps at SS, hold -8.9 ps at FF (signoff) | P4 |
-| Core clock, top | 1.0 GHz at SS | WNS +0.4 ps after placement, ideal clocks; -229.3 ps after a trial tree | T14, T10 |
-| Lookup rate | 1 per pipe per cycle | 1.0 (`bench_lookup_rate`) | bench at cf08b2e |
-| Lookup latency | at most 11 cycles | 9 (`bench_lookup_latency_cycles`) | bench at cf08b2e |
-| Coverage | 90% of lines and branches | top 99.6% lines, 99.5% branches (at 66fe643); partition 100% and 100% | signoff coverage, P4 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 19 of 20 (at cf08b2e); partition 30 of 30 and 19 of 20 | signoff mutants, P4 |
-| Cells, partition | about 22,000 as placed | 30,823 routed, without fill and taps | P4 |
+| Core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | setup -0.6 ps at SS, hold -1.3 ps at FF, one endpoint each (signoff) | P5 |
+| Core clock, top | 1.0 GHz at SS | WNS -49.8 ps after placement, ideal clocks; -246.1 ps after the tree | T17 |
+| Lookup rate | 1 per pipe per cycle | 1.0 (`bench_lookup_rate`) | signoff bench, P5 |
+| Lookup latency | at most 11 cycles | 9 (`bench_lookup_latency_cycles`) | signoff bench, P5 |
+| Coverage | 90% of lines and branches | top 99.6% lines, 99.5% branches (at 66fe643); partition 100% and 100% | signoff coverage, P5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 19 of 20 (at cf08b2e); partition 100% and 95% | signoff mutants, P5 |
+| Cells, partition | about 22,000 as placed | 31,034 routed, without fill and taps | P5 |
 | Cells, top own | about 15,000 | 19,581 synthesized | T14 |
-| Macros | 47 | 47 (4 x 9 + 11) | P4, T14 |
-| Partition utilization | 52% at start, 65% routed | 54.6% routed (own check) | P4 |
-| SLVT share | at most 35% | 0% | P4 |
-| IR drop | 0.5% partition, 2.5% top | partition 0.504% VDD, 0.750% VSS; top not routed | P4 |
-| Skew across hierarchy | 100 ps | partition alone 92 ps (signoff's `clock_skew_ns`); across levels not measured | P4 |
-| Manufacturability rules | zero violations | partition: reserved tracks and padding clean, 57 clock wires off the trunk layers | P4 |
-| North strip | no overflow | widest cut 1,384 wires, 26.8% of free tracks, no overflow at placement | T14 |
+| Macros | 47 | 47 (4 x 9 + 11) | P5, T17 |
+| Partition utilization | 52% at start, 65% routed | 54.7% routed (own check) | P5 |
+| SLVT share | at most 35% | 0% | P5 |
+| IR drop | 0.5% partition, 2.5% top | partition 0.644% VDD, 0.580% VSS; top not routed | P5 |
+| Skew across hierarchy | 100 ps | partition alone 82.7 ps (signoff's `clock_skew_ns`); top's tree estimate 690 to 831 ps; across levels not measured | P5, T17 |
+| Manufacturability rules | zero violations | partition: reserved tracks and padding clean, 85 clock wires off the trunk layers | P5 |
+| North strip | no overflow | no overflow at placement (T14); after the tree the top overflows on M6 and M7 | T14, T16 |
 
-Run P4 was built on the partition flow of commit 15b9d5a, merged as 7a5f302 (partition RTL of
-66fe643) and judged by `signoff run signoff/lookup_pipe.toml --record`, whose
-figures are in `runs/signoff.csv`. T14 was placed at 8b22ba4 on the partition
-views of run P3.
+Run P5 was built at a4a1b92 (partition RTL of 66fe643) and judged by
+`signoff run signoff/lookup_pipe.toml --record` at 1fa2058, whose figures are
+in `runs/signoff.csv`. T16 and T17 were placed and given their trees on P5's
+views at c76e7a7 and 519b535.
 
 ## Layout of the repository
 
@@ -79,15 +82,16 @@ views of run P3.
 
 ## Building
 
-`make gds LEVEL=lookup_pipe` takes the partition from RTL to GDS (about 80
-minutes on 8 threads, most of it in detailed routing).
+`make gds LEVEL=lookup_pipe` takes the partition from RTL to GDS (59 minutes
+on 8 threads in run P5, 17 of them in detailed routing and 26 in the repair
+round, which routes the design again).
 `make abstract LEVEL=lookup_pipe VIEW_STAGE=finish` writes its views from the
 routed database, one corner a session, and `make gds LEVEL=connection_table`
 then builds the top. Each stage saves a database under `build/LEVEL/` and
 reruns only when the content of its inputs changes. `make signoff` runs all of
 this from a clean checkout, then `signoff` on each level and the own checks
-of `doc/checks.rst`. It has not been run to its end yet, because the top has
-not been routed after a tree on its current floorplan.
+of `doc/checks.rst`. It has not been run to its end yet, because the top's
+global routing overflows.
 
 ## Tools
 
