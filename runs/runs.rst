@@ -254,7 +254,7 @@ and routing overflow are given once the run reaches the stage that makes them.
      - 5,315
    * - T18
      - connection_table
-     - T17 with the rows below the partitions blocked and no port buffers there (taken back)
+     - e365e49 (rows below the partitions blocked, no port buffers there), taken back in 15f2d69
      - clock tree and repair; global route stopped in its repair
      - -330.8 (placement -51.6)
      - -66,014
