@@ -260,6 +260,11 @@ in the middle of the north strip (x 250 to 350 um, y 200 to 280 um), about
 pipe3 and the east column, and about ten in the rows below the partitions. No
 net has a horizontal guide inside pipe3's outline, so the second group lies
 in the east column or spans into it; which nets make it is not yet known.
-The top's global route accepts overflow and reports it
-(``flow/connection_table.global_route.tcl``), and the next floorplan work is
-the east column beside pipe3 and the strip around the filter macros.
+On T17's tree database the strip's middle (x 250 to 360 um) holds 14,311
+cells, 3,858 of them flops, at 28% of its free area, against 4% in the rest
+of the strip and 4% in the east column's south end (1,925 cells), so the first
+group comes with the logic packed around the filter macros, and the second is
+not a matter of cell density. The top's global route accepts overflow and
+reports it (``flow/connection_table.global_route.tcl``), and the next
+floorplan work is the strip around the filter macros and finding the nets
+behind the second group.
