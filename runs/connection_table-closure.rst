@@ -264,7 +264,21 @@ On T17's tree database the strip's middle (x 250 to 360 um) holds 14,311
 cells, 3,858 of them flops, at 28% of its free area, against 4% in the rest
 of the strip and 4% in the east column's south end (1,925 cells), so the first
 group comes with the logic packed around the filter macros, and the second is
-not a matter of cell density. The top's global route accepts overflow and
-reports it (``flow/connection_table.global_route.tcl``), and the next
-floorplan work is the strip around the filter macros and finding the nets
-behind the second group.
+not a matter of cell density.
+
+The second group's markers are single gcells over pipe3 with a capacity of 0
+and a usage of 1, in a few rows (y about 27 to 39 um and 94 to 108 um). The
+global routes of four nets cross pipe3 straight from the channel at x 465 um
+to the east column at x 613 um, where the partition leaves no horizontal
+layer: three run between repeaters that repair put on long wires
+(``wire16156`` to ``wire17097`` and ``wire16820`` to ``wire17319`` on M2,
+``max_length16858`` to ``wire16857``, a clock net, on M6), and one between
+two buffers of the tree stage's own chain ahead of ``clkbuf_leaf_176_clk_regs``
+(on M6). Each was laid on the straight line from its driver to its load, and
+legalization moved consecutive buffers to opposite sides of the partition.
+At about 260 gcells a crossing, these four nets give the 1,000 markers. A
+fifth net touches pipe2's north edge. The fix is to keep a repeater chain on
+one side of a partition, or lay it around through the strip, both for the
+resizer's and the tree stage's buffers; the strip's middle remains to be
+looked at. The top's global route accepts overflow and reports it
+(``flow/connection_table.global_route.tcl``).
