@@ -32,9 +32,12 @@ The top is placed within its goal and has its own tree stage, which clocks
 the top's registers from about 690 to 830 ps at SS and the partitions'
 registers within about 13 ps of the top's mean (run T17). It is not routed:
 global routing after the tree leaves 1,066 overflows after 100 rounds (T16)
-and 2,374 after ten (T17), on M6 and M7 above all, around the filter macros
-and beside pipe3; keeping cells and port buffers out of the rows below the
-partitions only brought that to 1,956 (T18).
+and 2,374 after ten (T17), on M6 and M7 above all. About 1,000 of the
+congested gcells lie over pipe3, crossed straight by four nets whose
+repeaters or clock chain buffers were legalized to its two sides; the rest
+lie around the filter macros in the strip's middle. Keeping cells and port
+buffers out of the rows below the partitions only brought the count to 1,956
+(T18).
 After the tree, setup misses by 246 ps from `learn_ready`, whose shared net
 takes hold cells. So the top has no GDS and no full `signoff` run, and flat
 timing, skew across the hierarchy, the top's drop and the scan shift through
