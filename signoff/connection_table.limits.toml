@@ -82,3 +82,7 @@ min = 1.0
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 11
+
+[[goal]]
+figure = "die_area_um2"
+max = 200000
