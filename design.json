@@ -14,7 +14,8 @@
     "inc": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=updates", "+test=filter", "+test=interval", "+test=hint",
-                 "+test=registers", "+test=reset_core", "+test=reset_apb", "+test=reset_crossing"]
+                 "+test=registers", "+test=reset_core", "+test=reset_apb", "+test=reset_crossing",
+                 "+test=learn_stall", "+test=learn_full"]
   },
   "spec": "doc/specification.rst",
   "model": "model/connection_model.sv",

@@ -82,6 +82,19 @@ edge of a ``CONTROL`` write never matters. The slot of a version write is the
 lost slot of each pipe during the write, and the four pipes must take it
 within 2 edges of each other.
 
+Learn port
+~~~~~~~~~~
+
+In every run the bench checks each cycle in which ``learn_valid`` is high. The
+beat number must be the next one of the record, and bits 125 to 68 of beat 2
+must be 0. A beat that was not taken must be offered again in the next cycle
+with the same data, until it is taken or ``rst_n`` falls. A taken record is
+compared with the model's next record in admission order.
+
+The bench sets ``learn_ready`` at the falling edge of ``clk``. In the
+learn_stall run it is decided there from the beat on the port, so that ready
+can fall in exactly the first cycle of a beat.
+
 Runs
 ----
 
@@ -157,9 +170,26 @@ reset_crossing   63,700 ``rst_n`` of 40 ns asserted at each core cycle of an APB
                         an APB write of a core register. A read ends with ``PSLVERR`` and
                         zero data or with OKAY and the held value, a write never lands after
                         the reset, and no access hangs.
+learn_stall      2,900  ``learn_ready`` low for 1 to 3 cycles from the first cycle in which
+                        a beat is offered, at beats 0, 1 and 2 and in combinations of them,
+                        on 22 records queued back to back, on 22 records that each enter an
+                        empty queue with ready high until a beat is offered, and on records
+                        admitted every cycle while beats are held. The run fails unless
+                        every beat position was held for 1, 2 and 3 cycles. Random ready
+                        with admissions every cycle.
+learn_full       5,900  The queue filled with ``learn_ready`` low (64 admitted, 8 dropped)
+                        and held full for about 2,500 cycles, in which queued flows are
+                        found seen and dropped flows are dropped again. ``STATUS`` and every
+                        counter are read, and beat 0 of the first record must still be
+                        offered. Once ready is released, the 192 beats must leave at one
+                        beat per cycle, and so must the beats of records admitted back to
+                        back while all four pipes miss every cycle with ready high. Dropped
+                        flows are learned after the drain. Prints
+                        ``FIGURE learn_beat_rate``.
 ================ ====== ===================================================================== ============
 
-The nine runs take about 9 s together on the RTL. Cases R10 to R15 of the
+The eleven runs take about 4 s together on the RTL, after a build of about
+30 s. Cases R10 to R15 of the
 design review concern the floorplan, power grid, timing and placement, and are
 covered by the flow's runs, not by this bench.
 
@@ -184,7 +214,7 @@ Two candidates sharing a filter word         filter
 Generation swap against an admission         interval
 ``INTERVAL`` write on the expiry edge        interval
 Counter write and event in one cycle         registers (bounds only)
-Queue full                                   filter
+Queue full                                   filter, learn_full
 Core reset during a learn record             reset_core
 Malformed update                             updates
 ============================================ =====================================
@@ -202,22 +232,30 @@ the defined bits are written. A seen candidate while the queue is full is
 counted as filtered, and a candidate overwritten while learning is disabled is
 counted as overwritten, which are the bench's reading of the register table.
 
+The specification gives no rate for the learn port. The learn_full run
+requires one beat per cycle across record boundaries while records are queued
+and ``learn_ready`` is high, and it requires ``learn_valid`` with a record
+queued while ``learn_ready`` is low, as the valid and ready rule is usually
+read.
+
 Coverage
 --------
 
-The sign-off tool measures line and branch coverage of the RTL over all nine
-runs, with every instance of a module counted as one::
+The sign-off tool measures line and branch coverage of the RTL over all runs
+of each level, with every instance of a module counted as one::
 
     signoff run signoff/connection_table.toml --only design,bench,coverage
     signoff run signoff/lookup_pipe.toml --only design,bench,coverage
 
 Each level must reach 90% of its lines and of its branches. The partition is
-measured in the same runs, through its four instances in the top.
+measured through its four instances in the top, in the nine runs of
+``designs/lookup_pipe.json``. The top's figures below are from its eleven
+runs.
 
 ==================== ==================== ==================== =====================================
 Level                Lines                Branches             Not reached
 ==================== ==================== ==================== =====================================
-``connection_table`` 464 of 466 (99.6%)   184 of 185 (99.5%)   saturation of ``table_counter``
+``connection_table`` 475 of 477 (99.6%)   206 of 207 (99.5%)   saturation of ``table_counter``
 ``lookup_pipe``      130 of 130 (100%)    49 of 49 (100%)
 ==================== ==================== ==================== =====================================
 

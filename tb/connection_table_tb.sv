@@ -337,6 +337,21 @@ module connection_table_tb;
     int learn_take_limit;
     bit learn_hold_at_record;
 
+    // Learn port monitor
+    bit beat_held;
+    logic [127:0] held_data;
+    longint beats_offered;
+    longint beats_taken;
+    longint last_take_edge;
+
+    // Ready decided on the beat offered, at the falling edge
+    bit ready_on_offer;
+    int stall_plan[$];
+    longint stall_base;
+    longint stall_beat;
+    int stall_left;
+    int stalls_done[3][4];
+
     // Control plane
     bit control_plane_inserts;
     bit defer_inserts;
@@ -501,6 +516,36 @@ module connection_table_tb;
       installed.push_back(placed);
     endfunction
 
+    // Beat on the port, taken or not: it must be the next beat in order
+    function void check_offer(logic [127:0] data);
+      beats_offered++;
+      if (int'(data[127:126]) != expected_beat)
+        fail($sformatf("learn beat %0d offered where beat %0d was expected", data[127:126], expected_beat));
+      if (data[127:126] == 2'd2 && data[125:68] != 0) fail("learn beat 2 offered with bits 125 to 68 set");
+    endfunction
+
+    // Ready for the beat now on the port. A beat gets its planned number of
+    // low cycles from the first cycle in which it is offered, then ready is high.
+    function logic offer_ready();
+      longint beat;
+      int size;
+      int index;
+      if (!learn_valid) return 1'b1;
+      beat = 3 * (records_received - stall_base) + expected_beat;
+      if (beat != stall_beat) begin
+        stall_beat = beat;
+        size = stall_plan.size();
+        index = (size > 0) ? int'(beat % size) : 0;
+        stall_left = (size > 0) ? stall_plan[index] : 0;
+        if (stall_left > 0) stalls_done[expected_beat][stall_left]++;
+      end
+      if (stall_left > 0) begin
+        stall_left--;
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
     function void take_beat(logic [127:0] data);
       int number;
       record_t record;
@@ -637,6 +682,7 @@ module connection_table_tb;
           end
         end
         in_reset = 1;
+        beat_held = 0;
         if (reset_edges == 1) reset_models();
         drive_edge(now, accepted);
         ->tick;
@@ -706,10 +752,21 @@ module connection_table_tb;
                          outstanding[p][0].accepted, outstanding[p][0].tag));
       end
 
-      // Learn beats
+      // Learn beats. A beat that was not taken must be offered again unchanged.
+      if (checking && beat_held) begin
+        if (!learn_valid) fail($sformatf("learn_valid fell with beat %0d offered and not taken", held_data[127:126]));
+        else if (learn_data != held_data)
+          fail($sformatf("learn beat %0d changed while not taken (%h, then %h)", held_data[127:126], held_data,
+                         learn_data));
+      end
+      if (learn_valid) check_offer(learn_data);
+      beat_held = learn_valid && !learn_ready;
+      held_data = learn_data;
       if (learn_valid && learn_ready) begin
         foreach (filters[h]) filters[h].learn_beat(now, int'(learn_data[127:126]));
         take_beat(learn_data);
+        beats_taken++;
+        last_take_edge = now;
         if (learn_take_limit > 0) learn_take_limit--;
       end
 
@@ -2612,6 +2669,204 @@ module connection_table_tb;
       if (outcomes[1] == 0 || outcomes[3] == 0) fail("no crossing ended in PSLVERR");
     endtask
 
+    // Runs: learn port
+
+    // Low cycles of learn_ready for beats 0, 1 and 2 of consecutive records
+    function void plan_stalls();
+      int lengths[66];
+      lengths = '{0, 0, 0, 1, 0, 0, 0, 1, 0, 0, 0, 1, 2, 0, 0, 0, 2, 0, 0, 0, 2, 3, 0, 0, 0, 3, 0, 0, 0, 3, 1, 1, 1,
+                  0, 0, 1, 1, 0, 0, 3, 3, 3, 0, 2, 3, 3, 1, 0, 2, 0, 3, 1, 2, 3, 3, 2, 1, 0, 0, 0, 2, 2, 0, 0, 1, 1};
+      stall_plan.delete();
+      foreach (lengths[i]) stall_plan.push_back(lengths[i]);
+    endfunction
+
+    // Apply the plan from the next record on
+    function void start_stalls();
+      stall_base = records_received;
+      stall_beat = -1;
+      stall_left = 0;
+      for (int b = 0; b < 3; b++) for (int k = 0; k < 4; k++) stalls_done[b][k] = 0;
+      ready_on_offer = 1;
+    endfunction
+
+    function void check_stalls(string what);
+      for (int b = 0; b < 3; b++) begin
+        for (int k = 1; k <= 3; k++) begin
+          if (stalls_done[b][k] == 0) fail($sformatf("%s: beat %0d was never held for %0d cycles", what, b, k));
+        end
+      end
+      note($sformatf("%s: beats 0, 1 and 2 held for 1, 2 and 3 cycles (%0d %0d %0d, %0d %0d %0d, %0d %0d %0d times)",
+                     what, stalls_done[0][1], stalls_done[0][2], stalls_done[0][3], stalls_done[1][1],
+                     stalls_done[1][2], stalls_done[1][3], stalls_done[2][1], stalls_done[2][2], stalls_done[2][3]));
+    endfunction
+
+    task test_learn_stall();
+      int queued;
+
+      bring_up(1, 32'h3);
+      learn_ready_percent = 100;
+      settle_arbiter();
+      plan_stalls();
+      queued = stall_plan.size() / 3;
+
+      // Records queued back to back, each beat held from its first cycle
+      learn_ready_percent = 0;
+      for (int k = 0; k < queued; k++) plan_lookup(0, random_flow(10'(k % 16)));
+      wait_quiet();
+      learn_ready_percent = 100;
+      start_stalls();
+      wait_drained();
+      ready_on_offer = 0;
+      check_stalls($sformatf("%0d queued records", queued));
+
+      // Records into an empty queue, learn_ready high until a beat is offered
+      start_stalls();
+      for (int k = 0; k < queued; k++) plan_lookup(0, random_flow(10'(k % 16)), edge_count + 10 + 24 * k);
+      wait_quiet();
+      wait_drained();
+      ready_on_offer = 0;
+      check_stalls($sformatf("%0d records into an empty queue", queued));
+
+      // Admissions every cycle while beats are held
+      start_stalls();
+      for (int k = 0; k < 24; k++) begin
+        for (int p = 0; p < PIPES; p++) plan_lookup(p, random_flow(10'(k % 16)));
+      end
+      wait_quiet();
+      wait_drained();
+      ready_on_offer = 0;
+      check_stalls("records admitted while beats are held");
+
+      // Random learn_ready, half of the cycles, with admissions every cycle
+      learn_ready_percent = 50;
+      for (int k = 0; k < 24; k++) begin
+        for (int p = 0; p < PIPES; p++) plan_lookup(p, random_flow(10'(k % 16)));
+      end
+      wait_quiet();
+      wait_drained();
+      learn_ready_percent = 100;
+      note("random learn_ready with admissions every cycle");
+      check_counters();
+      check_status();
+    endtask
+
+    // Beats per cycle from the first beat taken until no record is left, with
+    // the place of the first cycle that sent no beat
+    task measure_beat_rate(string what, output real rate);
+      longint taken_before;
+      longint first_edge;
+      longint idle_edge;
+      longint idle_record;
+      int idle_beat;
+      int waited;
+      bit pending;
+
+      taken_before = beats_taken;
+      waited = 0;
+      while (beats_taken == taken_before) begin
+        @(tick);
+        waited++;
+        if (waited > 2000) begin
+          fail($sformatf("%s: no learn beat taken", what));
+          return;
+        end
+      end
+      first_edge = last_take_edge;
+      taken_before = beats_taken - 1;
+      idle_edge = -1;
+      idle_record = 0;
+      idle_beat = 0;
+      forever begin
+        pending = expected_beat != 0 || !filters_idle() || !lookups_idle();
+        foreach (filters[h]) if (filters[h].records.size() > 0) pending = 1;
+        if (!pending) break;
+        @(tick);
+        if (last_take_edge != edge_count && idle_edge < 0) begin
+          idle_edge = edge_count;
+          idle_record = records_received;
+          idle_beat = expected_beat;
+        end
+        waited++;
+        if (waited > 6000) begin
+          fail($sformatf("%s: expected learn records were not sent", what));
+          return;
+        end
+      end
+      rate = real'(beats_taken - taken_before) / real'(last_take_edge - first_edge + 1);
+      note($sformatf("%s: %0d beats in %0d cycles, %0.4f beats per cycle", what, beats_taken - taken_before,
+                     last_take_edge - first_edge + 1, rate));
+      if (idle_edge >= 0)
+        fail($sformatf("%s: %0.4f beats per cycle, no beat at edge %0d before beat %0d of record %0d", what, rate,
+                       idle_edge, idle_beat, idle_record));
+    endtask
+
+    task test_learn_full();
+      int fill[$];
+      longint hold_start;
+      real queued_rate;
+      real stream_rate;
+      logic [31:0] data;
+
+      bring_up(1, 32'h3);
+      learn_ready_percent = 100;
+      settle_arbiter();
+      clear_filter_counters();
+
+      // Fill the queue with learn_ready low: 64 admitted, 8 dropped
+      learn_ready_percent = 0;
+      for (int k = 0; k < QUEUE_RECORDS + 8; k++) begin
+        fill.push_back(random_flow(10'(k % 16)));
+        plan_lookup(0, fill[k]);
+      end
+      wait_quiet();
+      hold_start = edge_count;
+      expect_counts(QUEUE_RECORDS, 0, 8, 0, "queue filled with learn_ready low");
+      reg_read(ADDR_STATUS, data);
+      if (data[6:0] != 7'(QUEUE_RECORDS) || !data[8])
+        fail($sformatf("STATUS %08h with the queue full, 64 records and bit 8 expected", data));
+
+      // Hold learn_ready low. Queued flows are seen, dropped ones and new ones are dropped.
+      for (int k = 0; k < 6; k++) begin
+        wait_edges(250);
+        plan_lookup(0, fill[k]);
+        plan_lookup(0, fill[QUEUE_RECORDS + k]);
+        plan_lookup(1 + k % 3, random_flow(10'd9), edge_count + 20);
+      end
+      wait_quiet();
+      expect_counts(QUEUE_RECORDS, 6, 20, 0, "queue held full");
+      check_counters();
+      check_status();
+      if (!learn_valid || learn_data[127:126] != 2'd0 || learn_data[125:0] != flows[fill[0]].key[125:0])
+        fail("beat 0 of the first queued record is not offered while learn_ready is low");
+      note($sformatf("queue held full for %0d cycles: 64 learned, 6 filtered, 20 dropped", edge_count - hold_start));
+
+      // Release learn_ready: every record in order at one beat per cycle
+      learn_ready_percent = 100;
+      measure_beat_rate("full queue released", queued_rate);
+      wait_drained();
+
+      // Dropped flows are admitted now, queued ones are still seen
+      for (int k = QUEUE_RECORDS; k < QUEUE_RECORDS + 8; k++) plan_lookup(0, fill[k]);
+      for (int k = 0; k < 4; k++) plan_lookup(0, fill[k]);
+      wait_quiet();
+      wait_drained();
+      expect_counts(QUEUE_RECORDS + 8, 10, 20, 0, "after the queue drained");
+      check_counters();
+      check_status();
+      note("dropped flows learned after the queue drained");
+
+      // Every pipe misses every cycle with learn_ready high, so records queue up
+      for (int k = 0; k < 30; k++) begin
+        for (int p = 0; p < PIPES; p++) plan_lookup(p, random_flow(10'(k % 16)));
+      end
+      measure_beat_rate("records admitted back to back", stream_rate);
+      wait_quiet();
+      wait_drained();
+      check_counters();
+      check_status();
+      $display("FIGURE learn_beat_rate %0.4f", (queued_rate < stream_rate) ? queued_rate : stream_rate);
+    endtask
+
 
     // Name the readings of open timing that agree with the design
     function void report_readings();
@@ -2687,6 +2942,14 @@ module connection_table_tb;
       learn_ready_percent = 100;
       learn_take_limit = -1;
       learn_hold_at_record = 0;
+      beat_held = 0;
+      beats_offered = 0;
+      beats_taken = 0;
+      last_take_edge = 0;
+      ready_on_offer = 0;
+      stall_base = 0;
+      stall_beat = -1;
+      stall_left = 0;
       control_plane_inserts = 0;
       defer_inserts = 0;
       inserts_accepted = 0;
@@ -2722,14 +2985,16 @@ module connection_table_tb;
         "reset_core": test_reset_core();
         "reset_apb": test_reset_apb();
         "reset_crossing": test_reset_crossing();
+        "learn_stall": test_learn_stall();
+        "learn_full": test_learn_full();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
       wait_edges(20);
       report_readings();
       if (!failed) begin
-        note($sformatf("%0d results and %0d learn records checked in %0d cycles", results_checked, records_received,
-                       edge_count));
+        note($sformatf("%0d results, %0d learn records and %0d offered beats checked in %0d cycles", results_checked,
+                       records_received, beats_offered, edge_count));
         $display("BENCH PASS");
       end
       $finish;
@@ -2805,7 +3070,12 @@ module connection_table_tb;
     end
     insert_valid <= bench.drive_insert_valid;
     insert_data <= bench.drive_insert_data;
-    learn_ready <= bench.drive_learn_ready;
+  end
+
+  // Set learn_ready in mid-cycle. The learn runs decide it from the beat on
+  // the port, so that ready can fall in exactly the first cycle of a beat.
+  always @(negedge clk) begin
+    learn_ready <= bench.ready_on_offer ? bench.offer_ready() : bench.drive_learn_ready;
   end
 
   always @(posedge apb_clk) begin
