@@ -280,6 +280,18 @@ Beat ``b`` carries its number in bits 127 and 126 and record bits
 252 in bits 67 to 0, and bits 125 to 68 are zero. A receiver that sees beat 0
 where it expects beat 1 or 2 drops the record that it had begun.
 
+The beats leave through a two-entry output buffer beside the learn pins.
+``learn_valid`` and ``learn_data`` are the entry under a one-bit read pointer,
+which advances on every beat taken and is the only register that
+``learn_ready`` reaches. The hold delay that this input needs against the
+top's late register clock therefore stays on one short net. The rest of the
+queue learns of a taken beat a cycle later from a registered copy of the
+pointer, and refills that entry or marks it empty then. While ``learn_ready``
+stays high, an entry is refilled on the edge at which the other one is taken,
+so the port carries one beat per cycle, across records as well. A record's
+beat 2 is read out of the macros on the edge after its beat 0 is taken, before
+the record stops counting as stored.
+
 Inserts
 -------
 

@@ -9,10 +9,10 @@ set block [ord::get_db_block]
 check_constraints
 
 # Pin the east handshake flops beside their pins
-# insert_ready and learn_valid are each a register gated by the east reset synchronizer, with most of the
-# output budget taken outside, and insert_valid and learn_ready arrive late at the flops behind them. Left to the
-# placer, these flops and gates landed beside the router's credit logic, up to 380 um from the pins, so they
-# are fixed in the rows just inside the pins first.
+# insert_ready is a register and learn_valid a mux of two entry valid registers under the learn queue's read
+# pointer, each gated by the east reset synchronizer, with most of the output budget taken outside. insert_valid
+# and learn_ready arrive late at the flops behind them. Left to the placer, these flops and gates landed beside
+# the router's credit logic, up to 380 um from the pins, so they are fixed in the rows just inside the pins first.
 set site [dbu 0.054]
 set row_height [dbu 0.27]
 set core [$block getCoreArea]
@@ -52,7 +52,7 @@ proc cone {net depth direction} {
 set gated {}
 foreach {port flops} {
     insert_valid {router.insert_ready$* router.pin_valid$*}
-    learn_ready {queue.learn_valid$* queue.release_ahead$*}
+    learn_ready {queue.read_pointer$*}
 } {
     set gates {}
     foreach flop $flops {
@@ -75,8 +75,9 @@ foreach {port pattern} [concat {
     insert_ready router.pin_valid$*
     insert_ready router.reset_local_n$*
     insert_ready east_reset_sync.stages*
-    learn_valid queue.learn_valid$*
-    learn_valid queue.release_ahead$*
+    learn_valid queue.read_pointer$*
+    learn_valid queue.entry0_valid$*
+    learn_valid queue.entry1_valid$*
 } $gated] {
     set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]

@@ -24,26 +24,36 @@ module table_learn_queue (
     reg          below63;
     reg          below64;
     reg          read_valid;
-    reg          out_valid;
-    reg  [1:0]   out_beat;
-    reg  [125:0] out_data;
-    reg          skid_valid;
-    reg  [1:0]   skid_beat;
-    reg  [125:0] skid_data;
+    reg          entry0_valid;
+    reg  [1:0]   entry0_beat;
+    reg  [125:0] entry0_data;
+    reg          entry1_valid;
+    reg  [1:0]   entry1_beat;
+    reg  [125:0] entry1_data;
+    reg          fill_pointer;
+    reg          read_pointer;
+    reg          read_pointer_delayed;
     reg  [125:0] beat_data;
-    reg          release_ahead;
     reg          reset_local_n;
 
     wire [319:0] read_record;
+    wire         taken;
+    wire         entry0_taken;
+    wire         entry1_taken;
+    wire         entry0_free;
+    wire         entry1_free;
     wire         load;
+    wire         load0;
+    wire         load1;
     wire         release_record;
+    wire [1:0]   taken_beat;
+    wire         record_freed;
     wire [5:0]   head_next;
     wire [5:0]   read_address;
     wire         readable;
     wire         has_record;
     wire         has_two_records;
     wire [1:0]   beat_next;
-    wire         skid_valid_next;
     wire [6:0]   count_up_next;
     wire [6:0]   count_down_next;
 
@@ -65,12 +75,23 @@ module table_learn_queue (
         end
     endgenerate
 
-    // drain the record at the head beat by beat
-    // A skid register behind the output register takes a beat that learn_ready
-    // refused, so learn_ready only reaches registers and never the macros.
-    assign load = read_valid & ~skid_valid;
+    // find the entry taken on the last edge
+    // read_pointer is the only register that learn_ready reaches. The rest of
+    // the queue learns of a taken beat a cycle later, while
+    // read_pointer_delayed still names the entry that was read.
+    assign taken = read_pointer ^ read_pointer_delayed;
+    assign entry0_taken = taken & ~read_pointer_delayed;
+    assign entry1_taken = taken & read_pointer_delayed;
+    assign entry0_free = ~entry0_valid | entry0_taken;
+    assign entry1_free = ~entry1_valid | entry1_taken;
+
+    // drain the record at the head beat by beat into the next entry
+    assign load = read_valid & (fill_pointer ? entry1_free : entry0_free);
+    assign load0 = load & ~fill_pointer;
+    assign load1 = load & fill_pointer;
     assign release_record = load & (beat == 2'd2);
     assign head_next = head + 6'd1;
+    assign beat_next = (beat == 2'd2) ? 2'd0 : beat + 2'd1;
 
     // read the next record ahead so that the beats run back to back
     // The fill tests compare the pointers beside the macros, because the count
@@ -80,16 +101,15 @@ module table_learn_queue (
     assign read_address = release_record ? head_next : head;
     assign readable = release_record ? has_two_records : has_record;
 
-    // register the release for the count
-    // release_ahead is computed from the next state of the drain, so it equals release_record in every
-    // cycle. The count sits near the filter and the drain near the macros, and the register lets the release
-    // cross between them once instead of the count's low bits making the round trip.
-    assign beat_next = load ? ((beat == 2'd2) ? 2'd0 : beat + 2'd1) : beat;
-    assign skid_valid_next = (out_valid & ~learn_ready) ? (skid_valid | load) : 1'b0;
+    // free the record on the edge after its beat 1 is taken
+    // Its beat 2 was loaded on the edge after beat 0 was taken, so the macro
+    // word is already free by then.
+    assign taken_beat = read_pointer_delayed ? entry1_beat : entry0_beat;
+    assign record_freed = taken & (taken_beat == 2'd1);
 
     // keep the count's neighbours ready
-    // count_up and count_down hold count + 1 and count - 1, so the release, which arrives from the drain
-    // across the strip, only selects among registers at the end of the count's path.
+    // count_up and count_down hold count + 1 and count - 1, so the release, which arrives from the registers
+    // beside the learn pins across the strip, only selects among registers at the end of the count's path.
     assign count_up_next = count_up + 7'd1;
     assign count_down_next = count_down - 7'd1;
 
@@ -120,12 +140,12 @@ module table_learn_queue (
             below63 <= 1'b1;
             below64 <= 1'b1;
             read_valid <= 1'b0;
-            out_valid <= 1'b0;
-            skid_valid <= 1'b0;
-            release_ahead <= 1'b0;
+            entry0_valid <= 1'b0;
+            entry1_valid <= 1'b0;
+            fill_pointer <= 1'b0;
+            read_pointer_delayed <= 1'b0;
         end else begin
             read_valid <= readable;
-            release_ahead <= readable & ~skid_valid_next & (beat_next == 2'd2);
             if (write_enable) begin
                 tail <= tail + 6'd1;
             end
@@ -135,35 +155,46 @@ module table_learn_queue (
             if (load) begin
                 beat <= beat_next;
             end
-            skid_valid <= skid_valid_next;
-            if (~out_valid | learn_ready) begin
-                out_valid <= skid_valid | load;
-            end
-            count <= release_ahead ? (write_enable ? count : count_down) : (write_enable ? count_up : count);
-            count_up <= release_ahead ? (write_enable ? count_up : count) : (write_enable ? count_up_next : count_up);
-            count_down <= release_ahead ? (write_enable ? count_down : count_down_next) : (write_enable ? count : count_down);
-            below63 <= release_ahead ? (write_enable ? (count < 7'd63) : (count < 7'd64)) : (write_enable ? (count < 7'd62) : (count < 7'd63));
-            below64 <= release_ahead ? (write_enable ? (count < 7'd64) : 1'b1) : (write_enable ? (count < 7'd63) : (count < 7'd64));
+            entry0_valid <= load0 | (entry0_valid & ~entry0_taken);
+            entry1_valid <= load1 | (entry1_valid & ~entry1_taken);
+            fill_pointer <= fill_pointer ^ load;
+            read_pointer_delayed <= read_pointer;
+            count <= record_freed ? (write_enable ? count : count_down) : (write_enable ? count_up : count);
+            count_up <= record_freed ? (write_enable ? count_up : count) : (write_enable ? count_up_next : count_up);
+            count_down <= record_freed ? (write_enable ? count_down : count_down_next) : (write_enable ? count : count_down);
+            below63 <= record_freed ? (write_enable ? (count < 7'd63) : (count < 7'd64)) : (write_enable ? (count < 7'd62) : (count < 7'd63));
+            below64 <= record_freed ? (write_enable ? (count < 7'd64) : 1'b1) : (write_enable ? (count < 7'd63) : (count < 7'd64));
+        end
+    end
+
+    // advance the read pointer on every beat taken
+    always @(posedge clk) begin
+        if (!reset_local_n) begin
+            read_pointer <= 1'b0;
+        end else if (learn_valid & learn_ready) begin
+            read_pointer <= ~read_pointer;
+        end
+    end
+
+    // fill the output entries
+    always @(posedge clk) begin
+        if (load0) begin
+            entry0_beat <= beat;
+            entry0_data <= beat_data;
         end
     end
 
     always @(posedge clk) begin
-        if (load & out_valid & ~learn_ready) begin
-            skid_beat <= beat;
-            skid_data <= beat_data;
+        if (load1) begin
+            entry1_beat <= beat;
+            entry1_data <= beat_data;
         end
     end
 
-    always @(posedge clk) begin
-        if (~out_valid | learn_ready) begin
-            out_beat <= skid_valid ? skid_beat : beat;
-            out_data <= skid_valid ? skid_data : beat_data;
-        end
-    end
-
-    // the top gates this with the reset beside its pin
-    assign learn_valid = out_valid;
-    assign learn_data = {out_beat, out_data};
+    // select the entry at the read pointer
+    // Only the top's reset gate on learn_valid stands between these muxes and the pins.
+    assign learn_valid = read_pointer ? entry1_valid : entry0_valid;
+    assign learn_data = read_pointer ? {entry1_beat, entry1_data} : {entry0_beat, entry0_data};
     assign room_below63 = below63;
     assign room_below64 = below64;
     assign record_count = count;

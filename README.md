@@ -42,8 +42,9 @@ After the tree, setup misses by 246 ps from `learn_ready`, whose shared net
 takes hold cells. So the top has no GDS and no full `signoff` run, and flat
 timing, skew across the hierarchy, the top's drop and the scan shift through
 a final top netlist are not measured (`runs/connection_table-closure.rst`).
-RTL freeze is not declared: the `learn_ready` path may need a registered
-ready, and the top has not been routed.
+RTL freeze is not declared. The learn queue's output stage has since been
+reworked so that `learn_ready` reaches only one flop, but that RTL has not
+been through the top's flow yet, and the top has not been routed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
