@@ -23,6 +23,7 @@ GLOBAL_ROUTE_SCRIPT ?= flow/global_route.tcl
 ECO_SCRIPT ?= flow/eco.tcl
 CLOCK_SCRIPTS ?= flow/clock.tcl
 RESIZE_SCRIPT ?= flow/resize.tcl
+DETOUR_SCRIPTS ?=
 PICTURE_SCRIPT ?= flow/picture.tcl
 SYNTH_INPUTS ?=
 STAGE_INPUTS ?=
@@ -35,7 +36,7 @@ LEVEL_DIR := build/$(LEVEL)
 HASH_DIR := $(LEVEL_DIR)/hash
 ABSTRACT_DIR := build/lookup_pipe/views
 FLOW_DIR := flow
-THREADS := 8
+THREADS ?= 8
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys -q
 
@@ -150,7 +151,7 @@ $(LEVEL_DIR)/global_place.done: $(LEVEL_DIR)/pdn.done $(STAGE_COMMON) $(call has
 	$(call run_stage,global_place,$(OPENROAD) $(GLOBAL_PLACE_SCRIPT))
 
 resize: $(LEVEL_DIR)/resize.done
-$(LEVEL_DIR)/resize.done: $(LEVEL_DIR)/global_place.done $(STAGE_COMMON) $(call hash,$(RESIZE_SCRIPT))
+$(LEVEL_DIR)/resize.done: $(LEVEL_DIR)/global_place.done $(STAGE_COMMON) $(call hash,$(RESIZE_SCRIPT) $(DETOUR_SCRIPTS))
 	$(call run_stage,resize,$(OPENROAD) $(RESIZE_SCRIPT))
 
 place: $(LEVEL_DIR)/place.done
@@ -168,7 +169,7 @@ $(LEVEL_DIR)/cts.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/stitch.don
 	$(call run_stage,cts,$(OPENROAD) $(CTS_SCRIPT))
 
 global_route: $(LEVEL_DIR)/global_route.done
-$(LEVEL_DIR)/global_route.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/cts.done $(STAGE_COMMON) $(call hash,$(GLOBAL_ROUTE_SCRIPT))
+$(LEVEL_DIR)/global_route.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/cts.done $(STAGE_COMMON) $(call hash,$(GLOBAL_ROUTE_SCRIPT) $(DETOUR_SCRIPTS))
 	$(call run_stage,global_route,$(OPENROAD) $(GLOBAL_ROUTE_SCRIPT))
 
 detail_route: $(LEVEL_DIR)/detail_route.done
@@ -278,6 +279,8 @@ own_checks:
 	done
 	-DATABASE=build/lookup_pipe/6_final.odb openroad -no_init -exit scripts/utilization.tcl \
 		> $(CHECK_DIR)/utilization_lookup_pipe.log 2>&1
+	-DATABASE=build/connection_table/5_1_grouted.odb openroad -no_init -exit scripts/partition_crossings.tcl \
+		> $(CHECK_DIR)/partition_crossings.log 2>&1
 	-for corner in SS FF; do \
 		TOP_NETLIST=$(TOP_OUT)/layout/final.v TOP_SPEF=$(TOP_OUT)/parasitics/$$corner.spef \
 		PARTITION_NETLIST=$(PIPE_OUT)/layout/final.v PARTITION_SPEF=$(PIPE_OUT)/parasitics/$$corner.spef \

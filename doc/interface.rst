@@ -100,7 +100,11 @@ Learn beats
 -----------
 
 Each admitted flow leaves as a record of three beats, in the order the flows
-were admitted. Bits 127 and 126 carry the beat number (0, 1, 2).
+were admitted. Bits 127 and 126 carry the beat number (0, 1, 2). Once
+``learn_valid`` is high it stays high, with ``learn_data`` unchanged, until the
+beat is taken or ``rst_n`` falls. While ``learn_ready`` is held high and records
+are queued, one beat leaves on every edge, records following each other with no
+gap.
 
 ====== ========================== ==================================
 Beat   ``learn_data[125:0]``      Record field

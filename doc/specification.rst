@@ -396,21 +396,42 @@ Floorplan
 Top
 ~~~
 
-The die is about 690 x 305 um. The four partitions sit in a row along the
-south edge, pipe 0 in the west, with 10 um plain channels between them, their
-south pins straight above the top's lookup and result pins. Over a partition
-the top routes only on M7, so no east-west wire crosses one. A strip of about
-95 um along the north carries the east-west buses on M2, M4 and M6, with the
-arbiter and filter macros in its middle above the channel between pipes 1 and
-2. Each filter macro faces a 10 um channel with its pin edge. The filter
-macros are 33.6 um tall, so where they stand the strip keeps only what lies above
-and below them for the buses. With a 75 um strip, global routing of the top
-overflowed there (18,701 overflows after three rounds, almost all horizontal
-at the filter macros), so the strip is 95 um. The east column, about 50 um wide, holds the learn queue and the learn and
-insert logic beside their pins at the east end of the south edge. The APB block
-is at the west end of the strip. The clock enters at the north edge centre.
-Partition origins are multiples of 0.144 um in x and 0.96 um in y, so the
-tracks of every pin layer and the reserved M6 tracks line up across levels.
+The die is 672.912 x 296.64 um (199,611 um2, 2.27 to 1), within the
+specification's goal of 200,000 um2. Its width is the row of four partitions
+with 10 um plain channels between them, one more channel and an east column of
+about 50 um. Its height is two rows of port buffers below the row, the
+partition and a 77 um strip along the north. Pipe 0 is in the west, and each
+partition's south pins lie straight above the top's lookup and result pins.
+The outline stays on the 0.144 um by 0.96 um grid of the partition origins,
+so the tracks of every pin layer and the reserved M6 tracks line up across
+levels.
+
+Over a partition the top routes only on M7, which is vertical, so no
+east-west top wire can cross one. The strip carries the east-west buses on M2,
+M4 and M6. The six filter macros stand against the north edge above the
+channel between pipes 1 and 2, in two groups of three with a 12 um logic gap
+between them, and the buses pass below them in one lane of about 40 um. Each
+macro faces a 10 um channel, or the gap, with its pin edge. The arbiter, its
+pointer, the candidates' valid bits and the filter's decision logic belong
+between the macros' pin channels, because under round robin the grant to
+pipe 3 depends on pipe 0's valid bit in the same cycle. The clock, reset and
+test pins are over the logic gap, which is also the centre of the partition
+row.
+
+The east column holds the learn queue's macros against the east edge from the
+north edge down, and the learn and insert logic beside their pins at the east
+end of the south edge. The data from the filter to the queue, and from the
+insert pins to the partitions' ``update_`` ports, therefore runs in an L,
+along the strip and down the east column around pipe 3's north-east corner.
+The APB block is at the west end of the strip.
+
+The channels between the partitions hold no top cells, only their taps. A top
+net whose pins lie on both sides of a partition is split by a buffer where its
+path turns, at the top of the east column or of a channel, or at the foot of a
+channel for the cells in the rows below the partitions. Repair and tree
+buffers laid on such a net then stay on one side, and the number of top nets
+whose global route passes through a partition below M7, other than in the
+gcells of their own pins on it, must be zero.
 
 Partition
 ~~~~~~~~~

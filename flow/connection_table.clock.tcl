@@ -64,7 +64,8 @@ proc subtree_late {kind iterm late_name} {
     return $value
 }
 
-# Lay a given number of buffers on the line from a net's driver to one of its pins
+# Lay a given number of buffers on the path from a net's driver to one of its pins
+# The path goes round the partitions (connection_table.detour.tcl).
 proc lay_line {end_iterm source cell count prefix} {
     set bterms [$source getBTerms]
     if {[llength $bterms]} {
@@ -73,13 +74,13 @@ proc lay_line {end_iterm source cell count prefix} {
         lassign [[$source getFirstOutput] getAvgXY] found source_x source_y
     }
     lassign [$end_iterm getAvgXY] found end_x end_y
-    for {set index 0} {$index < $count} {incr index} {
-        set fraction [expr {($index + 1.0) / ($count + 1.0)}]
-        lassign [clear_of_macros [expr {$source_x + $fraction * ($end_x - $source_x)}] \
-            [expr {$source_y + $fraction * ($end_y - $source_y)}]] x y
+    set index 0
+    foreach {along_x along_y} [detour_spread [detour_path $source_x $source_y $end_x $end_y] $count] {
+        lassign [clear_of_macros $along_x $along_y] x y
         set pin [get_pins [[$end_iterm getInst] getName]/[[$end_iterm getMTerm] getName]]
         insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
             -location [list [um $x] [um $y]] -buffer_name ${prefix}_$index -net_name ${prefix}_$index
+        incr index
     }
 }
 

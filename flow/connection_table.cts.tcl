@@ -27,7 +27,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/clock.tcl
+source $::env(FLOW_DIR)/connection_table.detour.tcl
 source $::env(FLOW_DIR)/connection_table.clock.tcl
+
+# Take the tree's crossing nets round the partitions
+# In run T17, 16 clock nets of the builder's tree joined cells on two sides of a partition.
+detour_nets clock $::env(DETOUR_CLOCK_BUFFER) clkdetour
 
 # Feed the partitions, and legalize the tree before adjusting it
 feed_partitions $partition_pins
@@ -92,10 +97,12 @@ repair_design -max_wire_length 200 -slew_margin 10 -cap_margin 10
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent 40
+detour_nets signal $::env(DETOUR_BUFFER) detour_cts
 set_padding
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+puts "cts: [detour_count signal] signal and [detour_count clock] clock nets cross a partition"
 
 report_stage_timing cts
 report_hold cts

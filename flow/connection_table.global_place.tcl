@@ -111,6 +111,42 @@ foreach {port pattern} [concat {
 }
 if {[llength $fixed] < 6} { error "global_place: fixed only [llength $fixed] east handshake flops" }
 
+# Close the channels between the partitions to cells
+# The channels' soft blockages from the macro stage steer only the global placer. Their rows are taken out
+# here, with the end caps and taps on them, so that no repair or tree buffer of a later stage can be
+# legalized into a channel either. Hard blockages over the rows failed the placement check on those cells.
+set partition_boxes [lsort -integer -index 0 [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} continue
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+set channel_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach west [lrange $partition_boxes 0 end-1] east [lrange $partition_boxes 1 end] {
+        if {[$box xMin] >= [lindex $west 2] && [$box xMax] <= [lindex $east 0] && [$box yMin] >= [lindex $west 1] &&
+            [$box yMax] <= [lindex $west 3] + [dbu $::env(MACRO_HALO)]} {
+            lappend channel_rows $row
+        }
+    }
+}
+set channel_cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} continue
+    set box [$inst getBBox]
+    foreach row $channel_rows {
+        set row_box [$row getBBox]
+        if {[$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax] && [$box yMin] >= [$row_box yMin] &&
+            [$box yMax] <= [$row_box yMax]} {
+            odb::dbInst_destroy $inst
+            incr channel_cells
+            break
+        }
+    }
+}
+foreach row $channel_rows { odb::dbRow_destroy $row }
+puts "global_place: [llength $channel_rows] rows and $channel_cells end caps and taps taken out of the channels"
+
 # Place timing-driven
 set_padding
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_ROUTING_LAYER)

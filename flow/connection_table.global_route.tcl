@@ -38,6 +38,8 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent 40
 repair_design -slew_margin 10 -cap_margin 10
+source $::env(FLOW_DIR)/connection_table.detour.tcl
+detour_nets signal $::env(DETOUR_BUFFER) detour_route
 set_padding
 detailed_placement
 check_placement -verbose

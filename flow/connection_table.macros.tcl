@@ -58,13 +58,15 @@ foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
 }
 puts "macros: [expr {[llength $partitions] - 1}] channels kept free of cells"
 
-# Place the filter macros in the middle of the north strip
+# Place the filter macros against the north edge
 # They straddle the channel between pipes 1 and 2, and every macro faces a channel of its own with the pins
 # that stand on its one pin edge. With the macros back to front at the pin-side halo, four of the six faced
-# the next macro's back across 2.16 um, and global routing overflowed there on M2 and M4.
+# the next macro's back across 2.16 um, and global routing overflowed there on M2 and M4. Centred in the
+# strip, they split its buses into two lanes above and below them, and run T17 left about 710 congested
+# gcells there, so they stand at the north edge and the buses pass below them in one lane.
 set filter_master [$db findMaster $::env(FILTER_MACRO)]
 set filter_width [um [$filter_master getWidth]]
-set filter_y [expr {($strip_ly + $core_uy - [um [$filter_master getHeight]]) / 2.0}]
+set filter_y [expr {$core_uy - $::env(MACRO_HALO) - [um [$filter_master getHeight]]}]
 set pipe1 [[lindex $partitions 1] getBBox]
 set pipe2 [[lindex $partitions 2] getBBox]
 set centre [expr {([um [$pipe1 xMax]] + [um [$pipe2 xMin]]) / 2.0}]

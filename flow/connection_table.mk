@@ -1,5 +1,8 @@
 # Top settings
 
+# The top runs on 6 threads beside a partition run of 8.
+THREADS := 6
+
 DESIGN := connection_table
 RTL_FILES := rtl/connection_table.v $(sort $(wildcard rtl/table_*.v)) rtl/reset_sync.v rtl/bit_sync.v \
 	rtl/clock_gate.v $(sort $(wildcard rtl/regfile_*.v))
@@ -21,7 +24,7 @@ SYNTH_VT := RVT LVT
 CORE_UTILIZATION := 10
 PLACED_UTILIZATION_MAX := 30
 PARTITION_CHANNEL := 10
-NORTH_STRIP := 95
+NORTH_STRIP := 77
 EAST_COLUMN := 50
 MACRO_HALO := 1.08
 PIN_SIDE_HALO := 2.16
@@ -41,6 +44,11 @@ CORNERS := SS
 PLACE_VT := RVT LVT
 PLACE_DENSITY := 0.62
 RESIZE_SCRIPT := flow/connection_table.resize.tcl
+# Nets between the strip and cells below the partitions' top edge are split at the top of their column, so
+# that no repeater lands on both sides of a partition (flow/connection_table.detour.tcl).
+DETOUR_SCRIPTS := flow/connection_table.detour.tcl
+export DETOUR_BUFFER := BUFx8_ASAP7_75t_L
+export DETOUR_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
 MIN_ROUTING_LAYER := M2
 TOP_ROUTING_LAYER := M7
 CLOCK_TRUNK_LAYERS := M6 M7
@@ -59,7 +67,7 @@ CLOCK_DELAY_STEP_PS := 24
 # The top's tree stage balances its branches to a target near the latest register and gives the partitions
 # chains of their own (flow/connection_table.clock.tcl).
 CTS_SCRIPT := flow/connection_table.cts.tcl
-CLOCK_SCRIPTS := flow/clock.tcl flow/connection_table.clock.tcl
+CLOCK_SCRIPTS := flow/clock.tcl flow/connection_table.clock.tcl flow/connection_table.detour.tcl
 export CLOCK_TARGET_QUANTILE := 0.995
 MACRO_CLOCK_LEAD_PS := 50
 # The port registers of the core clock are brought to within 20 ps of the mean, as in the partition, and data

@@ -134,10 +134,11 @@ foreach {pipe partition} $partitions {
 puts "pins: [llength $above] scan pins above their partitions"
 incr placed [llength $above]
 
-# Place the clock, reset and test pins at the north centre
-# The ports before clk go west of it and the rest east of it, each within a span of the centre.
-set centre [on_track [expr {($die_lx + $die_ux) / 2.0}]]
-set span 25.0
+# Place the clock, reset and test pins over the filter's logic gap
+# The filter macros stand at the north edge on both sides of the gap between pipes 1 and 2, which is also the
+# centre of the partition row. The ports before clk go west of it and the rest east of it, within the gap.
+set centre [on_track [expr {([um [[[dict get $partitions 1] getBBox] xMax]] + [um [[[dict get $partitions 2] getBBox] xMin]]) / 2.0}]]
+set span 5.0
 set names {}
 foreach port $pin_order($::design,north) {
     foreach name [port_bits $port] {

@@ -8,6 +8,8 @@ estimate_parasitics -placement
 # Buffer the ports and repair slew, capacitance and fanout
 # Every port gets a buffer, so each lookup and result pin has one in the rows below its partition.
 buffer_ports
+source $::env(FLOW_DIR)/connection_table.detour.tcl
+detour_nets signal $::env(DETOUR_BUFFER) detour
 repair_design -slew_margin 10 -cap_margin 10
 repair_tie_fanout -separation 2 [lindex $::kit(tie_low) 0]/[lindex $::kit(tie_low) 1]
 repair_tie_fanout -separation 2 [lindex $::kit(tie_high) 0]/[lindex $::kit(tie_high) 1]
@@ -28,9 +30,11 @@ detailed_placement -max_displacement {3000 600}
 # pipe0's update_valid (2,093 ps of slew, -202.2 ps), and repair_design saw no slew limit at the partition's
 # pin, so wires are repaired by length here.
 estimate_parasitics -placement
+detour_nets signal $::env(DETOUR_BUFFER) detour_resize
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 200
 detailed_placement -max_displacement {3000 600}
 estimate_parasitics -placement
+puts "resize: [detour_count signal] nets cross a partition"
 report_stage_timing resize
 
 save_stage 3_2_resized
