@@ -261,7 +261,9 @@ Learn queue
 The queue holds 64 records of 320 bits in five ``64 x 64`` macros (record
 ``i`` is word ``i`` of all five). Room means that the records stored plus the
 admissions decided but not yet written are fewer than 64. A record stops
-counting as stored on the edge after its beat 1 is taken. Records leave in the
+counting as stored on the edge after its beat 1 is taken. The count and
+the room test are registers, so a decision registered on that edge still
+counts the record, and a decision on the next edge does not. Records leave in the
 order they were admitted, as three 128-bit beats each. A candidate that is seen
 is counted as filtered, even while the queue is full.
 
@@ -425,7 +427,7 @@ insert pins to the partitions' ``update_`` ports, therefore runs in an L,
 along the strip and down the east column around pipe 3's north-east corner.
 The APB block is at the west end of the strip.
 
-The channels between the partitions hold no top cells, only their taps. A top
+The channels between the partitions have no rows, so they hold no top cells. A top
 net whose pins lie on both sides of a partition is split by a buffer where its
 path turns, at the top of the east column or of a channel, or at the foot of a
 channel for the cells in the rows below the partitions. Repair and tree
