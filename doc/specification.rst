@@ -473,7 +473,16 @@ range; each branch whose registers are all early gets one chain of buffers at
 its top, until they meet a target near the latest register (the 99.5%
 quantile of the arrivals, or later where the partitions' fed pins plus their
 insertion delay need it). Each partition pin then gets a chain of its own up
-to the top's mean less its insertion delay. Skew across
+to the top's mean less its insertion delay.
+
+The builder lays its branches straight across the die, so a branch buffer
+that lands over a partition is legalized below the partitions or into the east
+column. Before the tree is adjusted, such a buffer goes up to the strip unless
+all of its loads lie low in its own column, in which case it goes to their
+centre. A clock net that still joins cells on two sides of a partition is
+split at the top of its column like a data net, and its wires along the detour
+get a buffer every 100 um. The chains of the partition feed and of the branch
+delays follow the same paths. Skew across
 the hierarchy is the spread of register clock arrivals at SS over the top and
 all four partitions, and must stay within 100 ps.
 

@@ -234,3 +234,99 @@ proc align_partition_pins {clock pins cell} {
     }
 }
 
+# Repeat the long wires of the detours
+# A clock net split at the top of a column runs up to 350 um along the strip and 215 um down the east
+# column unbuffered, and the east column's south end was clocked at 1,158 ps against a mean of 591 ps on
+# run T19's first tree. The wire into each detour buffer, and the wire from it to all its loads, get a
+# buffer every given length along their path.
+proc repeat_detours {buffers cell limit} {
+    set block [ord::get_db_block]
+    set legs {}
+    foreach inst $buffers {
+        lappend legs [list [$inst findITerm A]]
+        set net [[$inst getFirstOutput] getNet]
+        lappend legs [lmap iterm [$net getITerms] { if {[$iterm getIoType] ne "INPUT"} continue; set iterm }]
+    }
+    set added 0
+    foreach loads $legs {
+        if {![llength $loads]} continue
+        set driver [[[lindex $loads 0] getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [detour_pin_xy $driver] driver_x driver_y
+        set x [expr {round([tcl::mathop::+ {*}[lmap iterm $loads { lindex [detour_pin_xy $iterm] 0 }]] / double([llength $loads]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap iterm $loads { lindex [detour_pin_xy $iterm] 1 }]] / double([llength $loads]))}]
+        set path [detour_path $driver_x $driver_y $x $y]
+        set length 0.0
+        foreach {x1 y1} [lrange $path 0 end-2] {x2 y2} [lrange $path 2 end] {
+            if {$x2 eq ""} break
+            set length [expr {$length + abs($x2 - $x1) + abs($y2 - $y1)}]
+        }
+        set count [expr {int(ceil($length / [dbu $limit])) - 1}]
+        if {$count < 1} continue
+        set points [detour_spread $path $count]
+        set pins [lmap iterm $loads { detour_sta_pin $iterm }]
+        for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+            lassign [clear_of_macros [lindex $points [expr {2 * $index}]] [lindex $points [expr {2 * $index + 1}]]] along_x along_y
+            set name clkrepeat_[incr ::repeat_serial]
+            set net_option [expr {[llength $pins] > 1 ? [list -net [get_nets -of_objects [lindex $pins 0]]] : {}}]
+            insert_buffer -buffer_cell $cell {*}$net_option -load_pins $pins -location [list [um $along_x] [um $along_y]] \
+                -buffer_name $name -net_name $name
+            set first [lindex $loads 0]
+            set inst [[[$first getNet] getFirstOutput] getInst]
+            set loads [list [$inst findITerm A]]
+            set pins [list [detour_sta_pin [lindex $loads 0]]]
+            incr added
+        }
+    }
+    puts "cts: $added repeaters on the detours' clock nets"
+}
+set ::repeat_serial 0
+
+# Lift the tree's buffers out of the rows below the partitions
+# The tree builder lays its branches straight across the die, and a branch buffer that lands over a partition
+# is legalized into the rows below it or into the east column. On run T19's first tree such buffers took the
+# east column's south end through three detours in a row, down and up again, to 1,282 ps. A buffer below the
+# partitions' top edge stays there only when all its loads lie low in its own column, and then goes to their
+# centre; every other one goes up to the strip.
+proc lift_tree_buffers {} {
+    detour_setup
+    set lifted 0
+    set gathered 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            set master [$inst getMaster]
+            if {![is_clock_buffer $master] || [$inst isFixed]} continue
+            set output [$inst getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+            lassign [detour_pin_xy $output] x y
+            if {![detour_low $x $y]} continue
+            set column [lindex [detour_column $x] 0]
+            set points {}
+            set together 1
+            foreach iterm [[$output getNet] getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                lassign [detour_pin_xy $iterm] load_x load_y
+                lappend points $load_x $load_y
+                if {![detour_low $load_x $load_y] || [lindex [detour_column $load_x] 0] ne $column} { set together 0 }
+            }
+            if {![llength $points]} continue
+            if {$together} {
+                set sum_x 0
+                set sum_y 0
+                foreach {load_x load_y} $points {
+                    incr sum_x $load_x
+                    incr sum_y $load_y
+                }
+                set count [expr {[llength $points] / 2}]
+                lassign [detour_snap [expr {$sum_x / $count}] [expr {$sum_y / $count}]] new_x new_y
+                if {abs($new_x - $x) + abs($new_y - $y) < [dbu 5.0]} continue
+                incr gathered
+            } else {
+                lassign [lrange [detour_exit $x $y] end-1 end] new_x new_y
+                incr lifted
+            }
+            $inst setLocation $new_x $new_y
+        }
+    }
+    puts "cts: $lifted tree buffers lifted to the strip, $gathered moved to their loads below the partitions"
+}

@@ -32,7 +32,8 @@ source $::env(FLOW_DIR)/connection_table.clock.tcl
 
 # Take the tree's crossing nets round the partitions
 # In run T17, 16 clock nets of the builder's tree joined cells on two sides of a partition.
-detour_nets clock $::env(DETOUR_CLOCK_BUFFER) clkdetour
+lift_tree_buffers
+repeat_detours [detour_nets clock $::env(DETOUR_CLOCK_BUFFER) clkdetour] $::env(DETOUR_CLOCK_BUFFER) 100.0
 
 # Feed the partitions, and legalize the tree before adjusting it
 feed_partitions $partition_pins

@@ -172,15 +172,10 @@ proc detour_spread {points count} {
     return $spread
 }
 
-# Place of a pin
-# Before legalization a cell can stand a little inside a partition's outline. Such a pin is taken to the
-# nearest edge, where legalization will put it.
-proc detour_pin_xy {object} {
-    if {[string match *dbBTerm* $object]} {
-        lassign [$object getFirstPinLocation] found x y
-    } else {
-        lassign [$object getAvgXY] found x y
-    }
+# Take a point inside a partition's outline to the nearest edge
+# Before legalization a cell can stand a little inside a partition's outline, and legalization will put it
+# at that edge.
+proc detour_snap {x y} {
     foreach box $::detour_boxes {
         lassign $box lx ly ux uy
         if {$x <= $lx || $x >= $ux || $y <= $ly || $y >= $uy} continue
@@ -196,6 +191,16 @@ proc detour_pin_xy {object} {
         }
     }
     return [list $x $y]
+}
+
+# Place of a pin
+proc detour_pin_xy {object} {
+    if {[string match *dbBTerm* $object]} {
+        lassign [$object getFirstPinLocation] found x y
+    } else {
+        lassign [$object getAvgXY] found x y
+    }
+    return [detour_snap $x $y]
 }
 
 proc detour_sta_pin {iterm} {
