@@ -169,7 +169,7 @@ $(LEVEL_DIR)/cts.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/stitch.don
 	$(call run_stage,cts,$(OPENROAD) $(CTS_SCRIPT))
 
 global_route: $(LEVEL_DIR)/global_route.done
-$(LEVEL_DIR)/global_route.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/cts.done $(STAGE_COMMON) $(call hash,$(GLOBAL_ROUTE_SCRIPT) $(DETOUR_SCRIPTS))
+$(LEVEL_DIR)/global_route.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/cts.done $(STAGE_COMMON) $(call hash,$(GLOBAL_ROUTE_SCRIPT) $(DETOUR_SCRIPTS) flow/trunk.tcl)
 	$(call run_stage,global_route,$(OPENROAD) $(GLOBAL_ROUTE_SCRIPT))
 
 detail_route: $(LEVEL_DIR)/detail_route.done

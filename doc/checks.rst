@@ -1,25 +1,27 @@
 Own checks
 ==========
 
-Seven scripts in ``scripts/`` cover what ``signoff`` does not judge at Andijan-CT's
+Eight scripts in ``scripts/`` cover what ``signoff`` does not judge at Andijan-CT's
 two levels: X on control outputs after reset, scan shift, the three
-manufacturability rules, the SLVT share, the partition's utilization, and
-timing and clock skew across the hierarchy. Each prints its progress, ends with
+manufacturability rules, the SLVT share, the partition's utilization, top
+nets routed through a partition, and timing and clock skew across the
+hierarchy. Each prints its progress, ends with
 one PASS or FAIL line and exits non-zero on a failure. A script that cannot
 run its tool, read its input or parse a result fails. Scratch files go to
 ``build/checks/``.
 
-==================== ============================================================== ===========================
-Script               Run it as                                                      Last line
-==================== ============================================================== ===========================
-``fourstate_reset``  ``scripts/fourstate_reset.sh LEVEL [NETLIST...]``              ``FOURSTATE PASS LEVEL``
-``scan_shift``       ``scripts/scan_shift.sh LEVEL NETLIST...``                     ``SCAN PASS LEVEL``
-``rules_report``     ``DATABASE=X.odb openroad -exit scripts/rules_report.tcl``     ``RULES PASS``
-``slvt_share``       ``DATABASE=X.odb openroad -exit scripts/slvt_share.tcl``       ``SLVT PASS``
-``utilization``      ``DATABASE=X.odb openroad -exit scripts/utilization.tcl``      ``UTILIZATION PASS``
-``flat_timing``      ``CORNER=SS sta -exit scripts/flat_timing.tcl``                ``FLAT PASS CORNER``
-``clock_skew``       ``sta -exit scripts/clock_skew.tcl``                           ``SKEW PASS``
-==================== ============================================================== ===========================
+======================= ================================================================= ========================
+Script                  Run it as                                                         Last line
+======================= ================================================================= ========================
+``fourstate_reset``     ``scripts/fourstate_reset.sh LEVEL [NETLIST...]``                 ``FOURSTATE PASS LEVEL``
+``scan_shift``          ``scripts/scan_shift.sh LEVEL NETLIST...``                        ``SCAN PASS LEVEL``
+``rules_report``        ``DATABASE=X.odb openroad -exit scripts/rules_report.tcl``        ``RULES PASS``
+``slvt_share``          ``DATABASE=X.odb openroad -exit scripts/slvt_share.tcl``          ``SLVT PASS``
+``utilization``         ``DATABASE=X.odb openroad -exit scripts/utilization.tcl``         ``UTILIZATION PASS``
+``partition_crossings`` ``DATABASE=X.odb openroad -exit scripts/partition_crossings.tcl`` ``CROSSINGS PASS``
+``flat_timing``         ``CORNER=SS sta -exit scripts/flat_timing.tcl``                   ``FLAT PASS CORNER``
+``clock_skew``          ``sta -exit scripts/clock_skew.tcl``                              ``SKEW PASS``
+======================= ================================================================= ========================
 
 ``LEVEL`` is ``connection_table`` or ``lookup_pipe``.
 
@@ -116,6 +118,17 @@ The platform models only its RVT cells, so the scripts generate wrappers in
 flop and latch of a run-time copy of the netlist gets a 10 ps output delay.
 Without it, a flop behind a deep clock buffer chain in a zero-delay
 simulation samples the value that its predecessor launched on the same edge.
+
+Top nets through a partition
+----------------------------
+
+``partition_crossings.tcl`` reads the top's database after global routing
+(``build/connection_table/5_1_grouted.odb``) and judges every guide of every
+signal and clock net. A guide below M7 that overlaps a ``lookup_pipe``
+outline shrunk by one gcell fails, unless it lies within a gcell of one of
+that net's own pins on the partition. It fails when the database has no
+partition, no global-route grid or no guides, and lists the first 20 nets
+that cross.
 
 Manufacturability rules
 -----------------------

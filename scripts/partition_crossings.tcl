@@ -27,7 +27,8 @@ puts "partition_crossings: [llength $partitions] partitions, gcells of [expr {do
 
 # Judge each guide below M7 that enters a partition
 # A partition's outline, shrunk by one gcell, holds no gcell that a top net may use below M7, except the
-# gcells of that net's own pins on the partition.
+# gcells of that net's own pins on the partition. A guide counts as a pin's only when it lies within a gcell
+# of the pin, so a guide that runs on from the pin into the partition still fails.
 set nets 0
 set guides 0
 set routed 0
@@ -52,8 +53,8 @@ foreach net [$block getNets] {
                 [$box yMax] <= [$outline yMin] + $gcell || [$box yMin] >= [$outline yMax] - $gcell} continue
             set own 0
             foreach pin $pins {
-                if {[$box xMin] <= [$pin xMax] + $gcell && [$box xMax] >= [$pin xMin] - $gcell &&
-                    [$box yMin] <= [$pin yMax] + $gcell && [$box yMax] >= [$pin yMin] - $gcell} { set own 1 }
+                if {[$box xMin] >= [$pin xMin] - $gcell && [$box xMax] <= [$pin xMax] + $gcell &&
+                    [$box yMin] >= [$pin yMin] - $gcell && [$box yMax] <= [$pin yMax] + $gcell} { set own 1 }
             }
             if {!$own} { set found 1 }
         }
