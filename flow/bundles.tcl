@@ -182,3 +182,67 @@ proc make_bundle_pins {layer_name} {
         puts "bundles: $pins $layer_name pins on $net_name"
     }
 }
+
+# Add the missing via stacks between rails and straps
+# The stack is copied from a crossing of the same net that pdngen joined: its vias and the metal patches
+# centred on it.
+proc join_rails {rail_layer strap_layer} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set low [[$tech findLayer $rail_layer] getRoutingLevel]
+    set high [[$tech findLayer $strap_layer] getRoutingLevel]
+    set added 0
+    foreach net_name {VDD VSS} {
+        set swire [supply_wire $net_name]
+        set rails [wires_on $net_name $rail_layer]
+        set straps [wires_on $net_name $strap_layer]
+        set vias [dict create]
+        set patches {}
+        foreach swire_item [[$block findNet $net_name] getSWires] {
+            foreach box [$swire_item getWires] {
+                set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                if {[$box isVia]} {
+                    set via [$box getBlockVia]
+                    if {$via eq "NULL" || [[$via getBottomLayer] getRoutingLevel] < $low} continue
+                    dict lappend vias $centre $via
+                } elseif {[[$box getTechLayer] getRoutingLevel] > $low && [[$box getTechLayer] getRoutingLevel] < $high} {
+                    lappend patches [list $centre [$box getTechLayer] [expr {[$box xMax] - [$box xMin]}] \
+                        [expr {[$box yMax] - [$box yMin]}]]
+                }
+            }
+        }
+
+        # Find the fullest stack at a joined crossing
+        set stack {}
+        foreach strap $straps {
+            set x [expr {([$strap xMin] + [$strap xMax]) / 2}]
+            foreach rail $rails {
+                set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+                if {![dict exists $vias [list $x $y]] || [llength [dict get $vias [list $x $y]]] <= [llength $stack]} continue
+                set stack [dict get $vias [list $x $y]]
+                set stack_patches [lmap patch $patches {
+                    if {[lindex $patch 0] ne [list $x $y]} continue
+                    lrange $patch 1 end
+                }]
+            }
+        }
+        if {![llength $stack]} { error "bundles: no joined crossing of $rail_layer and $strap_layer on $net_name" }
+
+        foreach strap $straps {
+            set x [expr {([$strap xMin] + [$strap xMax]) / 2}]
+            foreach rail $rails {
+                set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+                if {$x < [$rail xMin] || $x > [$rail xMax] || $y < [$strap yMin] || $y > [$strap yMax]} continue
+                if {[dict exists $vias [list $x $y]]} continue
+                foreach via $stack { odb::dbSBox_create $swire $via $x $y STRIPE }
+                foreach patch $stack_patches {
+                    lassign $patch layer width height
+                    odb::dbSBox_create $swire $layer [expr {$x - $width / 2}] [expr {$y - $height / 2}] \
+                        [expr {$x + $width - $width / 2}] [expr {$y + $height - $height / 2}] STRIPE
+                }
+                incr added
+            }
+        }
+    }
+    puts "bundles: $added rail and strap crossings joined"
+}

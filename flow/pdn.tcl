@@ -13,10 +13,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Lay the partition grid
 # pdngen builds the rails on M1 and M2, the M5 straps over the rows and the macros, and the macro connections.
+# The straps stand 2.7 um apart. At 5.4 um the rows ended up to 3.8 um past the last strap at the aisles' sides,
+# and the north-edge port buffers and memory clock buffers there dropped 4.5 mV on the thin rails (run P5).
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -snap_to_grid
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3 -snap_to_grid
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
@@ -32,6 +34,12 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 source $::env(FLOW_DIR)/bundles.tcl
+
+# Join every rail to each strap of its net that crosses it
+# pdngen leaves out the via stacks where the south band's top rail runs along the memories' keep-out, so under
+# the three macro columns that rail was fed only from the aisles, up to 22 um away (run P5: 3.9 mV at the
+# clock gate of hash.partial_register). The stack that pdngen used at another crossing is copied there.
+join_rails M2 M5
 
 # Lay the M6 bundles as supply pins
 # A wide wire needs 0.072 um of spacing, so power on M6 is built from minimum-width wires on the four free
