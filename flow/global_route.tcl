@@ -78,6 +78,9 @@ global_route -end_incremental -congestion_report_file $::level_dir/reports/globa
 global_route -congestion_iterations 100 -congestion_report_file $::level_dir/reports/global_route_congestion.rpt \
     -verbose
 
+# Keep the clock trunks on their layers
+lift_trunk_guides
+
 estimate_parasitics -global_routing
 report_stage_timing global_route
 report_hold global_route
