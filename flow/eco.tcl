@@ -78,6 +78,65 @@ proc move_far_leaves {distance} {
     return $moved
 }
 
+# Worst slack of a pin over both edges
+proc pin_slack {pin side} {
+    set slack 1e30
+    foreach edge {rise fall} {
+        set value [get_property $pin slack_${side}_$edge]
+        if {[string is double -strict $value]} { set slack [expr {min($slack, $value)}] }
+    }
+    return $slack
+}
+
+proc fastest_delay {name} {
+    set delay 1e30
+    foreach edge {rise fall} {
+        set input [get_property [get_pins $name/A] arrival_min_$edge]
+        set output [get_property [get_pins $name/Y] arrival_min_$edge]
+        if {[string is double -strict $input] && [string is double -strict $output]} {
+            set delay [expr {min($delay, $output - $input)}]
+        }
+    }
+    return $delay
+}
+
+# Remove or shrink the hold cells that delay more than their paths need
+# The cells with the most hold to spare go first, and each one is judged again on the timing that the changes
+# before it left.
+proc trim_hold_cells {margin} {
+    set block [ord::get_db_block]
+    set sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match hold* $name]} continue
+        lappend candidates [list $name [expr {[pin_slack [get_pins $name/Y] min] - [fastest_delay $name]}]]
+    }
+    set removed 0
+    set resized 0
+    foreach item [lsort -real -decreasing -index 1 $candidates] {
+        set name [lindex $item 0]
+        set setup [pin_slack [get_pins $name/A] max]
+        if {[pin_slack [get_pins $name/Y] min] - [fastest_delay $name] >= $margin} {
+            remove_buffers $name
+            incr removed
+            continue
+        }
+        set master [[[$block findInst $name] getMaster] getName]
+        if {![regexp {^(HB[0-9]xp67)_ASAP7_75t_(.*)$} $master -> size flavor]} continue
+        set index [lsearch $sizes $size]
+        set kept $index
+        for {set smaller [expr {$index - 1}]} {$smaller >= 0} {incr smaller -1} {
+            replace_cell $name [lindex $sizes $smaller]_ASAP7_75t_$flavor
+            if {[pin_slack [get_pins $name/Y] min] < $margin || [pin_slack [get_pins $name/A] max] < min($setup, 0.0)} break
+            set kept $smaller
+        }
+        if {$kept != $smaller} { replace_cell $name [lindex $sizes $kept]_ASAP7_75t_$flavor }
+        if {$kept < $index} { incr resized }
+    }
+    puts "eco: $removed hold cells removed and $resized made smaller, at $margin ps of hold"
+}
+
 set before [net_signatures]
 set masters_before [dict create]
 foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
@@ -89,10 +148,24 @@ if {[has_setting DATA_SLEW_LIMIT_PS]} {
 }
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent 10
+
+# Trim the hold padding to what the routed paths need
+# The hold cells were chosen on estimates before the tree's last adjustments, and many now delay more than their
+# paths need: in run P5 a 200 ps HB4xp67 on rst_n, where 12 ps was needed at FF, took setup to -0.6 ps. Each
+# hold cell is removed where its paths keep the margin without it, or else made as small as the margin allows,
+# provided setup through it gets no worse.
+trim_hold_cells $::env(ECO_HOLD_MARGIN_PS)
+
+# Repair hold with room for routing again
+# Routing every net again moved one scan hop's hold by 16.3 ps in run P5, from +15 ps to -1.3 ps, so the margin
+# here is wider than the earlier stages'.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 10
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent 10
+
 # Repair the slews that the hold cells made
-# In run P5 a hold cell added here drove a net to 374 ps at SS, against the 320 ps limit.
+# The extracted parasitics give the new nets no wire (EST-0027), so in run P5 a hold cell's net at 374 ps of slew
+# went unseen. The repair runs on placement estimates, which cover every net.
+estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
 # Legalize only the new, resized and moved cells
@@ -128,6 +201,7 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -congestion_report_file $::level_dir/reports/eco_congestion.rpt
+lift_trunk_guides
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_ROUTING_LAYER)
 detailed_route -output_drc $::level_dir/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 puts "eco: [detailed_route_num_drvs] violations left"
