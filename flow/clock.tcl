@@ -667,29 +667,36 @@ proc trunk_nets {} {
 # Lift the trunk nets' guides onto the trunk layers
 # The global router treats the clock layer range as a preference and runs short trunk stretches on M2 to M4,
 # which the detailed router then follows. Every guide below the trunk layers that does not lie at a pin of the
-# net moves to the trunk layer of its direction, and each guide kept at a pin gets the trunk layers above it, so
-# that the pin's via stack still meets the lifted route.
+# net moves to the trunk layer of its direction, and each guide kept at a pin gets every layer above it up to
+# the trunk layers, so that the pin's via stack still meets the lifted route.
 proc lift_trunk_guides {} {
     set tech [ord::get_db_tech]
     set layers [lmap name $::env(CLOCK_TRUNK_LAYERS) { $tech findLayer $name }]
-    set lowest [tcl::mathfunc::min {*}[lmap layer $layers { $layer getRoutingLevel }]]
+    set levels [lmap layer $layers { $layer getRoutingLevel }]
+    set lowest [tcl::mathfunc::min {*}$levels]
+    set highest [tcl::mathfunc::max {*}$levels]
     foreach layer $layers { dict set trunk_layer [$layer getDirection] $layer }
     set reach [dbu 1.0]
     set lifted 0
     set nets 0
     foreach net [trunk_nets] {
         set pins {}
-        foreach iterm [$net getITerms] {
-            set box [[$iterm getInst] getBBox]
-            lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getBBox] }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] { lappend pins {*}[$bpin getBoxes] }
         }
+        set pins [lmap box $pins {
+            list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] \
+                [expr {[$box yMax] + $reach}]
+        }]
         set moves {}
         set stacks {}
         foreach guide [$net getGuides] {
             set layer [$guide getLayer]
-            if {[$layer getRoutingLevel] >= $lowest} continue
+            set level [$layer getRoutingLevel]
+            if {$level >= $lowest} continue
             set box [$guide getBox]
+            set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             set at_pin 0
             foreach pin $pins {
                 lassign $pin x1 y1 x2 y2
@@ -698,9 +705,8 @@ proc lift_trunk_guides {} {
                     break
                 }
             }
-            set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             if {$at_pin} {
-                lappend stacks $corners
+                lappend stacks [list $level $corners]
             } else {
                 lappend moves [list $guide [dict get $trunk_layer [$layer getDirection]] $corners]
             }
@@ -711,8 +717,12 @@ proc lift_trunk_guides {} {
             odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$corners] 0
             incr lifted
         }
-        foreach corners [lsort -unique $stacks] {
-            foreach layer $layers { odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$corners] 0 }
+        foreach stack [lsort -unique $stacks] {
+            lassign $stack level corners
+            for {set above [expr {$level + 1}]} {$above <= $highest} {incr above} {
+                set layer [$tech findRoutingLayer $above]
+                odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$corners] 0
+            }
         }
         if {[llength $moves]} { incr nets }
     }
