@@ -12,6 +12,13 @@ load_stage 5_2_routed
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 extract_layout $::level_dir/5_2_routed.spef
+
+# Estimate every net that the repairs change
+# With the extracted parasitics as their source, the repairs gave new nets no wire (EST-0027) and kept the old
+# load on nets they split. In run P5 the slew repair split the net of stage_l1_copy.stored[43], whose scan hop
+# then read 17 ps of hold where the routed result had -1.3 ps, and a hold cell's new net reached 374 ps of slew
+# unseen. Untouched nets keep their extracted values.
+est::set_parasitics_src placement
 report_stage_timing eco_before
 report_hold eco_before
 
@@ -83,7 +90,7 @@ proc pin_slack {pin side} {
     set slack 1e30
     foreach edge {rise fall} {
         set value [get_property $pin slack_${side}_$edge]
-        if {[string is double -strict $value]} { set slack [expr {min($slack, $value)}] }
+        if {[string is double -strict $value] && abs($value) < 1e20} { set slack [expr {min($slack, $value)}] }
     }
     return $slack
 }
@@ -93,7 +100,8 @@ proc fastest_delay {name} {
     foreach edge {rise fall} {
         set input [get_property [get_pins $name/A] arrival_min_$edge]
         set output [get_property [get_pins $name/Y] arrival_min_$edge]
-        if {[string is double -strict $input] && [string is double -strict $output]} {
+        if {[string is double -strict $input] && [string is double -strict $output] && abs($input) < 1e20
+            && abs($output) < 1e20} {
             set delay [expr {min($delay, $output - $input)}]
         }
     }
@@ -152,20 +160,20 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 # Trim the hold padding to what the routed paths need
 # The hold cells were chosen on estimates before the tree's last adjustments, and many now delay more than their
 # paths need: in run P5 a 200 ps HB4xp67 on rst_n, where 12 ps was needed at FF, took setup to -0.6 ps. Each
-# hold cell is removed where its paths keep the margin without it, or else made as small as the margin allows,
-# provided setup through it gets no worse.
-trim_hold_cells $::env(ECO_HOLD_MARGIN_PS)
+# hold cell is removed where its paths keep the trim margin without it, or else made as small as that margin
+# allows, provided setup through it gets no worse. The trim margin lies above the repair margin, because the
+# trim brings thousands of paths down at once and the routing that follows moves them again.
+trim_hold_cells $::env(HOLD_TRIM_MARGIN_PS)
 
-# Repair hold with room for routing again
-# Routing every net again moved one scan hop's hold by 16.3 ps in run P5, from +15 ps to -1.3 ps, so the margin
-# here is wider than the earlier stages'.
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 10
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent 10
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent 10
 
-# Repair the slews that the hold cells made
-# The extracted parasitics give the new nets no wire (EST-0027), so in run P5 a hold cell's net at 374 ps of slew
-# went unseen. The repair runs on placement estimates, which cover every net.
-estimate_parasitics -placement
+# Repair the slews that the hold cells made, then hold once more
+# A buffer that splits a register's output net speeds up the register, and its scan hop can then miss hold (a
+# hop at -2.4 ps after the last slew repair in a trial on run P5's database).
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent 10
 repair_design -slew_margin 10 -cap_margin 10
 
 # Legalize only the new, resized and moved cells
