@@ -108,9 +108,10 @@ proc fastest_delay {name} {
     return $delay
 }
 
-# Remove or shrink the hold cells that delay more than their paths need
+# Shrink the hold cells that delay more than their paths need
 # The cells with the most hold to spare go first, and each one is judged again on the timing that the changes
-# before it left.
+# before it left. None is removed: remove_buffers stopped the stage with GRT-0703 under incremental global
+# routing (run P6).
 proc trim_hold_cells {margin} {
     set block [ord::get_db_block]
     set sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
@@ -120,16 +121,10 @@ proc trim_hold_cells {margin} {
         if {![string match hold* $name]} continue
         lappend candidates [list $name [expr {[pin_slack [get_pins $name/Y] min] - [fastest_delay $name]}]]
     }
-    set removed 0
     set resized 0
     foreach item [lsort -real -decreasing -index 1 $candidates] {
         set name [lindex $item 0]
         set setup [pin_slack [get_pins $name/A] max]
-        if {[pin_slack [get_pins $name/Y] min] - [fastest_delay $name] >= $margin} {
-            remove_buffers $name
-            incr removed
-            continue
-        }
         set master [[[$block findInst $name] getMaster] getName]
         if {![regexp {^(HB[0-9]xp67)_ASAP7_75t_(.*)$} $master -> size flavor]} continue
         set index [lsearch $sizes $size]
@@ -142,7 +137,7 @@ proc trim_hold_cells {margin} {
         if {$kept != $smaller} { replace_cell $name [lindex $sizes $kept]_ASAP7_75t_$flavor }
         if {$kept < $index} { incr resized }
     }
-    puts "eco: $removed hold cells removed and $resized made smaller, at $margin ps of hold"
+    puts "eco: $resized hold cells made smaller, at $margin ps of hold"
 }
 
 set before [net_signatures]
@@ -160,9 +155,9 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 # Trim the hold padding to what the routed paths need
 # The hold cells were chosen on estimates before the tree's last adjustments, and many now delay more than their
 # paths need: in run P5 a 200 ps HB4xp67 on rst_n, where 12 ps was needed at FF, took setup to -0.6 ps. Each
-# hold cell is removed where its paths keep the trim margin without it, or else made as small as that margin
-# allows, provided setup through it gets no worse. The trim margin lies above the repair margin, because the
-# trim brings thousands of paths down at once and the routing that follows moves them again.
+# hold cell is made as small as the trim margin allows, provided setup through it gets no worse. The trim
+# margin lies above the repair margin, because the trim brings thousands of paths down at once and the routing
+# that follows moves them again.
 trim_hold_cells $::env(HOLD_TRIM_MARGIN_PS)
 
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10
