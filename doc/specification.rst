@@ -425,7 +425,10 @@ latest. The bank and version macros' clock pins are moved up their branch until
 they are clocked about 50 ps ahead of the registers' mean arrival. That gives
 the read path the time back and leaves the macros' 50 ps of hold to the
 registers that launch into them. Above the leaves, clock nets are routed on M5
-and M6 in the partition and on M6 and M7 at the top.
+and M6 in the partition and on M6 and M7 at the top. The global router treats
+that layer range as a preference, so after global routing every guide of such a
+net below the trunk layers, other than at the net's own pins, is moved up to
+the trunk layer of its direction.
 
 At the top, each partition's clock pin must be clocked ahead of the top's
 registers by the partition's own insertion delay, which is the mean register
@@ -493,3 +496,11 @@ for IR is 5 mW per 256 x 128, 3 mW per 256 x 64 and 128 x 64, and 2 mW per
 and M2 rails, M5 straps and M6 bundles of minimum-width wires on free tracks as
 its supply pins. The top adds M7 bundles and wide M8 and M9 straps, fed at
 bumps on a 40 um grid for each rail.
+
+In the partition a VDD and VSS strap pair stands every 2.7 um, so no row runs
+more than 2.7 um past a strap at the aisles' sides, and every rail has a via
+stack at each strap of its net that crosses it, the south band's top rail under
+the memories' keep-out included. With straps every 5.4 um the port buffers and
+memory clock buffers at the aisles' north corners dropped 4.5 mV on the thin
+rails, and the south band's top rail, fed only from the aisles, 3.9 mV under the
+middle memories (run P5).
