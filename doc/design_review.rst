@@ -120,9 +120,10 @@ First review
      - Minimum-width bundles on free M6 and M7 tracks. IR split 0.5% in the
        partition and 2.5% at the top.
      - Runs P3 and P4: the rules report finds no shape on a reserved track.
-       Signoff's drop in the partition is 0.644% on VDD and 0.580% on VSS in
-       P5 (0.504% and 0.750% in P4, 0.77% and 0.65% in P3), over the 0.5%
-       share, worst at clock delay buffers. The top is not routed yet.
+       Signoff's drop in the partition is 0.278% on VDD and 0.248% on VSS in
+       P6, within the 0.5% share, after the straps went to a 2.7 um pitch and
+       every rail was joined to its straps (0.644% and 0.580% in P5, 0.504%
+       and 0.750% in P4). The top is not routed yet.
    * - R13
      - Partitions on a 0.32 um grid at a 160 um pitch put the M5 pins of pipes
        1 and 2 off the top's tracks.

@@ -143,3 +143,233 @@ Own checks on the final database: ``scan_shift`` passes (8 chains),
 ``fourstate_reset`` passes, ``slvt_share`` passes (0 of 31,034 cells),
 ``utilization`` passes (54.7%), and ``rules_report`` fails rule (c) with 85
 clock wires off M5 and M6 (57 in P4).
+
+Run P6: the P5 misses fixed at their causes
+===========================================
+
+Run P6 rebuilt the partition from its power grid on, with
+``make gds LEVEL=lookup_pipe`` on 8 threads, on the flow of commit 431a627
+(partition RTL of 66fe643, unchanged). Synthesis, scan, floorplan, macros,
+pins and taps were P5's, and placement gave P5's figures (+45.2 ps at
+detailed placement). It wrote its views with
+``make abstract LEVEL=lookup_pipe VIEW_STAGE=finish`` and was judged by
+``signoff run signoff/lookup_pipe.toml`` in both modes, without ``--record``.
+The detailed router and the repair round each stopped once (below). After the
+first fix, in ``flow/clock.tcl``, the tree and routing stages ran again, and
+after the second only the repair round did. The final stages took 59 minutes.
+
+Causes and fixes
+----------------
+
+Setup on ``rst_n``. The path that missed by 0.6 ps runs from the reset pin
+through its port buffer into ``hold11136``, an HB4xp67 that took 199.8 ps at
+SS, and on to ``write_buffer.age[2]``. At FF that register is clocked 36 ps
+after the registers' mean, because its ungated branch hangs on a chain of
+BUFx4 that scales less from SS to FF than the gated branches, so the reset pin
+needs some hold padding there, but only 12 ps of the 95 ps that the cell gave.
+Many of the 4,706 hold cells were chosen in the tree and routing stages on
+estimates before the tree's last adjustments. The repair round now shrinks
+every hold cell to the smallest HB size that keeps 20 ps of hold on its paths
+without costing setup through it (``trim_hold_cells``), before it repairs hold
+to 15 ps. In a trial at 25 ps on P5's database it took the ``rst_n`` path
+from +26.3 ps to +118.8 ps in the flow's report (HB1xp67, 52.7 ps at FF, hold
++40.5 ps). In P6 signoff's worst ``rst_n`` path is +24.7 ps.
+Removing cells as well stopped the round on its first attempt::
+
+    [INFO RSZ-0026] Removed 4 buffers.
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+so the round only resizes them.
+
+Hold on the scan hop and slew on the hold cell's net. Both came from the
+parasitics that the round repaired on. After reading the extracted SPEF the
+resizer had no estimate for a net it changed (``EST-0027``): new nets had no
+wire, and a net that it split kept its old load. The first slew repair split
+the net of ``stage_l1_copy.stored[43]`` with ``wire11490``, which took the
+register's clock-to-output from 70.3 ps to 43.2 ps at FF, so its scan hop read
++17 ps of hold while the routed result was -1.3 ps. The round now sets its
+parasitics source to placement right after reading the SPEF, so untouched nets
+keep their extracted values and every changed net is estimated. On P5's
+database the hop then reads -1.2 ps after the slew repair, and is repaired.
+Because the last slew repair can split another register's net the same way
+(a hop at -2.4 ps in that trial), hold is repaired once more after it.
+
+IR drop. Signoff's voltage map placed the VDD misses at the ends of the top
+rows of the west aisle and the VSS misses there and under the middle memories::
+
+    fail drop/VDD: 0.64429 % (at most 0.5), 4.51 mV at clkmacro_way[1]...macro_clk_06956 (53.433, 213.57)
+    fail drop/VSS: 0.58043 % (at most 0.5), 4.06 mV at clkmacro_way[0]...macro_clk_16955 (20.061, 213.3)
+
+With a strap pair every 5.4 um the rows ran 3.2 to 3.8 um past the last strap
+at the aisles' sides, and the drop rose from 1.7 mV at the strap to 4.3 mV at
+the row end, where the north-edge port output buffers stand 0.27 um apart beside the
+memory clock buffers. Under the middle memories the south band's top rail
+(y 44.28 um) had no via stack to any strap, because pdngen leaves them out
+where that rail runs along the memories' keep-out, so it was fed only from the
+aisles and dropped 3.9 mV at the clock gate of ``hash.partial_register``. The
+straps now stand every 2.7 um, and ``join_rails`` copies pdngen's own via
+stack onto every crossing of a rail and a strap of its net that has none (26
+crossings).
+
+Rule (c). The global router treats the clock layer range as a preference and
+had put 78 guides of ten trunk nets on M2 to M4. After global routing, in both
+the routing stage and the repair round, every guide of a trunk net below M5
+that does not lie within 1 um of one of the net's pins now moves to the trunk
+layer of its direction, and each guide kept at a pin gets every layer above it
+up to M6. The first attempt added only M5 and M6 there, and the detailed
+router stopped on it::
+
+    [ERROR DRT-0218] Guide is not connected to design for net clknet_1_0__leaf_clk
+
+Results
+-------
+
+The flow's own reports, on the same corners and constraints as in P5:
+
+======================================= ============== ======================
+Stage (flow's own report)               Setup at SS    Hold at FF
+======================================= ============== ======================
+detailed placement (ideal clocks)       +45.2 ps
+clock tree and repair                   -31.3 ps       +4.2 ps
+global route and repair                 +3.4 ps        +0.7 ps
+detailed route, extracted               +17.0 ps       -18.1 ps, TNS -59.8 ps
+repair round, routed again, extracted   +16.8 ps       -0.4 ps, 1 endpoint
+======================================= ============== ======================
+
+The repair round moved the same six leaf buffers as in P5, added 21 buffers
+and resized 10 cells for 27 slew misses, shrank 3,284 hold cells, and repaired
+229 hold endpoints and then 3 more after the last slew repair. 6,707 nets
+changed, most of them at shrunk hold cells, and the detailed router ended with
+no violation. The lifting moved 87 guides of 9 trunk nets in the routing stage
+and 61 guides of 3 nets in the repair round.
+
+================================ ======================== ========================
+Check                            P5                       P6
+================================ ======================== ========================
+Setup at SS (signoff)            -0.6 ps, 1 endpoint      -13.1 ps, 2 endpoints
+Worst ``rst_n`` path at SS       -0.6 ps                  +24.7 ps
+Hold at FF (signoff)             -1.3 ps, scan hop        -0.4 ps, macro input
+Data slew                        374.5 ps, 2 pins         354.6 ps, 2 pins
+IR drop VDD, VSS                 0.644%, 0.580%           0.278%, 0.248%
+Rules report (c)                 85 wires                 43 wires
+Clock latency, skew (signoff)    514 ps, 82.7 ps          504.5 ps, 81.3 ps
+Port skew (signoff)              33.4 ps                  34.1 ps
+Register insertion delay, SS     498.6 ps                 493.9 ps
+Cells without fill and taps      31,034                   31,205
+Hold cells                       4,706                    4,870
+Router violations, DRC markers   0, 0                     0, 0
+Detailed route, repair round     1,034 s, 1,586 s         1,260 s, 1,363 s
+================================ ======================== ========================
+
+The three new misses come from routing. The net from ``_36770_`` to the
+enable of ``intake.input_register.gate.gate`` carries ``lookup_valid`` from the
+south pins, and its wire took 30.7 ps at SS against 18.1 ps in P5, with
+163.5 ps of slew at the enable against 125.0 ps, so the flow's +37.7 ps became
++16.8 ps and signoff's -13.1 ps. The flow reads port paths about 30 ps better
+than signoff does (+26.3 against -0.6 ps in P5), and no stage repairs setup
+with that in hand. The hold cell ``hold11745``, an HB4xp67 from the routing
+stage, drives a long wire to ``candidate_register.d[313]``, and that net came
+out of the second route at 354.6 ps of slew where the first route gave less
+than the 320 ps that the report lists. The repair round left every endpoint at 15 ps of hold or more before routing
+again, and the bank input ``ce_in`` of ``way[2].bucket_way.bank[0]`` ended at
+-0.4 ps.
+The denser straps are a likely source of the longer routes, but that is not
+shown.
+
+Signoff
+-------
+
+The first run ended in ``SIGNOFF FAIL`` with 26 groups passed, DRC, LVS,
+routing, clocks, equivalence, gate-level simulation, crossings, power, bench,
+coverage and mutants among them: ``ir`` failed only because its open item had
+nothing left under it. With that row removed from the open items, a second
+full run ends in ``SIGNOFF OPEN`` with 27 groups passed, ir among them::
+
+    drop/VDD: 0.27786 % (at most 0.5), 1.94 mV at clkbuf_0_clk_regs (92.124, 179.01)
+    drop/VSS: 0.24829 % (at most 0.5), 1.74 mV at version.table_macro.macro (36.71, 21.888)
+
+Open:
+
+* slack: setup -13.1 ps at SS on 2 endpoints (``lookup_valid`` to the enable
+  of ``intake.input_register.gate.gate``, and ``update_data[39]`` to
+  ``lookup_ready`` at -2.9 ps, behind a 103 ps hold cell at the pin), and hold
+  -0.4 ps at FF on ``way[2].bucket_way.bank[0]``'s ``ce_in``, in both modes.
+* electrical: two pins at 354.6 ps on the net of ``hold11745``.
+
+Own checks on the final database: ``scan_shift`` passes (8 chains of 623 or
+624 flops), ``fourstate_reset`` passes, ``slvt_share`` passes (0 of 31,205
+cells), ``utilization`` passes (54.4%), and ``rules_report`` fails rule (c)
+with 43 clock wires off M5 and M6. Of these 37 are on M4 and all but three are
+under 2 um, where the detailed router left the guides for a jog between trunk
+tracks. The longest, 17.0 um on M4 in ``clknet_1_0__leaf_clk``, lies off its
+lifted guides.
+
+Cells added after placement
+---------------------------
+
+Between stitching (25,712 cells, the scan flops swapped in before
+placement) and the final database the partition grows by these cells:
+
+================================================ =========== ===========
+Kind                                             P5          P6
+================================================ =========== ===========
+Tree builder's buffers (``clkbuf_*``)            407         407
+Tree builder's delay chains (``delaybuf_*``)     32          32
+Branch, root and rebuilt chains, port band       127         129
+Memory clock delay cells (``clkmacro_*``)        7           7
+Hold cells                                       4,706       4,870
+Slew and repair buffers after placement          43          48
+================================================ =========== ===========
+
+The hold cells are 3,926 from the tree stage, 533 from routing and 247 from
+the repair round in P5 (3,926, 735 and 209 in P6). By what they serve, in P5:
+1,496 lie on scan hops alone, 1,332 on a register output that feeds both the
+next stage and the next scan flop, 935 on register-to-register data, 834
+behind input ports and 109 elsewhere. The input ports' padding has one cause
+in the tree: a port register is clocked near the registers' mean at SS, but
+the ungated branch and the gated branches scale differently to FF, so port
+registers such as ``intake.input_register`` and ``write_buffer.age`` are
+clocked 36 to 55 ps after the FF mean, and every input
+with its minimum delay of 0 ps needs hold cells there. Clocking the port
+registers near the mean at FF as well would make most of that padding
+unnecessary; the run does not do that. The repair round shrinks the padding
+that has no cause any more (3,284 cells in P6), which cut cell area from
+4,883 to 4,796 um2 in the flow's report but no cell count, since removing
+cells stopped the stage.
+
+Clock insertion delay
+---------------------
+
+The mean register arrival at SS in the flow's report (549.6 ps in P5, with
+the driving cell at the clock pin and the 5% late derate; the views leave the
+driving cell out and give 498.6 ps) is made of, per register on average:
+
+================================================ =========== ===========
+Part of the clock path                           P5          P6
+================================================ =========== ===========
+Clock pin and its wire to the first buffer       65.1 ps     55.1 ps
+Tree builder's levels above the leaves           127.1 ps    125.4 ps
+Tree builder's leaf buffers                      67.4 ps     68.0 ps
+Tree builder's delay chains (BUFx12f)            63.3 ps     63.5 ps
+Rebuilt chains (BUFx4)                           38.6 ps     38.3 ps
+Branch chains ahead of the clock gates           96.4 ps     96.7 ps
+Clock gates                                      35.0 ps     34.9 ps
+Root chain of the ungated registers              8.0 ps      8.0 ps
+Port band and other                              0.7 ps      0.7 ps
+Wire below the first buffer                      48.0 ps     49.1 ps
+Total                                            549.6 ps    539.8 ps
+================================================ =========== ===========
+
+About 206 ps of it is balancing delay. The deepest gated branch without any
+chain (pin, two builder levels, leaf, clock gate, three gated levels and their
+wire) comes to about 345 ps. The ungated registers sit behind 13 BUFx4 of the
+root chain (324 ps). The memories (mean 498.9 ps in P5) share only the
+clock pin and ``clkbuf_0_clk`` with the gated registers. Above their taps lie two shared chains:
+the builder's five BUFx12f after ``clkbuf_1_0__f_clk`` (91 ps, above every
+gated branch of that half and the version macro) and the rebuilt pair
+``clkchain_10_40_0`` (79 ps, above every bank macro and the other half).
+Taking them out would lower each half's registers and memories together, but
+the root chain, the branch chains, the port band and the memories' lead are
+all balanced against them, so that change needs the tree rebuilt and the
+memories realigned in one go. It was not made in P6, because it would have
+moved every branch in the same rebuild as the other fixes.

@@ -263,6 +263,17 @@ and routing overflow are given once the run reaches the stage that makes them.
      - not run
      - 42,779 instances with taps
      - 5,226
+   * - P6
+     - lookup_pipe
+     - 431a627 (RTL of 66fe643)
+     - GDS, full signoff
+     - -13.1 (signoff)
+     - -16.0
+     - -0.4 at FF
+     - 0
+     - 0 markers, 0 router violations
+     - 31,205
+     - 4,676
 
 Records
 -------
@@ -278,5 +289,6 @@ Records
 * :doc:`connection_table-closure` (T5 to T18): the top's placement closure,
   the partition views' extraction, the top's own tree stage, and where its
   global routing overflows.
-* :doc:`lookup_pipe-closure` (P4, P5): the partition's second route and
-  signoff, and the repair round on the routed database.
+* :doc:`lookup_pipe-closure` (P4 to P6): the partition's second route and
+  signoff, the repair round on the routed database, and the P5 misses fixed
+  at their causes.
