@@ -12,6 +12,13 @@ load_stage 5_2_routed
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 extract_layout $::level_dir/5_2_routed.spef
+
+# Estimate every net that the repairs change
+# With the extracted parasitics as their source, the repairs gave new nets no wire (EST-0027) and kept the old
+# load on nets they split. In run P5 the slew repair split the net of stage_l1_copy.stored[43], whose scan hop
+# then read 17 ps of hold where the routed result had -1.3 ps, and a hold cell's new net reached 374 ps of slew
+# unseen. Untouched nets keep their extracted values.
+est::set_parasitics_src placement
 report_stage_timing eco_before
 report_hold eco_before
 
@@ -78,6 +85,61 @@ proc move_far_leaves {distance} {
     return $moved
 }
 
+# Worst slack of a pin over both edges
+proc pin_slack {pin side} {
+    set slack 1e30
+    foreach edge {rise fall} {
+        set value [get_property $pin slack_${side}_$edge]
+        if {[string is double -strict $value] && abs($value) < 1e20} { set slack [expr {min($slack, $value)}] }
+    }
+    return $slack
+}
+
+proc fastest_delay {name} {
+    set delay 1e30
+    foreach edge {rise fall} {
+        set input [get_property [get_pins $name/A] arrival_min_$edge]
+        set output [get_property [get_pins $name/Y] arrival_min_$edge]
+        if {[string is double -strict $input] && [string is double -strict $output] && abs($input) < 1e20
+            && abs($output) < 1e20} {
+            set delay [expr {min($delay, $output - $input)}]
+        }
+    }
+    return $delay
+}
+
+# Shrink the hold cells that delay more than their paths need
+# The cells with the most hold to spare go first, and each one is judged again on the timing that the changes
+# before it left. None is removed: remove_buffers stopped the stage with GRT-0703 under incremental global
+# routing (run P6).
+proc trim_hold_cells {margin} {
+    set block [ord::get_db_block]
+    set sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match hold* $name]} continue
+        lappend candidates [list $name [expr {[pin_slack [get_pins $name/Y] min] - [fastest_delay $name]}]]
+    }
+    set resized 0
+    foreach item [lsort -real -decreasing -index 1 $candidates] {
+        set name [lindex $item 0]
+        set setup [pin_slack [get_pins $name/A] max]
+        set master [[[$block findInst $name] getMaster] getName]
+        if {![regexp {^(HB[0-9]xp67)_ASAP7_75t_(.*)$} $master -> size flavor]} continue
+        set index [lsearch $sizes $size]
+        set kept $index
+        for {set smaller [expr {$index - 1}]} {$smaller >= 0} {incr smaller -1} {
+            replace_cell $name [lindex $sizes $smaller]_ASAP7_75t_$flavor
+            if {[pin_slack [get_pins $name/Y] min] < $margin || [pin_slack [get_pins $name/A] max] < min($setup, 0.0)} break
+            set kept $smaller
+        }
+        if {$kept != $smaller} { replace_cell $name [lindex $sizes $kept]_ASAP7_75t_$flavor }
+        if {$kept < $index} { incr resized }
+    }
+    puts "eco: $resized hold cells made smaller, at $margin ps of hold"
+}
+
 set before [net_signatures]
 set masters_before [dict create]
 foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
@@ -89,10 +151,24 @@ if {[has_setting DATA_SLEW_LIMIT_PS]} {
 }
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# Trim the hold padding to what the routed paths need
+# The hold cells were chosen on estimates before the tree's last adjustments, and many now delay more than their
+# paths need: in run P5 a 200 ps HB4xp67 on rst_n, where 12 ps was needed at FF, took setup to -0.6 ps. Each
+# hold cell is made as small as the trim margin allows, provided setup through it gets no worse. The trim
+# margin lies above the repair margin, because the trim brings thousands of paths down at once and the routing
+# that follows moves them again.
+trim_hold_cells $::env(HOLD_TRIM_MARGIN_PS)
+
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent 10
-# Repair the slews that the hold cells made
-# In run P5 a hold cell added here drove a net to 374 ps at SS, against the 320 ps limit.
+
+# Repair the slews that the hold cells made, then hold once more
+# A buffer that splits a register's output net speeds up the register, and its scan hop can then miss hold (a
+# hop at -2.4 ps after the last slew repair in a trial on run P5's database).
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent 10
 repair_design -slew_margin 10 -cap_margin 10
 
 # Legalize only the new, resized and moved cells
@@ -128,6 +204,7 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -congestion_report_file $::level_dir/reports/eco_congestion.rpt
+lift_trunk_guides
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_ROUTING_LAYER)
 detailed_route -output_drc $::level_dir/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 puts "eco: [detailed_route_num_drvs] violations left"
