@@ -79,6 +79,7 @@ global_route -congestion_iterations 100 -congestion_report_file $::level_dir/rep
     -verbose
 
 # Keep the clock trunks on their layers
+source $::env(FLOW_DIR)/trunk.tcl
 lift_trunk_guides
 
 estimate_parasitics -global_routing
