@@ -9,6 +9,12 @@ UPPER_ROUTE_ADJUSTMENT ?= 0.1
 # Delay chains ahead of early clock leaves, off unless a level asks for them
 CLOCK_LEAF_BALANCE ?= 0
 
+# Rounds of detailed routing
+ifeq ($(LEVEL),connection_table)
+DETAIL_ROUTE_ITERATIONS ?= 4
+endif
+DETAIL_ROUTE_ITERATIONS ?= 64
+
 # A leaf buffer farther than this from its registers' centre is moved back to them on the routed database
 ECO_LEAF_DISTANCE_UM ?= 30
 
@@ -43,7 +49,7 @@ THREADS ?= 8
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys -q
 
-export PLATFORM_DIR KIT_DIR LEVEL_DIR ABSTRACT_DIR FLOW_DIR THREADS
+export PLATFORM_DIR KIT_DIR LEVEL_DIR ABSTRACT_DIR FLOW_DIR THREADS DETAIL_ROUTE_ITERATIONS
 .DELETE_ON_ERROR:
 export TMPDIR := /tmp
 export DESIGN RTL_FILES BLACK_BOXES SDC_FILE CLOCK_PERIOD_PS SYNTH_VT CORNERS PLACE_VT PLACE_DENSITY

@@ -489,6 +489,18 @@ delays follow the same paths. Skew across
 the hierarchy is the spread of register clock arrivals at SS over the top and
 all four partitions, and must stay within 100 ps.
 
+The partition's insertion delay is 498.6 ps at SS in the view of run P5
+(493.9 ps in P6). Of the 549.6 ps that the partition's own report gives with
+the clock pin's driver and the late derate, about 345 ps is the deepest gated
+branch itself, and about 206 ps is balancing delay: the chains ahead of the
+clock gates and the early leaves, and the 324 ps root chain of the ungated
+registers. Two shared chains lie above the memories' taps (91 ps and 79 ps). They are
+kept, because taking them out moves every branch and the memories' lead with
+it. The partitions' pins are fed at 203 to 277 ps at the top, so the top's
+target is the latest fed pin plus the insertion delay and one delay step,
+799.0 ps in run T19, and its registers are clocked at 689.3 to 830.9 ps (mean
+795.0 ps).
+
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~
 

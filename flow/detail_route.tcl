@@ -26,8 +26,11 @@ while {$found} {
 puts "detail_route: $removed buffers without a load removed"
 
 # Route on the global router's guides
+# The top's detailed route of run T19 reached 66 violations, all M5 spacing, in four rounds and then spent five
+# minutes a round on them in the stubborn-tile rounds without a change, so the top stops after four rounds.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_ROUTING_LAYER)
-detailed_route -output_drc $::level_dir/reports/detail_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::level_dir/reports/detail_route_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+    -verbose 1
 set violations [detailed_route_num_drvs]
 puts "detail_route: $violations violations left"
 
