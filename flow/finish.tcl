@@ -19,6 +19,17 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# Rename the nets that share an instance's name
+# insert_buffer numbers a buffer and its output net alike when both are given one name, and a Verilog module
+# cannot hold a wire and an instance of the same name (764 nets on run T19's top).
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] eq "NULL"} continue
+    $net rename [$net getName]_net
+    incr renamed
+}
+puts "finish: $renamed nets renamed apart from their buffers"
+
 # Write the final database and its DEF
 # Both are written before extraction, which drops the router's patches.
 save_stage 6_final
