@@ -263,6 +263,17 @@ and routing overflow are given once the run reaches the stage that makes them.
      - not run
      - 42,779 instances with taps
      - 5,226
+   * - T19
+     - connection_table
+     - d90c907 (RTL of c105210, grid of c5b4988), views of P5
+     - GDS, full signoff
+     - -265.4 (signoff)
+     - -61,550
+     - -80.7 at FF
+     - 0 after 10 rounds
+     - 71 router violations (66 M5 spacing, 2 shorts)
+     - 30,884
+     - 5,084
    * - P6
      - lookup_pipe
      - 431a627 (RTL of 66fe643)
@@ -289,6 +300,9 @@ Records
 * :doc:`connection_table-closure` (T5 to T18): the top's placement closure,
   the partition views' extraction, the top's own tree stage, and where its
   global routing overflows.
+* :doc:`connection_table-rework` (T19): the reworked top floorplan, the nets
+  split round the partitions, the tree's lifted buffers, and the top's first
+  route and signoff.
 * :doc:`lookup_pipe-closure` (P4 to P6): the partition's second route and
   signoff, the repair round on the routed database, and the P5 misses fixed
   at their causes.

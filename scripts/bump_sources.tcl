@@ -27,7 +27,7 @@ proc straps {block net_name} {
 # Place one bump on the pitch grid for each rail
 # A bump is a 16 um pad over one strap, so it feeds the strap at five points along its width.
 # VSS bumps sit half a pitch from VDD bumps in both directions, as on a checkerboard. Each point moves to the
-# centre line of the nearest strap of its rail.
+# centre line of the nearest strap of its rail, and a point past the strap's end to that end.
 set lines {}
 foreach net_name {VDD VSS} shift {0.0 0.5} {
     set boxes [straps $block $net_name]
@@ -42,11 +42,16 @@ foreach net_name {VDD VSS} shift {0.0 0.5} {
             foreach box $boxes {
                 if {$y * $scale < [$box yMin] || $y * $scale > [$box yMax]} continue
                 set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}]
-                if {$best eq "" || abs($centre - $x) < abs($best - $x)} { set best $centre }
+                if {$best eq "" || abs($centre - $x) < abs($best - $x)} {
+                    set best $centre
+                    set low [expr {double([$box yMin]) / $scale}]
+                    set high [expr {double([$box yMax]) / $scale}]
+                }
             }
             if {$best eq ""} continue
             foreach offset {-7.0 -3.5 0.0 3.5 7.0} {
-                lappend points [format {["M9", %.3f, %.3f]} $best [expr {$y + $offset}]]
+                set point_y [expr {min(max($y + $offset, $low), $high)}]
+                lappend points [format {["M9", %.3f, %.3f]} $best $point_y]
             }
         }
     }

@@ -37,6 +37,11 @@ model = ["macros/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are word aligned, so address bits 1 and 0 are ignored, and the slave starts every access on apb_psel in its setup phase, which APB always follows with the access phase"
+
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -132,87 +137,87 @@ load_ff = 10
 # (DATABASE=build/connection_table/2_6_pdn.odb OUTPUT=FILE openroad -exit scripts/bump_sources.tcl)
 [power]
 sources.VDD = [
-    ["M9", 15.864, 14.000],
+    ["M9", 15.864, 15.280],
     ["M9", 15.864, 17.500],
     ["M9", 15.864, 21.000],
     ["M9", 15.864, 24.500],
     ["M9", 15.864, 28.000],
-    ["M9", 55.864, 14.000],
+    ["M9", 55.864, 15.280],
     ["M9", 55.864, 17.500],
     ["M9", 55.864, 21.000],
     ["M9", 55.864, 24.500],
     ["M9", 55.864, 28.000],
-    ["M9", 95.864, 14.000],
+    ["M9", 95.864, 15.280],
     ["M9", 95.864, 17.500],
     ["M9", 95.864, 21.000],
     ["M9", 95.864, 24.500],
     ["M9", 95.864, 28.000],
-    ["M9", 135.864, 14.000],
+    ["M9", 135.864, 15.280],
     ["M9", 135.864, 17.500],
     ["M9", 135.864, 21.000],
     ["M9", 135.864, 24.500],
     ["M9", 135.864, 28.000],
-    ["M9", 175.864, 14.000],
+    ["M9", 175.864, 15.280],
     ["M9", 175.864, 17.500],
     ["M9", 175.864, 21.000],
     ["M9", 175.864, 24.500],
     ["M9", 175.864, 28.000],
-    ["M9", 215.864, 14.000],
+    ["M9", 215.864, 15.280],
     ["M9", 215.864, 17.500],
     ["M9", 215.864, 21.000],
     ["M9", 215.864, 24.500],
     ["M9", 215.864, 28.000],
-    ["M9", 255.864, 14.000],
+    ["M9", 255.864, 15.280],
     ["M9", 255.864, 17.500],
     ["M9", 255.864, 21.000],
     ["M9", 255.864, 24.500],
     ["M9", 255.864, 28.000],
-    ["M9", 295.864, 14.000],
+    ["M9", 295.864, 15.280],
     ["M9", 295.864, 17.500],
     ["M9", 295.864, 21.000],
     ["M9", 295.864, 24.500],
     ["M9", 295.864, 28.000],
-    ["M9", 335.864, 14.000],
+    ["M9", 335.864, 15.280],
     ["M9", 335.864, 17.500],
     ["M9", 335.864, 21.000],
     ["M9", 335.864, 24.500],
     ["M9", 335.864, 28.000],
-    ["M9", 375.864, 14.000],
+    ["M9", 375.864, 15.280],
     ["M9", 375.864, 17.500],
     ["M9", 375.864, 21.000],
     ["M9", 375.864, 24.500],
     ["M9", 375.864, 28.000],
-    ["M9", 415.864, 14.000],
+    ["M9", 415.864, 15.280],
     ["M9", 415.864, 17.500],
     ["M9", 415.864, 21.000],
     ["M9", 415.864, 24.500],
     ["M9", 415.864, 28.000],
-    ["M9", 455.864, 14.000],
+    ["M9", 455.864, 15.280],
     ["M9", 455.864, 17.500],
     ["M9", 455.864, 21.000],
     ["M9", 455.864, 24.500],
     ["M9", 455.864, 28.000],
-    ["M9", 495.864, 14.000],
+    ["M9", 495.864, 15.280],
     ["M9", 495.864, 17.500],
     ["M9", 495.864, 21.000],
     ["M9", 495.864, 24.500],
     ["M9", 495.864, 28.000],
-    ["M9", 535.864, 14.000],
+    ["M9", 535.864, 15.280],
     ["M9", 535.864, 17.500],
     ["M9", 535.864, 21.000],
     ["M9", 535.864, 24.500],
     ["M9", 535.864, 28.000],
-    ["M9", 575.864, 14.000],
+    ["M9", 575.864, 15.280],
     ["M9", 575.864, 17.500],
     ["M9", 575.864, 21.000],
     ["M9", 575.864, 24.500],
     ["M9", 575.864, 28.000],
-    ["M9", 615.864, 14.000],
+    ["M9", 615.864, 15.280],
     ["M9", 615.864, 17.500],
     ["M9", 615.864, 21.000],
     ["M9", 615.864, 24.500],
     ["M9", 615.864, 28.000],
-    ["M9", 655.864, 14.000],
+    ["M9", 655.864, 15.280],
     ["M9", 655.864, 17.500],
     ["M9", 655.864, 21.000],
     ["M9", 655.864, 24.500],
@@ -1213,80 +1218,80 @@ sources.VSS = [
     ["M9", 45.864, 277.500],
     ["M9", 45.864, 281.000],
     ["M9", 45.864, 284.500],
-    ["M9", 45.864, 288.000],
+    ["M9", 45.864, 286.880],
     ["M9", 85.864, 274.000],
     ["M9", 85.864, 277.500],
     ["M9", 85.864, 281.000],
     ["M9", 85.864, 284.500],
-    ["M9", 85.864, 288.000],
+    ["M9", 85.864, 286.880],
     ["M9", 125.864, 274.000],
     ["M9", 125.864, 277.500],
     ["M9", 125.864, 281.000],
     ["M9", 125.864, 284.500],
-    ["M9", 125.864, 288.000],
+    ["M9", 125.864, 286.880],
     ["M9", 165.864, 274.000],
     ["M9", 165.864, 277.500],
     ["M9", 165.864, 281.000],
     ["M9", 165.864, 284.500],
-    ["M9", 165.864, 288.000],
+    ["M9", 165.864, 286.880],
     ["M9", 205.864, 274.000],
     ["M9", 205.864, 277.500],
     ["M9", 205.864, 281.000],
     ["M9", 205.864, 284.500],
-    ["M9", 205.864, 288.000],
+    ["M9", 205.864, 286.880],
     ["M9", 245.864, 274.000],
     ["M9", 245.864, 277.500],
     ["M9", 245.864, 281.000],
     ["M9", 245.864, 284.500],
-    ["M9", 245.864, 288.000],
+    ["M9", 245.864, 286.880],
     ["M9", 285.864, 274.000],
     ["M9", 285.864, 277.500],
     ["M9", 285.864, 281.000],
     ["M9", 285.864, 284.500],
-    ["M9", 285.864, 288.000],
+    ["M9", 285.864, 286.880],
     ["M9", 325.864, 274.000],
     ["M9", 325.864, 277.500],
     ["M9", 325.864, 281.000],
     ["M9", 325.864, 284.500],
-    ["M9", 325.864, 288.000],
+    ["M9", 325.864, 286.880],
     ["M9", 365.864, 274.000],
     ["M9", 365.864, 277.500],
     ["M9", 365.864, 281.000],
     ["M9", 365.864, 284.500],
-    ["M9", 365.864, 288.000],
+    ["M9", 365.864, 286.880],
     ["M9", 405.864, 274.000],
     ["M9", 405.864, 277.500],
     ["M9", 405.864, 281.000],
     ["M9", 405.864, 284.500],
-    ["M9", 405.864, 288.000],
+    ["M9", 405.864, 286.880],
     ["M9", 445.864, 274.000],
     ["M9", 445.864, 277.500],
     ["M9", 445.864, 281.000],
     ["M9", 445.864, 284.500],
-    ["M9", 445.864, 288.000],
+    ["M9", 445.864, 286.880],
     ["M9", 485.864, 274.000],
     ["M9", 485.864, 277.500],
     ["M9", 485.864, 281.000],
     ["M9", 485.864, 284.500],
-    ["M9", 485.864, 288.000],
+    ["M9", 485.864, 286.880],
     ["M9", 525.864, 274.000],
     ["M9", 525.864, 277.500],
     ["M9", 525.864, 281.000],
     ["M9", 525.864, 284.500],
-    ["M9", 525.864, 288.000],
+    ["M9", 525.864, 286.880],
     ["M9", 565.864, 274.000],
     ["M9", 565.864, 277.500],
     ["M9", 565.864, 281.000],
     ["M9", 565.864, 284.500],
-    ["M9", 565.864, 288.000],
+    ["M9", 565.864, 286.880],
     ["M9", 605.864, 274.000],
     ["M9", 605.864, 277.500],
     ["M9", 605.864, 281.000],
     ["M9", 605.864, 284.500],
-    ["M9", 605.864, 288.000],
+    ["M9", 605.864, 286.880],
     ["M9", 645.864, 274.000],
     ["M9", 645.864, 277.500],
     ["M9", 645.864, 281.000],
     ["M9", 645.864, 284.500],
-    ["M9", 645.864, 288.000],
+    ["M9", 645.864, 286.880],
 ]
