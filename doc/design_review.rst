@@ -326,7 +326,9 @@ review.
        grant near the queue. That takes the westward records of pipes 2 and 3
        and the selected record off the cut east of the gap, about 300 wires
        fewer there.
-     - Run T19 (global route overflow at the macros, ``make strip``)
+     - Run T19: global routing after the tree ends with no overflow after
+       ten rounds (M2 18.0%, M4 18.0%, M6 18.5% used), so the record select
+       stays where it is.
    * - S10
      - The queue count stands beside the filter and the status register (at
        x 182 to 189 um, y 224 to 229 um in T17), about 650 um of wire from the
@@ -357,7 +359,8 @@ review.
        through an inverter and two buffers). The pointer is fixed beside
        ``learn_valid`` and the learn pins span about 32 um, so its tree needs
        two levels, and with the mux about +90 ps remain (estimate).
-     - Run T19
+     - Run T19: signoff's output setup misses by 16.7 ps on
+       ``learn_data[126]`` (3 endpoints), with no repair after the tree.
    * - S12
      - Hold at ``learn_ready``. The input has a 0 ps minimum delay against the
        early arrival of the reference register, and the flops behind it stand
@@ -371,7 +374,9 @@ review.
        its own net. With the input at 790.9 + 550 ps and the capture near
        1,690 ps, about 150 ps of setup remain after 136 ps of hold delay and
        two gates (estimate).
-     - Run T19
+     - Run T19: after the tree the path into ``read_pointer`` misses
+       setup by 39.9 ps (placement estimate), against -246.1 ps from
+       ``learn_ready`` in T17.
    * - S13
      - Timing repair removes buffers (156 in T17's tree stage) and lays new
        ones on the straight line, which the split after each repair corrects.
@@ -383,7 +388,9 @@ review.
      - minor
      - Run ``repair_design`` on the nets that the last split made, and fail
        the stage when ``detour_count`` is not zero.
-     - Run T19 and ``scripts/partition_crossings.tcl``
+     - Run T19: 9 signal nets still cross after the tree stage, all
+       vertical within 1.2 um of a channel edge, and its global route passes
+       ``scripts/partition_crossings.tcl``.
    * - S14
      - Skew across the hierarchy, the spread of register arrivals at SS over
        the top and all four partitions, must stay within 100 ps. P5's slow view
