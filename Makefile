@@ -187,7 +187,7 @@ $(LEVEL_DIR)/detail_route.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/g
 
 eco: $(LEVEL_DIR)/eco.done
 $(LEVEL_DIR)/eco.done: $(HASH_DIR)/route_settings.sha256 $(HASH_DIR)/eco_settings.sha256 $(LEVEL_DIR)/detail_route.done $(STAGE_COMMON) \
-		$(call hash,$(ECO_SCRIPT) flow/extract.tcl)
+		$(call hash,$(ECO_SCRIPT) flow/extract.tcl flow/trunk.tcl $(CLOCK_SCRIPTS) $(DETOUR_SCRIPTS))
 	$(call run_stage,eco,$(OPENROAD) $(ECO_SCRIPT))
 
 finish: $(LEVEL_DIR)/finish.done

@@ -111,15 +111,119 @@ foreach {port pattern} [concat {
 }
 if {[llength $fixed] < 6} { error "global_place: fixed only [llength $fixed] east handshake flops" }
 
-# Close the channels between the partitions to cells
-# The channels' soft blockages from the macro stage steer only the global placer. Their rows are taken out
-# here, with the end caps and taps on them, so that no repair or tree buffer of a later stage can be
-# legalized into a channel either. Hard blockages over the rows failed the placement check on those cells.
 set partition_boxes [lsort -integer -index 0 [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} continue
     set box [$inst getBBox]
     list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }]]
+
+# Pin the partitions' interface registers beside their pins
+# A register whose data comes from one partition pin, directly or through one gate, or whose output reaches
+# only partition pins, through at most one inverter or buffer, goes to the strip's first free rows at the mean
+# x of those pins. On run T19 the router's transport and credit registers sat up to 550 um from pipe 0's
+# update pins and missed setup by up to 265 ps, where the partition's 500 ps port budget leaves the top less
+# than 400 ps for its wire.
+proc partition_pin {iterm} {
+    if {$iterm eq "NULL"} { return "" }
+    if {[[$iterm getInst] getMaster] ne [[ord::get_db] findMaster $::env(PARTITION_MASTER)]} { return "" }
+    return $iterm
+}
+
+proc driving_partition_pin {net} {
+    if {$net eq "NULL"} { return "" }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    if {[partition_pin $driver] ne ""} { return $driver }
+    set inst [$driver getInst]
+    if {[$inst getMaster] eq [[ord::get_db] findMaster $::env(PARTITION_MASTER)] || [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        return ""
+    }
+    set found {}
+    foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        set source [[$input getNet] getFirstOutput]
+        if {$source ne "NULL" && [partition_pin $source] ne ""} { lappend found $source }
+    }
+    return [expr {[llength $found] == 1 ? [lindex $found 0] : ""}]
+}
+
+proc loading_partition_pins {net} {
+    set pins {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[$load getMTerm] getName] in {SI SE}} continue
+        if {[partition_pin $load] ne ""} {
+            lappend pins $load
+            continue
+        }
+        set inst [$load getInst]
+        if {![regexp {^(BUFx|INVx)} [[$inst getMaster] getName]]} { return {} }
+        set output [[$inst getFirstOutput] getNet]
+        foreach next [$output getITerms] {
+            if {![$next isInputSignal]} continue
+            if {[partition_pin $next] eq ""} { return {} }
+            lappend pins $next
+        }
+    }
+    return $pins
+}
+
+set site_width [dbu 0.054]
+set strip_y [expr {[lindex $partition_boxes 0 3] + [dbu $::env(MACRO_HALO)]}]
+set strip_rows [lsort -integer -unique [lmap row [$block getRows] {
+    set row_y [[$row getBBox] yMin]
+    if {$row_y >= $strip_y} { set row_y } else continue
+}]]
+set occupied [dict create]
+set interface 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "FIRM"} continue
+    set pins {}
+    set data [$inst findITerm D]
+    if {$data ne "NULL"} {
+        set source [driving_partition_pin [$data getNet]]
+        if {$source ne ""} { set pins [list $source] }
+    }
+    if {![llength $pins]} {
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend pins {*}[loading_partition_pins [$output getNet]]
+            }
+        }
+    }
+    if {![llength $pins]} continue
+    set sum 0
+    foreach pin $pins { incr sum [lindex [$pin getAvgXY] 1] }
+    set target [expr {[$core xMin] + (($sum / [llength $pins] - [$core xMin]) / $site_width) * $site_width}]
+    set sites [expr {[[$inst getMaster] getWidth] / $site_width}]
+    set placed 0
+    for {set shift 0} {$shift < 2000 && !$placed} {incr shift} {
+        foreach row_y [lrange $strip_rows 0 11] {
+            foreach direction {1 -1} {
+                set x [expr {$target + $direction * $shift * $site_width}]
+                set free 1
+                for {set site 0} {$site < $sites} {incr site} {
+                    if {[dict exists $occupied $row_y,[expr {$x / $site_width + $site}]]} { set free 0; break }
+                }
+                if {!$free} continue
+                for {set site 0} {$site < $sites} {incr site} { dict set occupied $row_y,[expr {$x / $site_width + $site}] 1 }
+                $inst setLocation $x $row_y
+                $inst setPlacementStatus FIRM
+                lappend fixed $inst
+                set placed 1
+                break
+            }
+            if {$placed} break
+        }
+    }
+    if {!$placed} { error "global_place: no free site for [$inst getName] beside its partition pins" }
+    incr interface
+}
+puts "global_place: $interface interface registers fixed beside their partition pins"
+
+# Close the channels between the partitions to cells
+# The channels' soft blockages from the macro stage steer only the global placer. Their rows are taken out
+# here, with the end caps and taps on them, so that no repair or tree buffer of a later stage can be
+# legalized into a channel either. Hard blockages over the rows failed the placement check on those cells.
 set channel_rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]

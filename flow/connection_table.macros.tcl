@@ -23,6 +23,37 @@ foreach partition $partitions {
     incr pipe
 }
 
+# Keep two rows below the partitions
+# They hold the buffers of the lookup and result ports. The rows above them, up to the partitions, are kept
+# only below the channels and the east column, so no other cell lands below a partition. On run T19 six rows
+# there took tree and detour buffers too, on rails that reached the grid only at their ends (18.8% of drop).
+set site_width [dbu 0.054]
+set gaps {}
+foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+    lappend gaps [list [[$west getBBox] xMax] [[$east getBBox] xMin]]
+}
+lappend gaps [list [[[lindex $partitions end] getBBox] xMax] [$core_box xMax]]
+set trimmed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [dbu [expr {$core_ly + $buffer_rows * 0.27}]] || [$box yMax] > [dbu $partition_y]} continue
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    set piece 0
+    foreach gap $gaps {
+        lassign $gap from to
+        set x [expr {[$core_box xMin] + int(ceil(double($from - [$core_box xMin]) / $site_width)) * $site_width}]
+        set count [expr {($to - $x) / $site_width}]
+        if {$count < 1} continue
+        odb::dbRow_create $block ${name}_$piece $site $x [$box yMin] $orient HORIZONTAL $count $site_width
+        incr piece
+    }
+    incr trimmed
+}
+puts "macros: $trimmed rows between the port buffer rows and the partitions kept to the channels and the east column"
+
 # Obstruct the partition margins
 # The abstract obstructs M1 to M6 over the partition's core only, so its margins are closed here too. No top
 # wire or strap below M7 then enters a partition's outline.

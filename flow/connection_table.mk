@@ -1,7 +1,7 @@
 # Top settings
 
-# The top runs on 6 threads beside a partition run of 8.
-THREADS := 6
+# The top is built after its partition, so it takes 10 threads.
+THREADS := 10
 
 DESIGN := connection_table
 RTL_FILES := rtl/connection_table.v $(sort $(wildcard rtl/table_*.v)) rtl/reset_sync.v rtl/bit_sync.v \
@@ -74,10 +74,10 @@ MACRO_CLOCK_LEAD_PS := 50
 # slews are held to 280 ps from the tree stage on: the partitions' pins have no slew limit of their own.
 export TOP_PORT_BAND_PS := 20
 export DATA_SLEW_LIMIT_PS := 280
-# Global routing accepts overflow at the top and reports it, and the routed top is taken to fill without the
-# repair round (flow/connection_table.global_route.tcl, flow/connection_table.eco.tcl).
+# Global routing accepts overflow at the top and reports it. The routed top gets the partition's repair round
+# with setup repair added, and its partitions' clock pins are aligned again on the extracted tree.
 GLOBAL_ROUTE_SCRIPT := flow/connection_table.global_route.tcl
-ECO_SCRIPT := flow/connection_table.eco.tcl
+export ECO_SETUP_REPAIR := 1
 PARTITION_MASTER := lookup_pipe
 PARTITION_CLOCK := core_clk
 PARTITION_CLOCK_REPORT := build/lookup_pipe/reports/view_SS_clock.txt

@@ -51,6 +51,122 @@ foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
 }
 lappend regions [list [expr {[[[lindex $partitions end] getBBox] xMax] + $halo}] [$core yMin] [$core xMax] $row_top]
 
+# Move the straps below the partitions between the partitions' pins
+# The lookup and result wires run on M5 from their port buffers straight up into the partitions' south pins,
+# 0.384 to 0.432 um apart. On run T19 the router could not keep them clear of the 0.12 um straps' ends there
+# (66 M5 spacing markers), so each strap below a partition moves, with its vias, to the middle of the
+# nearest gap between two pins, and reaches up to the band's M6 bundles.
+set partition_ly [[[lindex $partitions 0] getBBox] yMin]
+set band_uy [expr {$partition_ly - $halo}]
+set gaps {}
+foreach partition $partitions {
+    set columns {}
+    foreach iterm [$partition getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        if {[$box yMin] > $partition_ly + [dbu 0.5]} continue
+        lappend columns [list [$box xMin] [$box xMax]]
+    }
+    set columns [lsort -integer -index 0 $columns]
+    foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+        lappend gaps [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
+    }
+}
+set moves {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set boxes [$swire getWires]
+        foreach strap $boxes {
+            if {[$strap isVia] || [[$strap getTechLayer] getName] ne "M5" || [$strap yMin] >= $partition_ly} continue
+            set centre [expr {([$strap xMin] + [$strap xMax]) / 2}]
+            set under 0
+            foreach partition $partitions {
+                if {$centre > [[$partition getBBox] xMin] && $centre < [[$partition getBBox] xMax]} { set under 1 }
+            }
+            if {!$under} continue
+            set nearest [lindex $gaps 0]
+            foreach gap $gaps {
+                if {abs($gap - $centre) < abs($nearest - $centre)} { set nearest $gap }
+            }
+            set shift [expr {$nearest - $centre}]
+            foreach box $boxes {
+                if {[$box xMax] - [$box xMin] > [dbu 1.0]} continue
+                if {abs(([$box xMin] + [$box xMax]) / 2 - $centre) > 1} continue
+                if {[$box yMin] < [$strap yMin] - 100 || [$box yMax] > [$strap yMax] + 100} continue
+                lappend moves [list $swire $box $shift [expr {$box eq $strap}] $nearest]
+            }
+        }
+    }
+}
+set moved 0
+set stacks [dict create]
+foreach move $moves {
+    lassign $move swire box shift is_strap centre
+    set type [$box getWireShapeType]
+    set net_name [[$swire getNet] getName]
+    if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} { set via [$box getTechVia] }
+        lassign [$box getViaXY] via_x via_y
+        odb::dbSBox_create $swire $via [expr {$via_x + $shift}] $via_y $type
+        dict lappend stacks $net_name,$centre [list via $via $via_y]
+    } elseif {!$is_strap} {
+        odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] \
+            [expr {[$box xMax] + $shift}] [$box yMax] $type
+        dict lappend stacks $net_name,$centre [list wire [$box getTechLayer] [expr {[$box xMin] + $shift - $centre}] \
+            [$box yMin] [expr {[$box xMax] + $shift - $centre}] [$box yMax] $type]
+    } else {
+        set top [expr {$is_strap ? $band_uy : [$box yMax]}]
+        odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] \
+            [expr {[$box xMax] + $shift}] $top $type
+        if {$is_strap} { incr moved }
+    }
+    odb::dbSBox_destroy $box
+}
+puts "pdn: $moved M5 straps below the partitions moved between the pins"
+
+# Give each VSS strap below a partition a VDD partner
+# The rows there have a single VDD rail, too short a span for pdngen to lay VDD straps, so each VSS strap gets
+# a VDD strap in the next gap east, with the same via stack on the VDD rail.
+set vdd_rails {}
+foreach rail [wires_on VDD M2] {
+    if {[$rail yMax] < $partition_ly} { lappend vdd_rails $rail }
+}
+set partners 0
+set vdd_wire [supply_wire VDD]
+dict for {key stack} $stacks {
+    lassign [split $key ,] net_name centre
+    if {$net_name ne "VSS"} continue
+    set index [lsearch -exact $gaps $centre]
+    set partner [lindex $gaps [expr {$index + 1}]]
+    if {$partner eq "" || $partner - $centre > [dbu 1.0]} continue
+    set rail_y [tcl::mathfunc::min {*}[lmap item $stack { if {[lindex $item 0] eq "via"} { lindex $item 2 } else continue }]]
+    set strap_box [lindex [lmap box [wires_on VSS M5] {
+        if {([$box xMin] + [$box xMax]) / 2 == $centre && [$box yMax] <= $band_uy} { set box } else continue
+    }] 0]
+    set half [expr {([$strap_box xMax] - [$strap_box xMin]) / 2}]
+    odb::dbSBox_create $vdd_wire [$strap_box getTechLayer] [expr {$partner - $half}] [$strap_box yMin] \
+        [expr {$partner + $half}] $band_uy STRIPE
+    foreach rail $vdd_rails {
+        if {$partner < [$rail xMin] || $partner > [$rail xMax]} continue
+        set vdd_y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+        foreach item $stack {
+            if {[lindex $item 0] eq "via"} {
+                lassign $item kind via via_y
+                if {abs($via_y - $rail_y) > [dbu 0.1]} continue
+                odb::dbSBox_create $vdd_wire $via $partner [expr {$vdd_y + $via_y - $rail_y}] STRIPE
+            } else {
+                lassign $item kind layer x1 y1 x2 y2 type
+                if {abs(($y1 + $y2) / 2 - $rail_y) > [dbu 0.1]} continue
+                odb::dbSBox_create $vdd_wire $layer [expr {$partner + $x1}] [expr {$vdd_y + $y1 - $rail_y}] \
+                    [expr {$partner + $x2}] [expr {$vdd_y + $y2 - $rail_y}] $type
+            }
+        }
+    }
+    incr partners
+}
+puts "pdn: $partners VDD straps laid beside them"
+
 # Lay M6 bundles in a region
 # Each wire spans the region on a free track, VDD in group g and VSS in group g + 1, as in the partition.
 proc add_region_bundles {layer_name pitch first_group region} {
@@ -77,6 +193,11 @@ set count 0
 foreach region $regions {
     incr count [add_region_bundles M6 5.12 0 $region]
 }
+
+# Lay M6 bundles along the port buffer rows
+# Groups 4 and 5 fall in the band between the rows' bottom and the partitions' keep-out, so the rails below
+# the partitions reach the M7 bundles through the moved straps.
+incr count [add_region_bundles M6 5.12 4 [list [$core xMin] [$core yMin] [$core xMax] $band_uy]]
 puts "pdn: $count M6 bundle wires in [llength $regions] regions"
 connect_bundles M5 M6
 

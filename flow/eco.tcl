@@ -5,6 +5,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock.tcl
+source $::env(FLOW_DIR)/trunk.tcl
 source $::env(FLOW_DIR)/extract.tcl
 
 set ::env(CORNERS) $::env(ROUTE_CORNERS)
@@ -146,10 +147,49 @@ foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst
 
 global_route -start_incremental
 set moved_leaves [move_far_leaves $::env(ECO_LEAF_DISTANCE_UM)]
+
+# Clock the partitions again on the extracted tree
+# The estimates of the tree stage put the top's registers 65 ps early and the partitions' clock pins 58 ps late
+# against the extracted run T19, so the partitions' registers came about 140 ps ahead of the top's. Delay
+# buffers go one at a time ahead of each partition's clock pin, in the strip beside it, until the partition's
+# registers come within half a step of the top's mean. The tree stage's chain procedures are not used here,
+# because they estimate every net again and would drop the extracted parasitics.
+if {[has_setting PARTITION_MASTER]} {
+    source $::env(FLOW_DIR)/connection_table.clock.tcl
+    set core_clock [get_clocks $::env(PARTITION_CLOCK)]
+    set latency [partition_latency $core_clock]
+    set values [register_arrivals $core_clock]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set step $::env(CLOCK_DELAY_STEP_PS)
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} continue
+        set iterm [$inst findITerm clk]
+        set pin [get_pins [$inst getName]/clk]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set added 0
+        while {$mean - $latency - [pin_arrival $iterm] >= 0.5 * $step && $added < 8} {
+            set y [expr {$pin_y + [dbu [expr {$::env(MACRO_HALO) + 0.54 * ($added + 1)}]]}]
+            insert_buffer -buffer_cell [lindex $::env(CLOCK_BUFFERS) 0] -net [get_nets -of_objects $pin] \
+                -load_pins $pin -location [list [um $pin_x] [um $y]] -buffer_name clkeco_[$inst getName]_$added \
+                -net_name clkeco_[$inst getName]_$added
+            incr added
+        }
+        puts [format "eco: %d buffers ahead of %s/clk, clocked at %.1f ps, its registers at about %.1f ps, the top's at %.1f ps" \
+            $added [$inst getName] [pin_arrival $iterm] [expr {[pin_arrival $iterm] + $latency}] $mean]
+    }
+}
+
 if {[has_setting DATA_SLEW_LIMIT_PS]} {
     set_max_transition $::env(DATA_SLEW_LIMIT_PS) [current_design]
 }
 repair_design -slew_margin 10 -cap_margin 10
+
+# Repair setup where a level asks for it
+# The top goes from its tree to routing without a repair at global route, so its setup misses are taken here.
+# Buffer removal stops the stage under incremental global routing (GRT-0703), as it did on run P6.
+if {[has_setting ECO_SETUP_REPAIR]} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20 -skip_buffer_removal
+}
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # Trim the hold padding to what the routed paths need
@@ -206,7 +246,8 @@ foreach net [$block getNets] {
 global_route -end_incremental -congestion_report_file $::level_dir/reports/eco_congestion.rpt
 lift_trunk_guides
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_ROUTING_LAYER)
-detailed_route -output_drc $::level_dir/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::level_dir/reports/eco_route_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+    -verbose 1
 puts "eco: [detailed_route_num_drvs] violations left"
 
 # Save before extraction, which drops the router's patches
