@@ -69,7 +69,7 @@ ROUTE_SETTINGS := $(foreach name,ROUTE_CORNERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS M
 ECO_SETTINGS := ECO_LEAF_DISTANCE_UM=$(ECO_LEAF_DISTANCE_UM) HOLD_TRIM_MARGIN_PS=$(HOLD_TRIM_MARGIN_PS)
 
 .PHONY: all kit synth scan floorplan macros pins taps pdn global_place resize place stitch cts global_route \
-	detail_route eco finish gds abstract check_floorplan clean_level FORCE
+	detail_route eco finish gds abstract handoff check_floorplan clean_level FORCE
 all: place
 
 # Content stamps
@@ -212,6 +212,28 @@ $(ABSTRACT_DIR)/abstract.done: $(LEVEL_DIR)/$(VIEW_STAGE).done $(STAGE_COMMON) \
 	$(call run_stage,abstract,env VIEW_DIR=$(ABSTRACT_DIR) VIEW_SOURCE=$(VIEW_SOURCE) \
 		VIEW_SDC=constraints/$(LEVEL).func.sdc bash -ec 'for part in lef $(VIEW_CORNERS); do \
 		echo "abstract: $$part"; VIEW_PART=$$part $(OPENROAD) flow/abstract.tcl; done')
+
+# Hand-off views of a level
+# They are written from the level's routed database and GDS as they stand, so that no stage is rebuilt. The LEF
+# and the port stub come from one session, each corner's timing model and SPEF from a session of its own, as
+# for the partition views, then one session for each mode's SDC, the netlists and the pin order table.
+HANDOFF_DIR := $(LEVEL_DIR)/handoff
+HANDOFF_MODES := func shift
+
+handoff: $(HANDOFF_DIR)/handoff.done
+$(HANDOFF_DIR)/handoff.done: $(STAGE_COMMON) $(call hash,flow/abstract.tcl flow/extract.tcl flow/handoff.tcl \
+		constraints/pin_order.tcl scripts/rules_report.tcl $(LEVEL_DIR)/6_final.odb $(LEVEL_DIR)/6_final.gds)
+	@mkdir -p $(@D)
+	$(call run_stage,handoff,env VIEW_DIR=$(HANDOFF_DIR) VIEW_SOURCE=6_final VIEW_SDC=constraints/$(LEVEL).func.sdc \
+		VIEW_STUB=$(HANDOFF_DIR)/$(DESIGN)_ports.v VIEW_REPORT=handoff HANDOFF_DIR=$(HANDOFF_DIR) bash -ec ' \
+		cp $(LEVEL_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds; \
+		for part in lef $(VIEW_CORNERS); do \
+			echo "handoff: views $$part"; VIEW_PART=$$part $(OPENROAD) flow/abstract.tcl; done; \
+		for mode in $(HANDOFF_MODES); do \
+			echo "handoff: mode $$mode"; HANDOFF_MODE=$$mode $(OPENROAD) flow/handoff.tcl; done; \
+		echo "handoff: rules report"; \
+		DATABASE=$(LEVEL_DIR)/6_final.odb $(OPENROAD) scripts/rules_report.tcl > $(HANDOFF_DIR)/$(DESIGN)_rules.txt || true; \
+		grep "^RULES " $(HANDOFF_DIR)/$(DESIGN)_rules.txt')
 
 # North strip congestion of the placed top
 .PHONY: strip

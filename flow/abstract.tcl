@@ -22,8 +22,10 @@ if {$part eq "lef"} {
 
     # Order the ports as the partition's header does
     source constraints/pin_order.tcl
-    set order [concat {clk rst_n scan_enable test_mode scan_in scan_out} \
-        $pin_order($::design,south) $pin_order($::design,north)]
+    set order {clk rst_n scan_enable test_mode scan_in scan_out}
+    foreach edge {south north west east} {
+        if {[info exists pin_order($::design,$edge)]} { lappend order {*}$pin_order($::design,$edge) }
+    }
     set bterms {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -48,7 +50,8 @@ if {$part eq "lef"} {
             dict set buses $name [list $direction [expr {min($low, $index)}] [expr {max($high, $index)}]]
         }
     }
-    set stub [open $views/$::design.v w]
+    set stub_file [expr {[info exists ::env(VIEW_STUB)] ? $::env(VIEW_STUB) : "$views/$::design.v"}]
+    set stub [open $stub_file w]
     puts $stub "// $::design ports, written from [file tail $::level_dir]/$::env(VIEW_SOURCE).odb by flow/abstract.tcl"
     puts $stub ""
     puts $stub "module $::design ("
@@ -62,7 +65,7 @@ if {$part eq "lef"} {
     puts $stub ");"
     puts $stub "endmodule"
     close $stub
-    puts "abstract: wrote $views/$::design.v with [dict size $buses] ports"
+    puts "abstract: wrote $stub_file with [dict size $buses] ports"
     exit
 }
 
@@ -87,7 +90,8 @@ if {$routed} {
 
     # Report the register clock arrivals that the view implies
     # The top aligns its tree to this report, taken like the view with no driver on the clock port.
-    report_clock_arrivals view_$part
+    set report [expr {[info exists ::env(VIEW_REPORT)] ? $::env(VIEW_REPORT) : "view"}]
+    report_clock_arrivals ${report}_$part
 } else {
     estimate_parasitics -placement
 }
