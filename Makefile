@@ -69,7 +69,7 @@ ROUTE_SETTINGS := $(foreach name,ROUTE_CORNERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS M
 ECO_SETTINGS := ECO_LEAF_DISTANCE_UM=$(ECO_LEAF_DISTANCE_UM) HOLD_TRIM_MARGIN_PS=$(HOLD_TRIM_MARGIN_PS)
 
 .PHONY: all kit synth scan floorplan macros pins taps pdn global_place resize place stitch cts global_route \
-	detail_route eco finish gds abstract handoff check_floorplan clean_level FORCE
+	detail_route eco finish gds abstract handoff handoff_check check_floorplan clean_level FORCE
 all: place
 
 # Content stamps
@@ -234,6 +234,26 @@ $(HANDOFF_DIR)/handoff.done: $(STAGE_COMMON) $(call hash,flow/abstract.tcl flow/
 		echo "handoff: rules report"; \
 		DATABASE=$(LEVEL_DIR)/6_final.odb $(OPENROAD) scripts/rules_report.tcl > $(HANDOFF_DIR)/$(DESIGN)_rules.txt || true; \
 		grep "^RULES " $(HANDOFF_DIR)/$(DESIGN)_rules.txt')
+
+# Checks of the hand-off views
+# Every check runs and logs to build/checks, and the target fails at the end if any of them failed. The
+# Liberty is compared with the partition's own timing at SS and FF.
+handoff_check: $(HANDOFF_DIR)/handoff.done
+	@mkdir -p build/checks
+	@set -o pipefail; status=0; log=build/checks/handoff_$(LEVEL); \
+	$(PYTHON_EXE) scripts/lef_gds.py $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).gds \
+		2>&1 | tee $$log.lef.log || status=1; \
+	for netlist in $(DESIGN).v $(DESIGN)_physical.v; do \
+		scripts/netlist_database.sh $(DESIGN) $(HANDOFF_DIR)/$$netlist $(LEVEL_DIR)/6_final.odb \
+			$$([ $$netlist = $(DESIGN).v ] || echo physical) 2>&1 | tee $$log.$$netlist.log || status=1; \
+	done; \
+	if [ $(LEVEL) = lookup_pipe ]; then for corner in SS FF; do \
+		DESIGN=$(DESIGN) CORNER=$$corner NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SPEF=$(HANDOFF_DIR)/$(DESIGN)_$$corner.spef \
+			LIBERTY=$(HANDOFF_DIR)/$(DESIGN)_$$corner.lib sta -no_splash -exit scripts/liberty_timing.tcl \
+			2>&1 | grep -v "^Warning" | tee $$log.liberty_$$corner.log || status=1; \
+		tail -n 1 $$log.liberty_$$corner.log | grep -q "^LIBERTY PASS" || status=1; \
+	done; fi; \
+	echo "handoff_check: $(LEVEL) $$([ $$status = 0 ] && echo passed || echo failed)"; exit $$status
 
 # North strip congestion of the placed top
 .PHONY: strip
