@@ -1,18 +1,19 @@
 Own checks
 ==========
 
-Eight scripts in ``scripts/`` cover what ``signoff`` does not judge at Andijan-CT's
+Eleven scripts in ``scripts/`` cover what ``signoff`` does not judge at Andijan-CT's
 two levels: X on control outputs after reset, scan shift, the three
 manufacturability rules, the SLVT share, the partition's utilization, top
-nets routed through a partition, and timing and clock skew across the
-hierarchy. Each prints its progress, ends with
+nets routed through a partition, timing and clock skew across the
+hierarchy, and the hand-off views against the layout that they describe.
+Each prints its progress, ends with
 one PASS or FAIL line and exits non-zero on a failure. A script that cannot
 run its tool, read its input or parse a result fails. Scratch files go to
 ``build/checks/``.
 
-======================= ================================================================= ========================
+======================= ================================================================= ===================================
 Script                  Run it as                                                         Last line
-======================= ================================================================= ========================
+======================= ================================================================= ===================================
 ``fourstate_reset``     ``scripts/fourstate_reset.sh LEVEL [NETLIST...]``                 ``FOURSTATE PASS LEVEL``
 ``scan_shift``          ``scripts/scan_shift.sh LEVEL NETLIST...``                        ``SCAN PASS LEVEL``
 ``rules_report``        ``DATABASE=X.odb openroad -exit scripts/rules_report.tcl``        ``RULES PASS``
@@ -21,7 +22,10 @@ Script                  Run it as                                               
 ``partition_crossings`` ``DATABASE=X.odb openroad -exit scripts/partition_crossings.tcl`` ``CROSSINGS PASS``
 ``flat_timing``         ``CORNER=SS sta -exit scripts/flat_timing.tcl``                   ``FLAT PASS CORNER``
 ``clock_skew``          ``sta -exit scripts/clock_skew.tcl``                              ``SKEW PASS``
-======================= ================================================================= ========================
+``lef_gds``             ``$PYTHON_EXE scripts/lef_gds.py LEF GDS``                        ``LEF PASS LEVEL``
+``netlist_database``    ``scripts/netlist_database.sh LEVEL NETLIST X.odb [physical]``    ``NETLIST PASS LEVEL NETLIST``
+``liberty_timing``      ``CORNER=SS sta -exit scripts/liberty_timing.tcl``                ``LIBERTY PASS lookup_pipe CORNER``
+======================= ================================================================= ===================================
 
 ``LEVEL`` is ``connection_table`` or ``lookup_pipe``.
 
@@ -278,3 +282,120 @@ With the partition's port stub (``build/lookup_pipe/views/lookup_pipe.v``) given
 as ``PARTITION_NETLIST``, the session was seen to fail on 1,536 unconstrained
 endpoints. On the placed databases the check fails on a spread of 21.6 ns, for
 the same reason as the flat timing.
+
+Hand-off views
+--------------
+
+``make handoff_check LEVEL=...`` runs the next three checks on the views that
+``make handoff`` wrote to ``build/LEVEL/handoff/`` and logs each of them to
+``build/checks/handoff_LEVEL.*.log``. The Liberty check runs on the partition
+only, at SS and FF. The checks need the level's settings from the make files,
+so run them through the target.
+
+LEF against GDS
+---------------
+
+``lef_gds.py`` reads the macro of the LEF abstract and the GDS with the KLayout
+module. The GDS layer of each LEF layer and purpose is taken from the LEF/DEF
+layer map in the platform's ``KLayout/asap7.lyt`` (M5 pin shapes on 50/251,
+their labels on 50/2). The check passes when the outline given by ``SIZE`` and
+``ORIGIN`` equals the bounding box of the GDS cell of the macro's name, and its
+``DIEAREA`` shape where there is one, and when every ``RECT`` of every pin port
+has a pin shape of exactly that box on its layer and a label of the pin's name
+inside it. A GDS label that names no LEF pin fails as well. A line inside a pin
+that the reader does not know, such as ``POLYGON`` or ``VIA``, fails the check
+instead of being passed over. Obstructions are not compared.
+
+Netlist against database
+------------------------
+
+``netlist_database.sh`` writes the connections of the routed database and of
+the netlist in one form, the netlist being linked in OpenROAD on the kit's LEF
+views and the level's macro views. Each instance gives a line with its master,
+and each net a line with the sorted instance pins and ports on it. A net is
+known by its members rather than its name, because ``write_verilog`` names the
+net of a port after the port. The script prints every master whose instance
+count differs and the first lines found on one side only, and passes when both
+sides hold the same lines. Without ``physical``, fill, decap and tap cells
+(LEF classes ``CORE SPACER`` and ``CORE WELLTAP``) and the supply nets are left
+out of the database's side. With it, they and every supply connection are
+compared.
+
+Partition Liberty against its timing
+------------------------------------
+
+``liberty_timing.tcl`` times the partition's hand-off netlist in OpenSTA with
+the SPEF of one corner and compares six arcs with the Liberty view of that
+corner, each at both edges:
+
+=================== ==================================
+Port                Arcs
+=================== ==================================
+``result_valid``    clock to output
+``candidate_valid`` clock to output
+``lookup_valid``    setup and hold to ``clk``
+``update_valid``    setup and hold to ``clk``
+=================== ==================================
+
+The constraints are read as the view's own session should read them, without
+the driving cells, port delays, loads and derates, which
+``write_timing_model`` leaves out of the view. Each compared port then gets a
+delay of 0 to the ideal ``core_clk`` edge, and the uncertainty is set to 0. A
+clock to output delay and a setup constraint are the period less the setup
+slack, and a hold constraint is the hold slack negated. An output arc is read
+from the view's table at the capacitance that the view gives its pin, and is
+timed with no load on the port, because that is the one load at which the
+table holds exactly the delay that it was written from. Every arc must agree
+within 1 ps.
+
+On the views of run P6 the setup and hold arcs agree to 0.01 ps, and the check
+fails on every clock to output arc:
+
+====== ======================== ========= =========== ===============
+Corner Arc                      View (ps) Timing (ps) Difference (ps)
+====== ======================== ========= =========== ===============
+SS     ``result_valid`` rise    804.84    769.56      35.28
+SS     ``result_valid`` fall    786.91    757.26      29.65
+SS     ``candidate_valid`` rise 750.28    714.96      35.32
+SS     ``candidate_valid`` fall 737.17    709.42      27.75
+FF     ``result_valid`` rise    447.68    432.12      15.56
+FF     ``result_valid`` fall    451.64    436.72      14.92
+FF     ``candidate_valid`` rise 412.60    396.89      15.71
+FF     ``candidate_valid`` fall 409.99    395.97      14.02
+====== ======================== ========= =========== ===============
+
+The view's figure at its pin's 0.70 fF equals the partition's arrival with the
+constraints' 10 fF on the port (804.84 ps for ``result_valid`` rising at SS).
+``flow/abstract.tcl`` reads the constraints with ``set_load 10`` and times the
+design before ``write_timing_model`` sets the load aside, and the delay
+calculation on the read-back SPEF keeps the load of its first run. In the same
+OpenSTA, ``set_load 0`` after a report left 10.70 fF on the output buffer and
+804.84 ps at the port. The top then adds its own load to the partition's
+10 fF, so it sees the partition's outputs about 35 ps late at SS, which is
+pessimistic for setup, and about 15 ps late at FF, which can hide a hold miss
+of that size on a path from a partition into the top. A view written in the
+check's own session, with ``set_load`` left out too, passed with every arc
+within 0.01 ps. Leaving out ``set_load`` in ``flow/abstract.tcl`` changes the
+partition's views and so reruns the top's stages, so it waits for the next
+build of the views (``handoff-liberty`` in ``signoff/pending``).
+
+Faults planted in the hand-off views
+------------------------------------
+
+Each check was seen to fail on a copy of one of the partition's hand-off views
+with one fault planted:
+
+==================== ========================================== ===========================================
+Check                Fault in the copy                          Result
+==================== ========================================== ===========================================
+``lef_gds``          ``lookup_valid``'s M5 rectangle moved one  ``LEF FAIL lookup_pipe`` (1197 of 1198 pin
+                     track (0.048 um) east                      rectangles matched)
+``netlist_database`` inverter ``_28847_`` removed               ``NETLIST FAIL lookup_pipe lookup_pipe.v``
+                                                                (3 database lines and 2 netlist lines apart)
+``liberty_timing``   rising setup of ``lookup_valid`` at SS     ``LIBERTY FAIL lookup_pipe SS`` (the planted
+                     changed from -8.03 to 12.03 ps             arc 20.06 ps off, beside the four above)
+==================== ========================================== ===========================================
+
+The netlist check also failed on a copy whose module was renamed, because
+OpenROAD could not link it. ``make handoff`` took 154 s for the partition and
+236 s for the top on 4 threads, and ``make handoff_check`` 50 s and 27 s.

@@ -8,11 +8,50 @@ each serving four ingress pipes.
 Views
 -----
 
-``make views`` builds the hand-off views of each level under
-``build/LEVEL/views/``: GDS, LEF, Liberty for the SS, TT and FF corners, the
-final netlist, SPEF and the SDC of each mode. The netlists and layouts are not
-kept in the repository, so build them from the checkout with the installed
-tools.
+``make handoff LEVEL=lookup_pipe`` and ``make handoff LEVEL=connection_table``
+write the hand-off views of a level to ``build/LEVEL/handoff/``. They are
+written from the level's routed database ``build/LEVEL/6_final.odb`` and its
+GDS as they stand, so build the level with ``make gds`` first. No view is kept
+in the repository.
+
+=============================== =====================================================
+File                            Content
+=============================== =====================================================
+``LEVEL.gds``                   layout, a copy of ``6_final.gds``
+``LEVEL.lef``                   abstract with pins, and obstructions over the whole
+                                outline on every layer that the level uses
+``LEVEL_SS.lib``, ``_TT``,      timing model of the corner
+``_FF``
+``LEVEL_SS.spef``, ``_TT``,     parasitics extracted from the routed layout
+``_FF``
+``LEVEL.v``                     netlist without fill, decap and tap cells
+``LEVEL_physical.v``            netlist with every cell and the supply connections
+``LEVEL_ports.v``               module with the ports alone
+``LEVEL.func.sdc``,             constraints of the functional and scan shift modes
+``LEVEL.shift.sdc``
+``LEVEL_rules.txt``             manufacturability rules report of the routed database
+``LEVEL_pins.txt``              every signal pin in pin order, with its edge, layer
+                                and centre in um
+=============================== =====================================================
+
+The LEF and each corner's timing model are written by ``flow/abstract.tcl``,
+one session a corner, as for the partition views that the top is built on.
+The models leave out the driving cells of the constraints, so add your own
+drivers. They also leave out the derates, which your constraints apply to the
+model's arcs. The clock to output arcs of the current models hold the
+constraints' 10 fF output load once more than they should (see the own
+checks), so partition outputs are seen about 35 ps late at SS and 15 ps late at
+FF until the views are written again. The ASAP7 extraction rules have one
+corner, so the three SPEF files hold the same parasitics.
+
+The SDC files are written by OpenROAD from the source constraints, read on the
+routed layout with the SS parasitics. Every port delay is given against the
+clock pin of the register nearest the mean clock arrival, as a
+``-reference_pin``, so the files need nothing outside themselves.
+
+``make handoff_check LEVEL=...`` holds the views to the layout: the LEF to the
+GDS, both netlists to the database, and, for the partition, the Liberty arcs to
+its own timing (``doc/checks.rst``).
 
 Pins
 ----

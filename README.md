@@ -108,7 +108,10 @@ on 8 threads in run P5, 17 of them in detailed routing and 26 in the repair
 round, which routes the design again).
 `make abstract LEVEL=lookup_pipe VIEW_STAGE=finish` writes its views from the
 routed database, one corner a session, and `make gds LEVEL=connection_table`
-then builds the top. Each stage saves a database under `build/LEVEL/` and
+then builds the top. `make handoff LEVEL=...` writes a level's hand-off views
+(GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC by mode, rules
+report and pin order) from its routed database to `build/LEVEL/handoff/`, and
+`make handoff_check LEVEL=...` holds them to the layout (`doc/integration.rst`). Each stage saves a database under `build/LEVEL/` and
 reruns only when the content of its inputs changes. `make signoff` runs all of
 this from a clean checkout, then `signoff` on each level and the own checks
 of `doc/checks.rst`. It has not been run to its end yet. The top's stages took
