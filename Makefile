@@ -294,7 +294,7 @@ ci_top:
 # Full sign-off from a clean checkout
 # Each level is built to GDS and judged by signoff in full, the partition first because the top reads its
 # views and its run. A failing run does not stop the rest, so that every check reports; the summary at the
-# end gives each verdict.
+# end gives each verdict. The own checks end with each level's hand-off views and their checks.
 SIGNOFF_DIR := build/signoff
 CHECK_DIR := build/checks
 PIPE_OUT := $(SIGNOFF_DIR)/lookup_pipe
@@ -340,3 +340,6 @@ own_checks:
 	-TOP_NETLIST=$(TOP_OUT)/layout/final.v TOP_SPEF=$(TOP_OUT)/parasitics/SS.spef \
 		PARTITION_NETLIST=$(PIPE_OUT)/layout/final.v PARTITION_SPEF=$(PIPE_OUT)/parasitics/SS.spef \
 		sta -exit scripts/clock_skew.tcl > $(CHECK_DIR)/clock_skew.log 2>&1
+	-for level in lookup_pipe connection_table; do \
+		$(MAKE) --no-print-directory handoff_check LEVEL=$$level > $(CHECK_DIR)/handoff_check_$$level.log 2>&1; \
+	done
