@@ -126,36 +126,39 @@ def main():
               f"({', '.join(f'{value * dbu:.3f}' for value in found)} um)")
         failures += not same
 
-    # Index the pin shapes and labels of the top cell
+    # Index the pin shapes and labels of the top cell on every layer of the map
     pin_boxes = set()
     labels = {}
+    for key, numbers in layers.items():
+        layer_name, _, purpose = key.partition(".")
+        if purpose not in ("PIN", "LABEL"):
+            continue
+        index = layout.find_layer(*numbers)
+        if index is None:
+            continue
+        for shape in top.shapes(index).each():
+            if purpose == "PIN" and shape.is_box():
+                box = shape.box
+                pin_boxes.add((layer_name, box.left, box.bottom, box.right, box.top))
+            elif purpose == "LABEL" and shape.is_text():
+                text = shape.text
+                labels.setdefault((layer_name, text.string), []).append((text.x, text.y))
     for layer_name in {layer for ports in pins.values() for layer, rect in ports}:
-        for purpose in ("PIN", "LABEL"):
-            key = f"{layer_name}.{purpose}"
-            if key not in layers:
-                finish(False, design, f"the layer map has no {key}")
-            index = layout.find_layer(*layers[key])
-            if index is None:
-                continue
-            for shape in top.shapes(index).each():
-                if purpose == "PIN" and shape.is_box():
-                    box = shape.box
-                    pin_boxes.add((layer_name, box.left, box.bottom, box.right, box.top))
-                elif purpose == "LABEL" and shape.is_text():
-                    text = shape.text
-                    labels.setdefault((layer_name, text.string), []).append((text.x, text.y))
+        if f"{layer_name}.PIN" not in layers or f"{layer_name}.LABEL" not in layers:
+            finish(False, design, f"the layer map has no pin or label purpose for {layer_name}")
+    print(f"lef: {len(pin_boxes)} pin shapes and {sum(map(len, labels.values()))} labels in the GDS top cell")
 
     # Match every pin rectangle with a pin shape and a label of its name
-    matched = 0
+    matched = set()
     shown = 0
     for pin, ports in sorted(pins.items()):
         for layer_name, rect in ports:
-            box = to_gds(rect)
-            shape = (layer_name, *box) in pin_boxes
-            label = any(box[0] <= x <= box[2] and box[1] <= y <= box[3]
+            box = (layer_name, *to_gds(rect))
+            shape = box in pin_boxes
+            label = any(box[1] <= x <= box[3] and box[2] <= y <= box[4]
                         for x, y in labels.get((layer_name, pin), []))
             if shape and label:
-                matched += 1
+                matched.add(box)
                 continue
             failures += 1
             shown += 1
@@ -163,13 +166,15 @@ def main():
                 missing = " and ".join(name for name, ok in (("pin shape", shape), ("label", label)) if not ok)
                 print(f"lef: {pin} on {layer_name} at {' '.join(f'{value:.3f}' for value in rect)}: "
                       f"no GDS {missing}")
-    print(f"lef: {matched} of {rects} pin rectangles have their pin shape and label in the GDS")
+    print(f"lef: {len(matched)} of {rects} pin rectangles have their pin shape and label in the GDS")
 
-    # Find GDS labels that name no LEF pin
+    # Find GDS pin shapes and labels that no LEF pin has
+    extra_shapes = len(pin_boxes - matched)
     strays = sorted({name for layer_name, name in labels} - set(pins))
-    if strays:
-        failures += len(strays)
-        print(f"lef: {len(strays)} GDS labels name no LEF pin: {', '.join(strays[:10])}")
+    if extra_shapes or strays:
+        failures += extra_shapes + len(strays)
+        print(f"lef: {extra_shapes} GDS pin shapes match no LEF rectangle, {len(strays)} GDS labels name no LEF pin "
+              f"{' '.join(strays[:10])}")
 
     if failures:
         finish(False, design, f"{failures} differences")
