@@ -112,6 +112,7 @@ def main():
     # Compare the outline
     failures = 0
     outline = to_gds((-origin[0], -origin[1], size[0] - origin[0], size[1] - origin[1]))
+    print(f"lef: outline from SIZE and ORIGIN ({', '.join(f'{value * dbu:.3f}' for value in outline)} um)")
     boxes = {"bounding box": top.bbox()}
     for name in ("BOUNDARY", "DIEAREA"):
         if name in layers:
