@@ -397,5 +397,9 @@ Check                Fault in the copy                          Result
 ==================== ========================================== ===========================================
 
 The netlist check also failed on a copy whose module was renamed, because
-OpenROAD could not link it. ``make handoff`` took 154 s for the partition and
+OpenROAD could not link it. The LEF check failed on a copy whose ``SIZE`` was
+one track wider, on both the bounding box and the ``DIEAREA`` shape. The
+partition's views of run P5, on which run T19's top was built, fail the Liberty
+check against P6's layout on all twelve arcs at SS, the rising and falling
+setup of ``update_valid`` by 29.85 and 73.18 ps. ``make handoff`` took 154 s for the partition and
 236 s for the top on 4 threads, and ``make handoff_check`` 50 s and 27 s.
