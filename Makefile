@@ -69,7 +69,7 @@ ROUTE_SETTINGS := $(foreach name,ROUTE_CORNERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS M
 ECO_SETTINGS := ECO_LEAF_DISTANCE_UM=$(ECO_LEAF_DISTANCE_UM) HOLD_TRIM_MARGIN_PS=$(HOLD_TRIM_MARGIN_PS)
 
 .PHONY: all kit synth scan floorplan macros pins taps pdn global_place resize place stitch cts global_route \
-	detail_route eco finish gds abstract check_floorplan clean_level FORCE
+	detail_route eco finish gds abstract handoff handoff_check check_floorplan clean_level FORCE
 all: place
 
 # Content stamps
@@ -213,6 +213,48 @@ $(ABSTRACT_DIR)/abstract.done: $(LEVEL_DIR)/$(VIEW_STAGE).done $(STAGE_COMMON) \
 		VIEW_SDC=constraints/$(LEVEL).func.sdc bash -ec 'for part in lef $(VIEW_CORNERS); do \
 		echo "abstract: $$part"; VIEW_PART=$$part $(OPENROAD) flow/abstract.tcl; done')
 
+# Hand-off views of a level
+# They are written from the level's routed database and GDS as they stand, so that no stage is rebuilt. The LEF
+# and the port stub come from one session, each corner's timing model and SPEF from a session of its own, as
+# for the partition views, then one session for each mode's SDC, the netlists and the pin order table.
+HANDOFF_DIR := $(LEVEL_DIR)/handoff
+HANDOFF_MODES := func shift
+
+handoff: $(HANDOFF_DIR)/handoff.done
+$(HANDOFF_DIR)/handoff.done: $(STAGE_COMMON) $(call hash,flow/abstract.tcl flow/extract.tcl flow/handoff.tcl \
+		constraints/pin_order.tcl scripts/rules_report.tcl $(LEVEL_DIR)/6_final.odb $(LEVEL_DIR)/6_final.gds)
+	@mkdir -p $(@D)
+	$(call run_stage,handoff,env VIEW_DIR=$(HANDOFF_DIR) VIEW_SOURCE=6_final VIEW_SDC=constraints/$(LEVEL).func.sdc \
+		VIEW_STUB=$(HANDOFF_DIR)/$(DESIGN)_ports.v VIEW_REPORT=handoff HANDOFF_DIR=$(HANDOFF_DIR) bash -ec ' \
+		cp $(LEVEL_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds; \
+		for part in lef $(VIEW_CORNERS); do \
+			echo "handoff: views $$part"; VIEW_PART=$$part $(OPENROAD) flow/abstract.tcl; done; \
+		for mode in $(HANDOFF_MODES); do \
+			echo "handoff: mode $$mode"; HANDOFF_MODE=$$mode $(OPENROAD) flow/handoff.tcl; done; \
+		echo "handoff: rules report"; \
+		DATABASE=$(LEVEL_DIR)/6_final.odb $(OPENROAD) scripts/rules_report.tcl > $(HANDOFF_DIR)/$(DESIGN)_rules.txt || true; \
+		grep "^RULES " $(HANDOFF_DIR)/$(DESIGN)_rules.txt')
+
+# Checks of the hand-off views
+# Every check runs and logs to build/checks, and the target fails at the end if any of them failed. The
+# Liberty is compared with the partition's own timing at SS and FF.
+handoff_check: $(HANDOFF_DIR)/handoff.done
+	@mkdir -p build/checks
+	@set -o pipefail; status=0; log=build/checks/handoff_$(LEVEL); \
+	$(PYTHON_EXE) scripts/lef_gds.py $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).gds \
+		2>&1 | tee $$log.lef.log || status=1; \
+	for netlist in $(DESIGN).v $(DESIGN)_physical.v; do \
+		scripts/netlist_database.sh $(DESIGN) $(HANDOFF_DIR)/$$netlist $(LEVEL_DIR)/6_final.odb \
+			$$([ $$netlist = $(DESIGN).v ] || echo physical) 2>&1 | tee $$log.$$netlist.log || status=1; \
+	done; \
+	if [ $(LEVEL) = lookup_pipe ]; then for corner in SS FF; do \
+		DESIGN=$(DESIGN) CORNER=$$corner NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SPEF=$(HANDOFF_DIR)/$(DESIGN)_$$corner.spef \
+			LIBERTY=$(HANDOFF_DIR)/$(DESIGN)_$$corner.lib sta -no_splash -exit scripts/liberty_timing.tcl \
+			2>&1 | grep -v "^Warning" | tee $$log.liberty_$$corner.log || status=1; \
+		tail -n 1 $$log.liberty_$$corner.log | grep -q "^LIBERTY PASS" || status=1; \
+	done; fi; \
+	echo "handoff_check: $(LEVEL) $$([ $$status = 0 ] && echo passed || echo failed)"; exit $$status
+
 # North strip congestion of the placed top
 .PHONY: strip
 strip: $(LEVEL_DIR)/place.done
@@ -252,7 +294,7 @@ ci_top:
 # Full sign-off from a clean checkout
 # Each level is built to GDS and judged by signoff in full, the partition first because the top reads its
 # views and its run. A failing run does not stop the rest, so that every check reports; the summary at the
-# end gives each verdict.
+# end gives each verdict. The own checks end with each level's hand-off views and their checks.
 SIGNOFF_DIR := build/signoff
 CHECK_DIR := build/checks
 PIPE_OUT := $(SIGNOFF_DIR)/lookup_pipe
@@ -298,3 +340,6 @@ own_checks:
 	-TOP_NETLIST=$(TOP_OUT)/layout/final.v TOP_SPEF=$(TOP_OUT)/parasitics/SS.spef \
 		PARTITION_NETLIST=$(PIPE_OUT)/layout/final.v PARTITION_SPEF=$(PIPE_OUT)/parasitics/SS.spef \
 		sta -exit scripts/clock_skew.tcl > $(CHECK_DIR)/clock_skew.log 2>&1
+	-for level in lookup_pipe connection_table; do \
+		$(MAKE) --no-print-directory handoff_check LEVEL=$$level > $(CHECK_DIR)/handoff_check_$$level.log 2>&1; \
+	done
