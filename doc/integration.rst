@@ -3,51 +3,553 @@ Integration notes
 
 Andijan-CT is delivered as one hard block, ``connection_table``, with its four
 ``lookup_pipe`` partitions already placed inside. The chip holds two copies,
-each serving four ingress pipes.
+each serving four ingress pipes. This page is for you if you place the block in
+the chip, route to it and feed it clock, reset, power and test.
 
-Views
------
+Every figure names the run that gave it (``runs/runs.rst``). Partition figures
+are from run P6 and top figures from run T19, the newest of each. Note that T19
+was built and judged on the partition views of run P5, because P6's views have
+not been through the top yet. P6's LEF is the same as P5's, so T19's outline
+and pin positions hold for P6, while its timing and power figures can move. The filter, queue, bank and version macros have typical timing views only,
+so every timing figure that passes through them is an estimate, and so are
+power and IR drop. Neither level is signed off yet (``signoff/pending``).
 
-``make views`` builds the hand-off views of each level under
-``build/LEVEL/views/``: GDS, LEF, Liberty for the SS, TT and FF corners, the
-final netlist, SPEF and the SDC of each mode. The netlists and layouts are not
-kept in the repository, so build them from the checkout with the installed
-tools.
+Outline and placement
+---------------------
+
+========================= ======================= ======================= =====
+Item                      ``connection_table``    ``lookup_pipe``         Run
+========================= ======================= ======================= =====
+Die                       672.912 x 296.64 um     145.296 x 215.04 um     T19, P6
+Area                      199,611 um2             31,244.5 um2            T19, P6
+Core (placement rows)     (0.864, 1.08) to        (0.864, 1.08) to        T19, P6
+                          (672.030, 295.38) um    (144.396, 213.84) um
+Orientation in the chip   R0 only
+========================= ======================= ======================= =====
+
+Origin grid
+~~~~~~~~~~~
+
+Both outlines, and the partitions' origins in the top, are on a grid of
+0.144 um in x and 0.96 um in y. The x step is the smallest that holds a whole
+number of the vertical M1 and M3 tracks (0.036 um) and M5 tracks (0.048 um),
+so the partition's M5 pins sit on the top's tracks in all four copies. The y
+step is the smallest that holds a whole number of M4 tracks (0.048 um) and of
+M6 groups of five tracks (0.32 um), so the reserved M6 tracks of a partition
+continue those of the top across its edge.
+
+In the chip the reserved M7 tracks must line up as well, and they repeat every
+0.32 um in x, which 0.144 um does not divide. Place the block's origin on a
+multiple of 2.88 um in x and of 0.96 um in y, with the chip using the block's
+track definition (below) from its own origin. That keeps the M4 and M5 pins,
+the reserved M6 and M7 tracks and the M8 and M9 tracks on the chip's grids.
+Place both copies in R0. Mirrored in x, the block's M7 tracks fall 0.016 um
+off the chip's, and mirrored in y its M6 tracks fall 0.032 um off and the wide
+interfaces face north.
+
+======== ============ ================= =================== =================
+Layer    Direction    Track pitch (um)  First track (um)    Reserved
+======== ============ ================= =================== =================
+M4       horizontal   0.048             0.012
+M5       vertical     0.048             0.012
+M6       horizontal   0.064             0.016               0.272 + 0.32 k
+M7       vertical     0.064             0.016               0.272 + 0.32 k
+M8, M9   both         0.080             0.116
+======== ============ ================= =================== =================
+
+The reserved tracks are the fifth of each group of five. The kit setup
+(``flow/kit.tcl``) writes four track patterns at 0.32 um on M6 and M7, so the
+fifth track exists nowhere in either level's database.
+
+Partitions in the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The four partitions stand in a row on the south edge, pipe 0 in the west, all
+in R0 with a keep-out of 1.08 um on their west, east and north sides. The two
+rows of port buffers lie below them.
+
+========== ===================== =================== =====
+Instance   Origin (um)           x extent (um)       Run
+========== ===================== =================== =====
+``pipe0``  (0.864, 2.880)        0.864 to 146.160    T19
+``pipe1``  (156.240, 2.880)      156.240 to 301.536  T19
+``pipe2``  (311.472, 2.880)      311.472 to 456.768  T19
+``pipe3``  (466.848, 2.880)      466.848 to 612.144  T19
+========== ===================== =================== =====
+
+Every partition reaches up to y 217.92 um. The channels between them are
+10.080, 9.936 and 10.080 um wide, because each origin is rounded up to the
+0.144 um grid from a 10 um step, and they hold no rows. Above the row lies the
+north strip (y 217.92 to 296.64 um) with the six filter macros against the
+north edge between x 255.4 and 357.6 um. East of pipe 3 lies a column of
+60.8 um with the five learn queue macros against the east edge from the north
+edge down.
 
 Pins
 ----
 
-Every wide interface is on the south edge. From west to east it carries the
-lookup and result ports of pipes 0 to 3, then the learn stream, then the
-insert stream, each bus with bits ascending. APB pins are on the west edge.
-Clock, core reset and test pins are on the north edge at its centre, and
-``apb_clk`` and ``apb_rst_n`` on the west edge. The pin order is kept in the
-flow's pin order file, and the floorplan script places pins from it.
+The pin order is the recorded order of the block's ports. Its source is
+``constraints/pin_order.tcl``, which lists each edge's ports from west to east
+(north and south edges) or from south to north (west edge), every bus with its
+bits ascending. The pins stage places from it, ``flow/pins.tcl`` for the
+partition and ``flow/connection_table.pins.tcl`` for the top, and stops on any
+port that the order leaves out. The tables below give that order with the
+placed positions.
 
-Routing over the block
-----------------------
+Every north and south pin is a 0.024 x 0.192 um rectangle on M5 and every west
+pin a 0.192 x 0.024 um rectangle on M4, each centred on a track and touching
+the die edge. Neither level has a pin on its east edge.
 
-Every fifth M6 and M7 track over the whole block is left free for chip
-routing, aligned to the chip's track grid when the block's origin is a
-multiple of 0.144 um in x and 0.96 um in y. M8 and M9 carry power only. The
-block's supply pins are its M8 and M9 straps.
+The top places its pins by these rules:
+
+* A ``lookupN_`` or ``resultN_`` bit takes the x of the matching bit of partition
+  ``pipeN``, so each of those wires runs straight up into the partition.
+* The learn and insert pins are spread evenly below the east column.
+* The APB pins are spread up the west edge beside the north strip.
+* ``scan_in`` and ``scan_out`` bits 8p to 8p+7 stand straight above the scan
+  pins of partition ``pipeP``. The other north pins are taken from the pin
+  order around ``clk``, which stands over the gap between the two groups of
+  filter macros.
+
+The partition spreads each edge evenly, with ``clk`` at the centre of the
+north edge.
+
+Top, south edge
+~~~~~~~~~~~~~~~
+
+From west to east, run T19. Positions are pin centres.
+
+====================== ===== ====== ===== ======================
+Port                   Width Dir    Layer x (um)
+====================== ===== ====== ===== ======================
+``lookup0_valid``      1     in     M5    3.084
+``lookup0_key``        296   in     M5    3.468 to 125.724
+``lookup0_vip``        10    in     M5    126.156 to 129.852
+``lookup0_tag``        12    in     M5    130.284 to 134.844
+``lookup0_ready``      1     out    M5    135.228
+``result0_valid``      1     out    M5    136.092
+``result0_tag``        12    out    M5    136.476 to 141.036
+``result0_hit``        1     out    M5    141.468
+``result0_version``    6     out    M5    141.900 to 143.964
+``lookup1_valid``      1     in     M5    158.460
+``lookup1_key``        296   in     M5    158.844 to 281.100
+``lookup1_vip``        10    in     M5    281.532 to 285.228
+``lookup1_tag``        12    in     M5    285.660 to 290.220
+``lookup1_ready``      1     out    M5    290.604
+``result1_valid``      1     out    M5    291.468
+``result1_tag``        12    out    M5    291.852 to 296.412
+``result1_hit``        1     out    M5    296.844
+``result1_version``    6     out    M5    297.276 to 299.340
+``lookup2_valid``      1     in     M5    313.692
+``lookup2_key``        296   in     M5    314.076 to 436.332
+``lookup2_vip``        10    in     M5    436.764 to 440.460
+``lookup2_tag``        12    in     M5    440.892 to 445.452
+``lookup2_ready``      1     out    M5    445.836
+``result2_valid``      1     out    M5    446.700
+``result2_tag``        12    out    M5    447.084 to 451.644
+``result2_hit``        1     out    M5    452.076
+``result2_version``    6     out    M5    452.508 to 454.572
+``lookup3_valid``      1     in     M5    469.068
+``lookup3_key``        296   in     M5    469.452 to 591.708
+``lookup3_vip``        10    in     M5    592.140 to 595.836
+``lookup3_tag``        12    in     M5    596.268 to 600.828
+``lookup3_ready``      1     out    M5    601.212
+``result3_valid``      1     out    M5    602.076
+``result3_tag``        12    out    M5    602.460 to 607.020
+``result3_hit``        1     out    M5    607.452
+``result3_version``    6     out    M5    607.884 to 609.948
+``learn_valid``        1     out    M5    622.284
+``learn_data``         128   out    M5    622.524 to 654.108
+``learn_ready``        1     in     M5    654.348
+``insert_valid``       1     in     M5    654.636
+``insert_data``        64    in     M5    654.876 to 670.524
+``insert_ready``       1     out    M5    670.764
+====================== ===== ====== ===== ======================
+
+The south edge carries 1,556 pins. A pipe's pins lie 0.384 or 0.432 um apart,
+with one step of 0.864 um after ``lookupN_ready`` where the partition's
+``lookup_enable`` pin stands above. The learn and insert pins lie 0.240 or
+0.288 um apart, and the west pins 0.912 um.
+
+Top, west edge
+~~~~~~~~~~~~~~
+
+From south to north, run T19.
+
+====================== ===== ====== ===== ======================
+Port                   Width Dir    Layer y (um)
+====================== ===== ====== ===== ======================
+``apb_clk``            1     in     M4    219.468
+``apb_rst_n``          1     in     M4    220.380
+``apb_psel``           1     in     M4    221.292
+``apb_penable``        1     in     M4    222.204
+``apb_pwrite``         1     in     M4    223.116
+``apb_paddr``          12    in     M4    224.028 to 234.060
+``apb_pwdata``         32    in     M4    234.972 to 263.196
+``apb_prdata``         32    out    M4    264.108 to 292.380
+``apb_pready``         1     out    M4    293.292
+``apb_pslverr``        1     out    M4    294.204
+====================== ===== ====== ===== ======================
+
+Top, north edge
+~~~~~~~~~~~~~~~
+
+The recorded order of the north edge is ``scan_enable``, ``test_mode``,
+``scan_in``, ``clk``, ``rst_n``, ``scan_out``. Chains 0 to 31 are taken out of
+it and placed above their partitions, so from west to east the edge reads as
+follows (run T19).
+
+========================== ===== ====== ===== ======================
+Port                       Width Dir    Layer x (um)
+========================== ===== ====== ===== ======================
+``scan_in[7:0]``           8     in     M5    75.996 to 78.972
+``scan_out[7:0]``          8     out    M5    79.404 to 82.428
+``scan_in[15:8]``          8     in     M5    231.372 to 234.348
+``scan_out[15:8]``         8     out    M5    234.780 to 237.804
+``scan_enable``            1     in     M5    301.692
+``test_mode``              1     in     M5    302.076
+``scan_in[39:32]``         8     in     M5    302.508 to 305.292
+``clk``                    1     in     M5    306.492
+``rst_n``                  1     in     M5    307.692
+``scan_out[39:32]``        8     out    M5    308.172 to 311.292
+``scan_in[23:16]``         8     in     M5    386.604 to 389.580
+``scan_out[23:16]``        8     out    M5    390.012 to 393.036
+``scan_in[31:24]``         8     in     M5    541.980 to 544.956
+``scan_out[31:24]``        8     out    M5    545.388 to 548.412
+========================== ===== ====== ===== ======================
+
+The top has 1,723 signal pins: 1,556 south, 83 west and 84 north.
+
+Partition, south edge
+~~~~~~~~~~~~~~~~~~~~~
+
+From west to east in the partition's own coordinates, run P6. In the top each
+pin lies straight above the top pin of the same field.
+
+====================== ===== ====== ===== ======================
+Port                   Width Dir    Layer x (um)
+====================== ===== ====== ===== ======================
+``lookup_valid``       1     in     M5    2.220
+``lookup_key``         296   in     M5    2.604 to 124.860
+``lookup_vip``         10    in     M5    125.292 to 128.988
+``lookup_tag``         12    in     M5    129.420 to 133.980
+``lookup_ready``       1     out    M5    134.364
+``lookup_enable``      1     in     M5    134.796
+``result_valid``       1     out    M5    135.228
+``result_tag``         12    out    M5    135.612 to 140.172
+``result_hit``         1     out    M5    140.604
+``result_version``     6     out    M5    141.036 to 143.100
+====================== ===== ====== ===== ======================
+
+``lookup_enable`` has no top pin. The top drives it from ``CONTROL`` bit 0
+through a register beside the partition.
+
+Partition, north edge
+~~~~~~~~~~~~~~~~~~~~~
+
+From west to east, run P6.
+
+============================== ===== ====== ===== ======================
+Port                           Width Dir    Layer x (um)
+============================== ===== ====== ===== ======================
+``candidate_valid``            1     out    M5    2.076
+``candidate_key``              296   out    M5    2.268 to 59.676
+``candidate_vip``              10    out    M5    59.868 to 61.596
+``candidate_version``          6     out    M5    61.836 to 62.796
+``candidate_hint``             6     out    M5    62.988 to 63.948
+``candidate_position0``        13    out    M5    64.140 to 66.492
+``candidate_position1``        13    out    M5    66.684 to 68.988
+``candidate_position2``        13    out    M5    69.228 to 71.532
+``clk``                        1     in     M5    72.636
+``rst_n``                      1     in     M5    73.836
+``scan_enable``                1     in     M5    74.268
+``test_mode``                  1     in     M5    74.700
+``scan_in``                    8     in     M5    75.132 to 78.108
+``scan_out``                   8     out    M5    78.540 to 81.564
+``update_valid``               1     in     M5    81.948
+``update_data``                64    in     M5    82.380 to 109.308
+``update_credit``              1     out    M5    109.740
+``update_version_valid``       1     in     M5    110.172
+``update_version_address``     8     in     M5    110.604 to 113.580
+``update_version_data``        64    in     M5    114.012 to 140.940
+``stat_lookup``                1     out    M5    141.372
+``stat_hit``                   1     out    M5    141.804
+``stat_update``                1     out    M5    142.236
+``stat_malformed``             1     out    M5    142.668
+``stat_clear_done``            1     out    M5    143.100
+============================== ===== ====== ===== ======================
+
+The partition has 863 signal pins: 341 south and 522 north.
+
+Layers and routing over the block
+---------------------------------
+
+======== =========================================== =============================================== ==========================
+Layer    ``lookup_pipe``                             ``connection_table``                            Chip over the block
+======== =========================================== =============================================== ==========================
+M1, M2   rails, signals from M2                      rails, signals from M2                          nothing
+M3, M4   signals                                     signals, west pins on M4                        nothing
+M5       signals, clock trunks, pins, straps         signals, pins, straps                           nothing
+M6       signals, clock trunks, supply pins          signals, clock trunks, supply bundles           reserved tracks only
+M7       not used                                    signals (the only layer over the partitions),   reserved tracks only
+                                                     clock trunks, supply bundles
+M8, M9   not used                                    supply straps and pins, no signal               supply only
+======== =========================================== =============================================== ==========================
+
+Every fifth M6 and M7 track over the whole block is left free for the chip's
+routing. ``scripts/rules_report.tcl`` finds no shape of any net, supply
+included, on a reserved track of the routed partition (P6) or of the routed
+top (T19). T19 has no signal wire on M8 or M9 and 8,912 um of signal wire on
+M7. Route your signals over the block only on the reserved M6 and M7 tracks,
+and bring only supply on M8 and M9.
+
+Check that the LEF you read leaves the reserved tracks open. A LEF that
+obstructs M6 and M7 over the whole outline keeps your router off them. The
+partition's own abstract obstructs M1 to M6 over its whole outline, which is
+right inside the top, because the top routes over a partition on M7 only.
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are its M8
+and M9 straps.
+
+=========== ======================= ============================================== ===========
+Level       Layer                   Shape                                          Run
+=========== ======================= ============================================== ===========
+both        M1, M2                  0.018 um rails on every row edge
+partition   M5                      0.12 um straps, VDD and VSS 0.072 um apart,     P6
+                                    a pair every 2.7 um, every rail joined to
+                                    each strap of its net that crosses it
+partition   M6 (supply pins)        minimum-width wires on the four free tracks    P6
+                                    of a 0.32 um group, VDD and VSS in
+                                    neighbouring groups, the pair every 5.12 um
+                                    (168 VDD and 169 VSS wires across the core)
+top         M5                      0.12 um straps, a pair every 5.4 um            T19
+top         M6                      bundles as in the partition, in the north      T19
+                                    strip, the channels and the east column only
+top         M7                      bundles over the whole core, every 5.12 um,    T19
+                                    joined to the partitions' M6 pins and to M8
+top         M8 (pins)               1.6 um straps, VDD at y = 16.08 + 20 k um      T19
+                                    (14), VSS at y = 6.08 + 20 k um (15)
+top         M9 (pins)               1.6 um straps, VDD at x = 15.864 + 20 k um     T19
+                                    (33), VSS at x = 5.864 + 20 k um (34)
+=========== ======================= ============================================== ===========
+
+Each rail's M8 and M9 straps repeat every 20 um, and the straps of the two
+rails are 10 um apart. The VDD straps on M9 run from y 15.28 to 276.88 um and
+the VSS straps from y 5.28 to 286.88 um.
+
+Bumps and IR drop
+~~~~~~~~~~~~~~~~~
+
+The IR figures are static drops at the typical corner, with the power of the
+``func`` workload and ideal supplies at the feed points. The partition is fed
+over all of its M6 supply pins. The top is fed from a bump grid of 40 um for
+each rail, written into ``signoff/connection_table.toml`` by
+``scripts/bump_sources.tcl``. Bump centres are given from the die origin.
+
+============ ================================= ============== =========
+Rail         Bump centres (um)                 Bumps          Points
+============ ================================= ============== =========
+VDD          x = 20 + 40 i, y = 21 + 40 j      17 x 7 = 119   595
+VSS          x = 40 + 40 i, y = 41 + 40 j      16 x 7 = 112   560
+============ ================================= ============== =========
+
+The VSS bumps are offset by half a pitch in both directions, as on a
+checkerboard. Each bump is a 16 um pad over the nearest M9 strap of its rail
+and feeds it at five points 3.5 um apart along the strap. A point beyond the
+strap's end is moved to that end. The drops below hold for ideal feeds at
+these points, so a chip grid that feeds the straps more sparsely, or through
+resistance of its own, adds to them.
+
+========== ============= ============ ============== ===================================== =====
+Level      Share         VDD          VSS            Worst place                           Run
+========== ============= ============ ============== ===================================== =====
+partition  0.5%          0.278%       0.248%         ``clkbuf_0_clk_regs``, version macro  P6
+                         (1.94 mV)    (1.74 mV)
+top        2.5%          18.829%      15.615%        port buffer ``input14117`` at         T19
+                         (132 mV)     (109 mV)       (4.455, 1.35) um, below ``pipe0``
+========== ============= ============ ============== ===================================== =====
+
+The two shares add up to the block's 3% per rail. T19 misses its share in the
+rows below the partitions, whose rails reach the grid only at their ends, and
+no VDD strap of M8 or M9 lies within 15 um of the south edge. Its power is 451.8 mW at the typical corner, of which 338.9 mW are the four
+partitions at the 84.71 mW of run P5 each. The macro powers used are 5 mW per
+256 x 128, 3 mW per 256 x 64 and 128 x 64, and 2 mW per 64 x 64 macro.
+
+Clocks
+------
+
+=========== =============== =========== =============================== ====================== =====
+Clock       Pin             Level       Where                           Frequency              Run
+=========== =============== =========== =============================== ====================== =====
+core_clk    ``clk``         top         north edge, x 306.492 um, M5    1.0 GHz, 100 MHz in    T19
+                                                                        shift
+apb_clk     ``apb_clk``     top         west edge, y 219.468 um, M4     100 MHz                T19
+core_clk    ``clk``         partition   north edge, x 72.636 um, M5     as the top             P6
+=========== =============== =========== =============================== ====================== =====
+
+The two clocks are asynchronous. In the top the partitions' clock pins are at
+x 73.500, 228.876, 384.108 and 539.484 um on y 217.92 um.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delay of a level is the mean arrival of the clock at its
+registers, from its clock pin. The port budgets count from that arrival.
+
+============================================== ============ ============ ============ =====
+Figure                                         SS           TT           FF           Run
+============================================== ============ ============ ============ =====
+Partition registers, view (no driver on        493.9 ps     373.2 ps     303.8 ps     P6
+``clk``), 441.9 to 537.6 ps at SS
+Partition memories, view                       440.7 ps     329.9 ps     265.9 ps     P6
+Partition clock latency (signoff)              504.5 ps                               P6
+Top ``core_clk`` registers (signoff)           788.6 ps     586.9 ps     471.7 ps     T19
+Top ``apb_clk`` registers (signoff)            85.2 ps      62.9 ps      51.6 ps      T19
+============================================== ============ ============ ============ =====
+
+Clock the chip's registers that drive or take the block's ports at the top's
+``core_clk`` insertion delay, 788.6 ps after ``clk`` at SS in T19, and those on
+the APB at 85.2 ps after ``apb_clk``.
+
+The top's tree allows for the partitions as follows. Each partition's clock
+pin hangs on a root buffer of its own beside the clock port, with a BUFx12f
+every 120 um along the line to the pin, before the top's own tree is balanced.
+In T19 the pins were fed at 203.0 to 276.5 ps. The top's registers are then
+balanced to a target that is the later of the 99.5% quantile of their
+arrivals and the latest partition pin's feed plus the partition's insertion
+delay and one delay step of 24 ps, 799.0 ps in T19 (276.4 + 498.6 + 24 ps,
+with P5's insertion delay). Last, each partition pin gets a chain of buffers
+up to the top's mean less the partition's insertion delay, which the flow reads
+from ``build/lookup_pipe/reports/view_SS_clock.txt``. After T19's tree the
+top's registers were clocked at 689.3 to 830.9 ps (mean 795.0 ps), and the
+partitions' pins at 276.4 to 295.3 ps, which puts their registers at about
+775.0 to 793.9 ps.
+
+Skew
+~~~~
+
+================================================ ============ ============ =====
+Figure                                           Measured     Limit        Run
+================================================ ============ ============ =====
+Across the hierarchy, 26,855 flops at SS         212.1 ps     100 ps       T19
+(``scripts/clock_skew.tcl``)
+Top's own flops, 6,911 at SS (signoff)           192.6 ps                  T19
+Port registers from the mean, ``core_clk``,      69.9 ps      50 ps        T19
+SS (TT 48.6 ps, FF 46.3 ps)
+Port registers from the mean, ``apb_clk``, SS    3.5 ps       500 ps       T19
+Partition flops (signoff)                        81.3 ps                   P6
+Partition port registers from the mean           34.1 ps      50 ps        P6
+================================================ ============ ============ =====
+
+The skew across the hierarchy in T19 was taken on P5's partitions. It runs
+from 673.4 ps at ``pipe0/stage_l5`` to 885.5 ps at the holding registers of
+``candidate_block[1]``. Each partition alone spans about 80 ps, and the four
+are offset from each other by up to 63 ps (``pipe0`` 673.4 to 751.5 ps,
+``pipe3`` 736.5 to 814.6 ps). The routed tree of T19 was not adjusted after detailed routing.
+
+Port budgets
+------------
+
+Each budget is the time that the chip's side of a path may take, counted from
+the top's mean ``core_clk`` or ``apb_clk`` register arrival. The
+constraints (``constraints/connection_table.func.sdc``) take that reference
+from the register whose arrival is nearest the mean.
+
+========================================= ============ ============ ========= =========
+Ports (N = 0 to 3)                        Input delay  Output delay Minimum   Clock
+========================================= ============ ============ ========= =========
+``lookupN_valid``, ``_key``, ``_vip``,    400 ps                    0 ps      core_clk
+``_tag``
+``lookupN_ready``                                      400 ps       0 ps      core_clk
+``resultN_*``                                          450 ps       0 ps      core_clk
+``learn_valid``, ``learn_data``                        550 ps       0 ps      core_clk
+``learn_ready``                           550 ps                    0 ps      core_clk
+``insert_valid``, ``insert_data``         500 ps                    0 ps      core_clk
+``insert_ready``                                       500 ps       0 ps      core_clk
+``apb_p*``                                4 ns         4 ns         0 ns      apb_clk
+``scan_enable``, ``test_mode``,           500 ps       500 ps       0 ps      core_clk
+``scan_in/out[38:0]``
+``scan_in[39]``, ``scan_out[39]``         500 ps       500 ps       0 ps      apb_clk
+========================================= ============ ============ ========= =========
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
+The clock uncertainty is 30 ps for setup and 10 ps for hold, and the derate is
+5% on cells and nets (10% on the typical-only macros).
+
+The budgets of the lookup, result, insert, learn and APB ports are the
+specification's. A handshake's ready takes the budget of its stream. The
+chip gets most of the cycle because the block keeps these ports next to
+registers. A lookup enters the input register of its partition's south band
+(stage L0) and a result leaves from that band's output register (L8), both just
+above the pins. ``learn_ready`` reaches one flop, the read pointer of the
+learn output buffer, and ``insert_ready`` is a register that depends on
+``insert_valid`` alone among the inputs.
+
+The partition's budgets are the top's plus 30 ps for the top's wire and port
+buffer, because its lookup and result pins stand straight above the top pins.
+The north-edge ports face registers of the top across the north strip and get
+500 ps.
+
+=================================================== ============ ============
+Partition ports                                     Input delay  Output delay
+=================================================== ============ ============
+``lookup_valid``, ``_key``, ``_vip``, ``_tag``,     430 ps
+``lookup_enable``
+``lookup_ready``                                                 430 ps
+``result_*``                                                     480 ps
+``candidate_*``, ``update_credit``, ``stat_*``                   500 ps
+``update_valid``, ``update_data``,                  500 ps
+``update_version_*``, ``rst_n``
+``scan_enable``, ``test_mode``, ``scan_in``,        500 ps       500 ps
+``scan_out``
+=================================================== ============ ============
+
+The resets are asynchronous inputs. ``rst_n`` and ``apb_rst_n`` reach only the
+reset synchronizers and the first stages of the ``core_ready`` flag, with at
+most 1 ns from the pin and no hold check. Paths between ``core_clk`` and
+``apb_clk`` are synchronized crossings bounded at 1 ns.
+
+In T19 the top misses setup by 265.4 ps at SS on 1,066 endpoints, worst from
+``router.transport_valid[0]`` into ``pipe0/update_valid``, and output setup by
+16.7 ps on ``learn_data[126]`` (3 endpoints). In P6 the partition misses setup
+by 13.1 ps from ``lookup_valid`` and by 2.9 ps from ``update_data[39]`` to
+``lookup_ready``.
 
 Bring-up
 --------
 
-After power-up, apply both resets for at least their minimum lengths (40 ns
-for ``rst_n``, 20 ns for ``apb_rst_n``), then:
+After power-up, with both clocks running and ``scan_enable`` and
+``test_mode`` at 0, apply both resets for at least their minimum lengths
+(40 ns for ``rst_n``, 20 ns for ``apb_rst_n``). Either may be asserted and
+released at any time, because both are synchronized inside. Then:
 
 1. Wait until ``CORE_STATE`` bit 0 reads 1 (about 260 core cycles after
    ``rst_n`` rises). Core registers answer with ``PSLVERR`` until then.
 2. Write the version table through ``VERSION_ADDRESS``, ``VERSION_DATA_LOW``,
    ``VERSION_DATA_HIGH`` and ``VERSION_WRITE``, one word at a time.
-3. Set ``INTERVAL``, then set ``CONTROL`` bits 0 and 1 (lookup and learn
-   enable). Lookups are accepted from the next cycle on.
+3. Set ``INTERVAL`` if its reset value of 65,536 cycles does not suit, then set
+   ``CONTROL`` bits 0 and 1 (lookup and learn enable). ``lookupN_ready``
+   follows the lookup enable three core cycles after the core takes the write,
+   which is before the APB access completes.
 4. Replay the control plane's entries as inserts on the insert stream.
 
-A core reset alone repeats all four steps. An APB reset alone needs none of
-them.
+A core reset alone repeats all four steps, because it clears the tables and
+every core register. An APB reset alone needs none of them, since it leaves the
+core, the tables and the traffic alone, and an access that it cut still
+completes in the core.
+
+The minimum lengths count clock edges. ``rst_n`` must cover four ``apb_clk``
+periods, so that the ``core_ready`` flag and the pending APB request are
+cleared before the core leaves reset. ``apb_rst_n`` must cover two, so that
+both flops of the APB reset synchronizer are cleared in every phase of
+``apb_clk``.
+
+``lookupN_ready``, ``insert_ready`` and ``learn_valid`` drop as soon as
+``rst_n`` falls, and ``apb_pready`` is low while ``apb_rst_n`` is low, so no
+transfer is accepted while the logic behind a port is in reset.
 
 Leaving scan shift needs both resets, because shifting leaves handshakes,
 pointers and the clear state random.
@@ -62,3 +564,117 @@ every cycle.
 The learn stream carries three beats per record, with the beat number in bits
 127 and 126. If a beat 0 arrives where beat 1 or 2 was expected, drop the
 record that was begun, because a core reset cut it.
+
+Scan and test
+-------------
+
+Every flop is a scan flop. The top has 40 chains, each in one clock domain,
+and the partition 8.
+
+======== ================================ ========== ============= ==========
+Chains   Where                            Clock      Flops         Run
+======== ================================ ========== ============= ==========
+0 to 31  through ``pipe0`` to ``pipe3``,  core_clk   623 or 624    T19, P6
+         chains 8p to 8p+7 in ``pipeP``
+32 to 38 the top's own                    core_clk   985 or 986    T19
+39       the top's own                    apb_clk    85            T19
+======== ================================ ========== ============= ==========
+
+In each partition chains 3 and 7 hold 624 flops and the others 623. Among the
+top's own, chains 33, 35, 37 and 38 hold 986 flops. The scan flops have only an
+inverted output, so a chain inverts its data exactly when its length is odd
+(chains 3, 7, 11 up to 31, and 33, 35, 37 and 38 do not invert).
+``scripts/scan_shift.sh`` shifted a pattern through all 40 chains of T19's
+final netlists, with P5's partitions, and through P6's 8 chains, without a
+mismatch.
+
+Shift with ``scan_enable`` and ``test_mode`` at 1 and both clocks at 100 MHz,
+and hold ``rst_n`` and ``apb_rst_n`` high for the whole shift. ``test_mode``
+bypasses both reset synchronizers, so a reset pin acts directly on the logic
+while it is 1. The clock gates take ``scan_enable`` as their test enable. In
+T19 the shift mode misses output setup by 3.3 ns from ``apb_rst_n`` to
+``apb_pready`` and setup by 481 ps from ``rst_n`` to
+``router.reset_local_n``, both through that bypass, which is one more reason to
+hold the resets steady while you shift.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level under
+``build/LEVEL/handoff/`` from the routed database of the same build, and
+checks three of them against that build. The netlists and layouts are not kept
+in the repository, so build them from the checkout with the installed tools.
+
+==================================== ====================================================================
+View                                 Checked against
+==================================== ====================================================================
+GDS                                  signoff's DRC and LVS of the same database
+LEF                                  the GDS, outline and every pin (``make handoff``)
+Liberty, SS, TT and FF               for the partition, its own timing at named port arcs
+                                     (``make handoff``)
+Netlist without physical cells       the routed database (``make handoff``)
+Netlist with physical cells          written with the fill, decap, tap and end cap cells for your LVS
+SPEF, one per corner                 no check of its own
+SDC, one per mode (func, shift)      the constraints that signoff judged in both modes
+Rules report                         zero violations of each manufacturability rule
+Pin table                            the recorded pin order of ``constraints/pin_order.tcl``
+==================================== ====================================================================
+
+LEF against GDS
+~~~~~~~~~~~~~~~
+
+The LEF's outline must equal the GDS's boundary, 672.912 x 296.64 um for the
+top (T19) and 145.296 x 215.04 um for the partition (P6), and every pin of the
+LEF must lie on a shape of the same layer in the GDS with that pin's name. The
+top has 1,723 signal pins and the partition 863. In the release run the top's
+LEF outline is (figure from the release run) and the partition's
+(figure from the release run), and (figure from the release run) pins differ
+from the GDS.
+
+Liberty against the partition's own timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check times the routed partition with its extracted parasitics at each
+corner and compares the port arcs that it names, setup and hold at inputs and
+clock to output at outputs, with the Liberty view of that corner. Its report
+lists each arc with both values. The largest difference in the release run is
+(figure from the release run) at SS, (figure from the release run) at TT and
+(figure from the release run) at FF. Note that the partition's views which the
+top reads are written with no driving cell on the inputs, because the top adds
+its own port buffers, and that the SS view also gives the register insertion
+delay that the top's tree aligns to (493.9 ps in P6).
+
+Netlist against the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist without physical cells must hold the routed database's instances
+and connections, less the fill, decap, tap and end cap cells. P6 has 31,205
+standard cells without fill and taps, and T19 has 30,884 of the top's own
+besides its macros and partitions. The release run's counts are
+(figure from the release run) in the partition and
+(figure from the release run) in the top.
+
+Parasitics
+~~~~~~~~~~
+
+The kit has one set of RC rules for the slow and the fast corner, so the SS,
+TT and FF files carry the same parasitics and differ only in name.
+
+Constraints and reports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The SDC of each mode is the one that signoff judged. Note that the committed
+constraints take their reference register from a procedure of the sign-off
+command (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``), which your tools
+will not have. The reference
+registers of ``core_clk`` and ``apb_clk`` in the release run are
+(figure from the release run).
+
+The rules report gives each manufacturability rule with its violation count.
+In T19 the reserved tracks and the padding are clean and 320 clock wires lie
+off M6 and M7. In P6 the same two rules are clean and 43 clock wires lie off M5
+and M6. The release run's report gives (figure from the release run).
+
+The pin table lists every port with its edge, layer, position and direction,
+in the recorded pin order. It must follow ``constraints/pin_order.tcl`` edge by
+edge, with the positions rising along each edge.
