@@ -10,9 +10,10 @@ Every figure names the run that gave it (``runs/runs.rst``). Partition figures
 are from run P6 and top figures from run T19, the newest of each. Note that T19
 was built and judged on the partition views of run P5, because P6's views have
 not been through the top yet. P6's LEF is the same as P5's, so T19's outline
-and pin positions hold for P6, while its timing and power figures can move. The filter, queue, bank and version macros have typical timing views only,
-so every timing figure that passes through them is an estimate, and so are
-power and IR drop. Neither level is signed off yet (``signoff/pending``).
+and pin positions hold for P6, while its timing and power figures can move.
+The filter, queue, bank and version macros have typical timing views only, so
+every timing figure that passes through them is an estimate, and so are power
+and IR drop. Neither level is signed off yet (``signoff/pending``).
 
 Outline and placement
 ---------------------
@@ -43,9 +44,9 @@ In the chip the reserved M7 tracks must line up as well, and they repeat every
 multiple of 2.88 um in x and of 0.96 um in y, with the chip using the block's
 track definition (below) from its own origin. That keeps the M4 and M5 pins,
 the reserved M6 and M7 tracks and the M8 and M9 tracks on the chip's grids.
-Place both copies in R0. Mirrored in x, the block's M7 tracks fall 0.016 um
-off the chip's, and mirrored in y its M6 tracks fall 0.032 um off and the wide
-interfaces face north.
+Place both copies in R0. Flipped east to west, the block's M7 tracks fall
+0.016 um off the chip's. Flipped north to south, its M6 tracks fall 0.032 um
+off and the wide interfaces face away from the parser.
 
 ======== ============ ================= =================== =================
 Layer    Direction    Track pitch (um)  First track (um)    Reserved
@@ -54,7 +55,8 @@ M4       horizontal   0.048             0.012
 M5       vertical     0.048             0.012
 M6       horizontal   0.064             0.016               0.272 + 0.32 k
 M7       vertical     0.064             0.016               0.272 + 0.32 k
-M8, M9   both         0.080             0.116
+M8       horizontal   0.080             0.116
+M9       vertical     0.080             0.116
 ======== ============ ================= =================== =================
 
 The reserved tracks are the fifth of each group of five. The kit setup
@@ -374,8 +376,9 @@ top        2.5%          18.829%      15.615%        port buffer ``input14117`` 
 
 The two shares add up to the block's 3% per rail. T19 misses its share in the
 rows below the partitions, whose rails reach the grid only at their ends, and
-no VDD strap of M8 or M9 lies within 15 um of the south edge. Its power is 451.8 mW at the typical corner, of which 338.9 mW are the four
-partitions at the 84.71 mW of run P5 each. The macro powers used are 5 mW per
+no VDD strap of M8 or M9 lies within 15 um of the south edge. Its power is
+451.8 mW at the typical corner, of which 338.9 mW are the four partitions at
+the 84.71 mW of run P5 each. The macro powers used are 5 mW per
 256 x 128, 3 mW per 256 x 64 and 128 x 64, and 2 mW per 64 x 64 macro.
 
 Clocks
@@ -410,9 +413,10 @@ Top ``core_clk`` registers (signoff)           788.6 ps     586.9 ps     471.7 p
 Top ``apb_clk`` registers (signoff)            85.2 ps      62.9 ps      51.6 ps      T19
 ============================================== ============ ============ ============ =====
 
-Clock the chip's registers that drive or take the block's ports at the top's
-``core_clk`` insertion delay, 788.6 ps after ``clk`` at SS in T19, and those on
-the APB at 85.2 ps after ``apb_clk``.
+Clock the chip's registers that drive or take the block's ports together with
+the block's own, that is at the top's ``core_clk`` insertion delay (788.6 ps
+after ``clk`` at SS in T19), and those on the APB at 85.2 ps after
+``apb_clk``.
 
 The top's tree allows for the partitions as follows. Each partition's clock
 pin hangs on a root buffer of its own beside the clock port, with a BUFx12f
@@ -448,7 +452,8 @@ The skew across the hierarchy in T19 was taken on P5's partitions. It runs
 from 673.4 ps at ``pipe0/stage_l5`` to 885.5 ps at the holding registers of
 ``candidate_block[1]``. Each partition alone spans about 80 ps, and the four
 are offset from each other by up to 63 ps (``pipe0`` 673.4 to 751.5 ps,
-``pipe3`` 736.5 to 814.6 ps). The routed tree of T19 was not adjusted after detailed routing.
+``pipe3`` 736.5 to 814.6 ps). The routed tree of T19 was not adjusted after
+detailed routing.
 
 Port budgets
 ------------
