@@ -71,19 +71,24 @@ if {$part eq "lef"} {
 
 # Write the timing model of one corner
 # Each corner has a session of its own, because with several corners loaded every view gets the slow
-# clock-to-output. The driving cell is left out of the constraints, because the model would otherwise
-# count it into every arc, and the top adds its own drivers anyway.
+# clock-to-output. The driving cells and output loads are left out of the constraints, because the model
+# would otherwise count them into every arc, and the top adds its own drivers and loads. With the 10 fF load
+# read, the clock-to-output arcs of run P6's views came out 35 ps late at SS and 15 ps at FF.
 set ::env(CORNERS) $part
 read_timing
 source $::kit(rc)
 set ::test_controls_free 1
 set routed [string match 6_* $::env(VIEW_SOURCE)]
 if {$routed} { set ::clock_tree_built 1 }
-rename set_driving_cell set_driving_cell_kept
-proc set_driving_cell {args} {}
+foreach command {set_driving_cell set_load} {
+    rename $command ${command}_kept
+    proc $command {args} {}
+}
 read_sdc $::env(VIEW_SDC)
-rename set_driving_cell {}
-rename set_driving_cell_kept set_driving_cell
+foreach command {set_driving_cell set_load} {
+    rename $command {}
+    rename ${command}_kept $command
+}
 if {$routed} {
     source $::env(FLOW_DIR)/extract.tcl
     extract_layout $views/${::design}_$part.spef
