@@ -65,7 +65,7 @@ Port                                   Dir   Function
 ``update_version_address[7:0]``,
 ``update_version_data[63:0]``
 ``stat_lookup``, ``stat_hit``,         out   one-cycle event pulses for the counters
-``stat_update``, ``stat_malformed`
+``stat_update``, ``stat_malformed``
 ``stat_clear_done``                    out   level, high once the clear is done
 ====================================== ===== ===============================================
 
@@ -427,6 +427,24 @@ insert pins to the partitions' ``update_`` ports, therefore runs in an L,
 along the strip and down the east column around pipe 3's north-east corner.
 The APB block is at the west end of the strip.
 
+The two rows of port buffers run the full width of the die. Above them, up to
+the partitions, rows are kept only below the channels and the east column, so
+no other top cell lands below a partition. The partitions' south pins stand
+0.384 to 0.432 um apart, and each lookup and result wire runs on M5 from its
+buffer straight up into its pin. The M5 straps below a partition therefore
+stand in the middle of a gap between two pins, a VSS strap and a VDD strap in
+neighbouring gaps, and reach up to a band of M6 bundles along the rows, which
+the M7 bundles cross. The rails below the partitions are then fed every 5.4 um
+like the rest of the die, rather than only at the channels.
+
+A top register whose data comes from one partition pin, directly or through
+one gate, or whose output reaches only partition pins, is placed in the
+strip's first rows at the mean x of those pins before global placement. That
+covers the candidates' transport registers, the router's transport and credit
+registers and the event flags, about 1,530 registers. The partition's 500 ps
+budget at its north pins leaves the top less than 400 ps for the wire, and a
+register placed with its other logic missed it by up to 265 ps (run T19).
+
 The channels between the partitions have no rows, so they hold no top cells. A top
 net whose pins lie on both sides of a partition is split by a buffer where its
 path turns, at the top of the east column or of a channel, or at the foot of a
@@ -469,7 +487,7 @@ At the top, each partition's clock pin must be clocked ahead of the top's
 registers by the partition's own insertion delay, which is the mean register
 arrival in the partition's final clock report. A register in a partition and
 one in the top are then clocked together. The partition pins hang on a root
-buffer of their own beside the clock port, with a buffer every 80 um on the
+buffer of their own beside the clock port, with a BUFx12f every 120 um on the
 line to each pin. The top's registers lie in the north strip, the east column
 and along the south edge, so the builder's tree reaches them over a wide
 range; each branch whose registers are all early gets one chain of buffers at
@@ -488,6 +506,16 @@ get a buffer every 100 um. The chains of the partition feed and of the branch
 delays follow the same paths. Skew across
 the hierarchy is the spread of register clock arrivals at SS over the top and
 all four partitions, and must stay within 100 ps.
+
+The tree stage adjusts the tree on estimated parasitics, and on extracted run
+T19 the top's registers came 65 ps later and the partitions' clock pins 58 ps
+earlier than estimated. The top's repair round on the routed database
+(``flow/eco.tcl``) therefore delays each partition's clock pin again on the
+extracted parasitics, one buffer at a time, until its registers are within
+half a delay step of the top's mean, and brings the early port registers
+within 20 ps of the mean in the same way. It then repairs setup (without
+removing buffers, which stops incremental global routing), slew and hold, and
+routes the design again.
 
 The partition's insertion delay is 498.6 ps at SS in the view of run P5
 (493.9 ps in P6). Of the 549.6 ps that the partition's own report gives with

@@ -179,6 +179,19 @@ if {[has_setting PARTITION_MASTER]} {
     }
 }
 
+# Clock the early port registers near the mean again
+# On the extracted run T19 the insert port's registers were clocked 111 ps before the mean that their port
+# budget counts from, and hold repair then padded insert_valid's paths to -164 ps of setup. The tree stage's
+# procedure is used with its parasitic estimates switched off, so the extracted values stay.
+if {[has_setting TOP_PORT_BAND_PS]} {
+    rename estimate_parasitics estimate_parasitics_kept
+    proc estimate_parasitics {args} {}
+    band_port_registers [get_clocks $::env(PARTITION_CLOCK)] $::env(TOP_PORT_BAND_PS) \
+        {clk apb_clk scan_enable test_mode}
+    rename estimate_parasitics {}
+    rename estimate_parasitics_kept estimate_parasitics
+}
+
 if {[has_setting DATA_SLEW_LIMIT_PS]} {
     set_max_transition $::env(DATA_SLEW_LIMIT_PS) [current_design]
 }
