@@ -375,9 +375,10 @@ OpenSTA, ``set_load 0`` after a report left 10.70 fF on the output buffer and
 pessimistic for setup, and about 15 ps late at FF, which can hide a hold miss
 of that size on a path from a partition into the top. A view written in the
 check's own session, with ``set_load`` left out too, passed with every arc
-within 0.01 ps. Leaving out ``set_load`` in ``flow/abstract.tcl`` changes the
-partition's views and so reruns the top's stages, so it waits for the next
-build of the views (``handoff-liberty`` in ``signoff/pending``).
+within 0.01 ps. ``flow/abstract.tcl`` now leaves out ``set_load`` as well as the driving
+cells (from commit 92381c3). P6's views written again that way pass the
+check on all twelve arcs at SS and FF (``result_valid`` rising 769.56 ps in
+both the view and the partition's own timing at SS, 432.12 ps at FF).
 
 Faults planted in the hand-off views
 ------------------------------------
