@@ -145,7 +145,11 @@ set before [net_signatures]
 set masters_before [dict create]
 foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
 
-global_route -start_incremental
+# Keep the global route open for the changed nets
+# A level with partitions is routed afresh instead: on run T20 the top's incremental global route ran for over
+# 30 minutes on its 8,684 changed nets without an end.
+set afresh [has_setting PARTITION_MASTER]
+if {!$afresh} { global_route -start_incremental }
 set moved_leaves [move_far_leaves $::env(ECO_LEAF_DISTANCE_UM)]
 
 # Clock the partitions again on the extracted tree
@@ -256,7 +260,17 @@ foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental -congestion_report_file $::level_dir/reports/eco_congestion.rpt
+if {$afresh} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_ROUTING_LAYER) \
+        -clock $::env(MIN_ROUTING_LAYER)-$::env(TOP_ROUTING_LAYER)
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M4 $::env(ROUTE_ADJUSTMENT)
+    set_global_routing_layer_adjustment M5-$::env(TOP_ROUTING_LAYER) $::env(UPPER_ROUTE_ADJUSTMENT)
+    set_macro_extension 0
+    global_route -congestion_iterations 10 -allow_congestion \
+        -congestion_report_file $::level_dir/reports/eco_congestion.rpt -verbose
+} else {
+    global_route -end_incremental -congestion_report_file $::level_dir/reports/eco_congestion.rpt
+}
 lift_trunk_guides
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_ROUTING_LAYER)
 detailed_route -output_drc $::level_dir/reports/eco_route_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
