@@ -59,6 +59,21 @@ export MIN_ROUTING_LAYER TOP_ROUTING_LAYER CLOCK_TRUNK_LAYERS
 export ROUTE_CORNERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS MACRO_CLOCK_PINS HOLD_MARGIN_PS ROUTE_ADJUSTMENT CLOCK_DELAY_STEP_PS MACRO_CLOCK_LEAD_PS FILL_CELLS BLOCK_GDS \
 	PARTITION_MASTER PARTITION_CLOCK PARTITION_CLOCK_REPORT UPPER_ROUTE_ADJUSTMENT CLOCK_LEAF_BALANCE ECO_LEAF_DISTANCE_UM HOLD_TRIM_MARGIN_PS
 
+# Make for another level
+# A level's settings reach its stages through the environment, so a make that calls the make of another level
+# takes its own level's settings out first. Called from the partition's make, the top's make had inherited
+# the partition's BANK_MACRO, CLOCK_LEAF_SINKS and UPPER_ROUTE_ADJUSTMENT of 0.0, among others.
+LEVEL_VARIABLES := DESIGN RTL_FILES BLACK_BOXES SDC_FILE CLOCK_PERIOD_PS SYNTH_VT CORNERS PLACE_VT PLACE_DENSITY \
+	PLACED_UTILIZATION_MAX CORE_UTILIZATION BANK_MACRO VERSION_MACRO MACRO_HALO PIN_SIDE_HALO PIN_LAYER DIE_WIDTH \
+	DIE_HEIGHT PARTITION_CHANNEL NORTH_STRIP EAST_COLUMN FILTER_MACRO FILTER_CHANNEL QUEUE_MACRO MIN_ROUTING_LAYER \
+	TOP_ROUTING_LAYER CLOCK_TRUNK_LAYERS ROUTE_CORNERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS MACRO_CLOCK_PINS HOLD_MARGIN_PS \
+	ROUTE_ADJUSTMENT CLOCK_DELAY_STEP_PS MACRO_CLOCK_LEAD_PS FILL_CELLS BLOCK_GDS PARTITION_MASTER PARTITION_CLOCK \
+	PARTITION_CLOCK_REPORT UPPER_ROUTE_ADJUSTMENT CLOCK_LEAF_BALANCE ECO_LEAF_DISTANCE_UM HOLD_TRIM_MARGIN_PS \
+	DETAIL_ROUTE_ITERATIONS LEVEL_DIR CLOCK_LEAF_SINKS CLOCK_DELAY_CELL PORT_CLOCK_BAND_PS DATA_SLEW_LIMIT_PS \
+	UNDER_TRUNK_ROUTE_ADJUSTMENT DETOUR_BUFFER DETOUR_CLOCK_BUFFER CLOCK_TARGET_QUANTILE TOP_PORT_BAND_PS \
+	ECO_SETUP_REPAIR
+SUBMAKE = env $(addprefix -u ,$(LEVEL_VARIABLES)) $(MAKE)
+
 SETTINGS := $(foreach name,DESIGN RTL_FILES BLACK_BOXES SDC_FILE CLOCK_PERIOD_PS SYNTH_VT CORNERS PLACE_VT \
 	PLACE_DENSITY CORE_UTILIZATION BANK_MACRO VERSION_MACRO MACRO_HALO PIN_SIDE_HALO PIN_LAYER DIE_WIDTH \
 	DIE_HEIGHT PARTITION_CHANNEL NORTH_STRIP EAST_COLUMN MIN_ROUTING_LAYER TOP_ROUTING_LAYER \
@@ -282,13 +297,13 @@ ci_function:
 	signoff run signoff/connection_table.toml --only lock,design,bench,mutants --out $(CI_DIR)/connection_table_function
 
 ci_partition:
-	$(MAKE) place LEVEL=lookup_pipe
-	$(MAKE) check_floorplan LEVEL=lookup_pipe
+	$(SUBMAKE) place LEVEL=lookup_pipe
+	$(SUBMAKE) check_floorplan LEVEL=lookup_pipe
 	signoff run signoff/lookup_pipe.toml --early build/lookup_pipe/3_3_placed.odb --out $(CI_DIR)/lookup_pipe_early
 
 ci_top:
-	$(MAKE) abstract LEVEL=lookup_pipe
-	$(MAKE) synth LEVEL=connection_table
+	$(SUBMAKE) abstract LEVEL=lookup_pipe
+	$(SUBMAKE) synth LEVEL=connection_table
 	signoff run signoff/connection_table.toml --early build/connection_table/1_synth.v --out $(CI_DIR)/connection_table_early
 
 # Full sign-off from a clean checkout
@@ -306,12 +321,12 @@ signoff: signoff_partition signoff_top own_checks
 	@tail -q -n 1 $(CHECK_DIR)/*.log
 
 signoff_partition:
-	$(MAKE) gds LEVEL=lookup_pipe
-	$(MAKE) abstract LEVEL=lookup_pipe VIEW_STAGE=finish
+	$(SUBMAKE) gds LEVEL=lookup_pipe
+	$(SUBMAKE) abstract LEVEL=lookup_pipe VIEW_STAGE=finish
 	-signoff run signoff/lookup_pipe.toml --record --out $(PIPE_OUT) > $(PIPE_OUT).log 2>&1
 
 signoff_top:
-	$(MAKE) gds LEVEL=connection_table
+	$(SUBMAKE) gds LEVEL=connection_table
 	-signoff run signoff/connection_table.toml --record --out $(TOP_OUT) > $(TOP_OUT).log 2>&1
 
 own_checks:
@@ -341,5 +356,5 @@ own_checks:
 		PARTITION_NETLIST=$(PIPE_OUT)/layout/final.v PARTITION_SPEF=$(PIPE_OUT)/parasitics/SS.spef \
 		sta -exit scripts/clock_skew.tcl > $(CHECK_DIR)/clock_skew.log 2>&1
 	-for level in lookup_pipe connection_table; do \
-		$(MAKE) --no-print-directory handoff_check LEVEL=$$level > $(CHECK_DIR)/handoff_check_$$level.log 2>&1; \
+		$(SUBMAKE) --no-print-directory handoff_check LEVEL=$$level > $(CHECK_DIR)/handoff_check_$$level.log 2>&1; \
 	done
