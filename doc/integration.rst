@@ -7,13 +7,13 @@ each serving four ingress pipes. This page is for you if you place the block in
 the chip, route to it and feed it clock, reset, power and test.
 
 Every figure names the run that gave it (``runs/runs.rst``). Partition figures
-are from run P6 and top figures from run T19, the newest of each. Note that T19
-was built and judged on the partition views of run P5, because P6's views have
-not been through the top yet. P6's LEF is the same as P5's, so T19's outline
-and pin positions hold for P6, while its timing and power figures can move.
+are from run P6 and top figures from run T20, the newest of each, which is
+built on P6's views. Where a figure comes from the earlier run T19, which had
+the same outline, pins and partition placement on P5's views, it says so.
 The filter, queue, bank and version macros have typical timing views only, so
 every timing figure that passes through them is an estimate, and so are power
-and IR drop. Neither level is signed off yet (``signoff/pending``).
+and IR drop. Neither level is signed off (``signoff/pending`` and the README
+list what is open).
 
 Outline and placement
 ---------------------
@@ -21,9 +21,9 @@ Outline and placement
 ========================= ======================= ======================= =====
 Item                      ``connection_table``    ``lookup_pipe``         Run
 ========================= ======================= ======================= =====
-Die                       672.912 x 296.64 um     145.296 x 215.04 um     T19, P6
-Area                      199,611 um2             31,244.5 um2            T19, P6
-Core (placement rows)     (0.864, 1.08) to        (0.864, 1.08) to        T19, P6
+Die                       672.912 x 296.64 um     145.296 x 215.04 um     T20, P6
+Area                      199,611 um2             31,244.5 um2            T20, P6
+Core (placement rows)     (0.864, 1.08) to        (0.864, 1.08) to        T20, P6
                           (672.030, 295.38) um    (144.396, 213.84) um
 Orientation in the chip   R0 only
 ========================= ======================= ======================= =====
@@ -73,10 +73,10 @@ rows of port buffers lie below them.
 ========== ===================== =================== =====
 Instance   Origin (um)           x extent (um)       Run
 ========== ===================== =================== =====
-``pipe0``  (0.864, 2.880)        0.864 to 146.160    T19
-``pipe1``  (156.240, 2.880)      156.240 to 301.536  T19
-``pipe2``  (311.472, 2.880)      311.472 to 456.768  T19
-``pipe3``  (466.848, 2.880)      466.848 to 612.144  T19
+``pipe0``  (0.864, 2.880)        0.864 to 146.160    T20
+``pipe1``  (156.240, 2.880)      156.240 to 301.536  T20
+``pipe2``  (311.472, 2.880)      311.472 to 456.768  T20
+``pipe3``  (466.848, 2.880)      466.848 to 612.144  T20
 ========== ===================== =================== =====
 
 Every partition reaches up to y 217.92 um. The channels between them are
@@ -119,7 +119,7 @@ north edge.
 Top, south edge
 ~~~~~~~~~~~~~~~
 
-From west to east, run T19. Positions are pin centres.
+From west to east, run T20. Positions are pin centres.
 
 ====================== ===== ====== ===== ======================
 Port                   Width Dir    Layer x (um)
@@ -176,7 +176,7 @@ with one step of 0.864 um after ``lookupN_ready`` where the partition's
 Top, west edge
 ~~~~~~~~~~~~~~
 
-From south to north, run T19.
+From south to north, run T20.
 
 ====================== ===== ====== ===== ======================
 Port                   Width Dir    Layer y (um)
@@ -199,7 +199,7 @@ Top, north edge
 The recorded order of the north edge is ``scan_enable``, ``test_mode``,
 ``scan_in``, ``clk``, ``rst_n``, ``scan_out``. Chains 0 to 31 are taken out of
 it and placed above their partitions, so from west to east the edge reads as
-follows (run T19).
+follows (run T20).
 
 ========================== ===== ====== ===== ======================
 Port                       Width Dir    Layer x (um)
@@ -327,14 +327,19 @@ partition   M6 (supply pins)        minimum-width wires on the four free tracks 
                                     of a 0.32 um group, VDD and VSS in
                                     neighbouring groups, the pair every 5.12 um
                                     (168 VDD and 169 VSS wires across the core)
-top         M5                      0.12 um straps, a pair every 5.4 um            T19
-top         M6                      bundles as in the partition, in the north      T19
-                                    strip, the channels and the east column only
-top         M7                      bundles over the whole core, every 5.12 um,    T19
+top         M5                      0.12 um straps, a pair every 5.4 um; below     T20
+                                    the partitions each strap stands in a gap
+                                    between two south pins, VSS and VDD in
+                                    neighbouring gaps
+top         M6                      bundles as in the partition, in the north      T20
+                                    strip, the channels and the east column, and
+                                    one VDD and one VSS group along the port
+                                    buffer rows
+top         M7                      bundles over the whole core, every 5.12 um,    T20
                                     joined to the partitions' M6 pins and to M8
-top         M8 (pins)               1.6 um straps, VDD at y = 16.08 + 20 k um      T19
+top         M8 (pins)               1.6 um straps, VDD at y = 16.08 + 20 k um      T20
                                     (14), VSS at y = 6.08 + 20 k um (15)
-top         M9 (pins)               1.6 um straps, VDD at x = 15.864 + 20 k um     T19
+top         M9 (pins)               1.6 um straps, VDD at x = 15.864 + 20 k um     T20
                                     (33), VSS at x = 5.864 + 20 k um (34)
 =========== ======================= ============================================== ===========
 
@@ -370,13 +375,17 @@ Level      Share         VDD          VSS            Worst place                
 ========== ============= ============ ============== ===================================== =====
 partition  0.5%          0.278%       0.248%         ``clkbuf_0_clk_regs``, version macro  P6
                          (1.94 mV)    (1.74 mV)
-top        2.5%          18.829%      15.615%        port buffer ``input14117`` at         T19
-                         (132 mV)     (109 mV)       (4.455, 1.35) um, below ``pipe0``
+top        2.5%          12.481%      8.198%         learn queue macro                     T20
+                         (87.4 mV)    (57.4 mV)      ``queue.macro_block[0]`` at
+                                                     (667.84, 280.18) um, east column
 ========== ============= ============ ============== ===================================== =====
 
-The two shares add up to the block's 3% per rail. T19 misses its share in the
-rows below the partitions, whose rails reach the grid only at their ends, and
-no VDD strap of M8 or M9 lies within 15 um of the south edge. Its power is
+The two shares add up to the block's 3% per rail. T20 misses its share at the
+learn queue's macros against the east edge, which reach the grid through their
+M4 stripes and the east column's M5 straps. Run T19 missed it by more (18.829%)
+in the rows below pipe 0, whose rails then reached the grid only at their ends;
+T20 feeds them through the M5 straps between the partitions' pins and the M6
+band along the rows. Its power is
 451.8 mW at the typical corner, of which 338.9 mW are the four partitions at
 the 84.71 mW of run P5 each. The macro powers used are 5 mW per
 256 x 128, 3 mW per 256 x 64 and 128 x 64, and 2 mW per 64 x 64 macro.
@@ -387,9 +396,9 @@ Clocks
 =========== =============== =========== =============================== ====================== =====
 Clock       Pin             Level       Where                           Frequency              Run
 =========== =============== =========== =============================== ====================== =====
-core_clk    ``clk``         top         north edge, x 306.492 um, M5    1.0 GHz, 100 MHz in    T19
+core_clk    ``clk``         top         north edge, x 306.492 um, M5    1.0 GHz, 100 MHz in    T20
                                                                         shift
-apb_clk     ``apb_clk``     top         west edge, y 219.468 um, M4     100 MHz                T19
+apb_clk     ``apb_clk``     top         west edge, y 219.468 um, M4     100 MHz                T20
 core_clk    ``clk``         partition   north edge, x 72.636 um, M5     as the top             P6
 =========== =============== =========== =============================== ====================== =====
 
@@ -668,10 +677,10 @@ LEF against GDS
 The LEF's outline must equal the GDS's boundary, 672.912 x 296.64 um for the
 top (T19) and 145.296 x 215.04 um for the partition (P6), and every pin of the
 LEF must lie on a shape of the same layer in the GDS with that pin's name. The
-top has 1,723 signal pins and the partition 863. In the release run the top's
-LEF outline is (figure from the release run) and the partition's
-(figure from the release run), and (figure from the release run) pins differ
-from the GDS.
+top has 1,723 signal pins and the partition 863. In the release runs the top's
+LEF outline is 672.912 x 296.64 um (T20) and the partition's 145.296 x
+215.04 um (P6), both equal to the GDS, and no pin differs from the GDS (1,819
+and 1,198 pin rectangles).
 
 Liberty against the partition's own timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -679,9 +688,9 @@ Liberty against the partition's own timing
 The check times the routed partition with its extracted parasitics at each
 corner and compares the port arcs that it names, setup and hold at inputs and
 clock to output at outputs, with the Liberty view of that corner. Its report
-lists each arc with both values. The largest difference in the release run is
-(figure from the release run) at SS, (figure from the release run) at TT and
-(figure from the release run) at FF. Note that the partition's views which the
+lists each arc with both values. The largest difference on P6's views is under
+0.01 ps on all twelve arcs at SS and at FF (``result_valid`` rising 769.56 ps
+at SS). The TT view is not compared. Note that the partition's views which the
 top reads are written with no driving cell on the inputs, because the top adds
 its own port buffers, and that the SS view also gives the register insertion
 delay that the top's tree aligns to (493.9 ps in P6).
@@ -692,9 +701,9 @@ Netlist against the routed database
 The netlist without physical cells must hold the routed database's instances
 and connections, less the fill, decap, tap and end cap cells. P6 has 31,205
 standard cells without fill and taps, and T19 has 30,884 of the top's own
-besides its macros and partitions. The release run's counts are
-(figure from the release run) in the partition and
-(figure from the release run) in the top.
+besides its macros and partitions. The release runs' netlists hold 31,214
+instances in the partition (P6) and 35,254 in the top (T20), the partitions
+and macros included, equal to their databases.
 
 Parasitics
 ~~~~~~~~~~
@@ -709,13 +718,15 @@ The SDC of each mode is the one that signoff judged. Note that the committed
 constraints take their reference register from a procedure of the sign-off
 command (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``), which your tools
 will not have. The reference
-registers of ``core_clk`` and ``apb_clk`` in the release run are
-(figure from the release run).
+registers in T20's hand-off SDC are ``filter.d2_corrected[24]`` for
+``core_clk`` (3,272 port delays) and ``apb_slave.hold_data[31]`` for
+``apb_clk`` (166).
 
 The rules report gives each manufacturability rule with its violation count.
 In T19 the reserved tracks and the padding are clean and 320 clock wires lie
 off M6 and M7. In P6 the same two rules are clean and 43 clock wires lie off M5
-and M6. The release run's report gives (figure from the release run).
+and M6. T20's report gives 409 clock wires off M6 and M7, with the reserved tracks
+and padding clean.
 
 The pin table lists every port with its edge, layer, position and direction,
 in the recorded pin order. It must follow ``constraints/pin_order.tcl`` edge by

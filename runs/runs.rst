@@ -285,6 +285,17 @@ and routing overflow are given once the run reaches the stage that makes them.
      - 0 markers, 0 router violations
      - 31,205
      - 4,676
+   * - T20
+     - connection_table
+     - cd87383, repair round at 41c721e (RTL of c105210), views of P6
+     - GDS, full signoff
+     - -301.8 (signoff)
+     - -46,130
+     - -72.6 at FF
+     - 0 after 10 rounds (tree and repair round)
+     - 104 router violations after the repair round (22 shorts)
+     - 35,239
+     - see the record
 
 Records
 -------
@@ -300,6 +311,8 @@ Records
 * :doc:`connection_table-closure` (T5 to T18): the top's placement closure,
   the partition views' extraction, the top's own tree stage, and where its
   global routing overflows.
+* :doc:`connection_table-release` (T20): the top on P6's views, with the port buffer rows'
+  grid, the interface registers pinned at their partition pins and a repair round on the routed top.
 * :doc:`connection_table-rework` (T19): the reworked top floorplan, the nets
   split round the partitions, the tree's lifted buffers, and the top's first
   route and signoff.
