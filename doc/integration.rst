@@ -385,9 +385,8 @@ learn queue's macros against the east edge, which reach the grid through their
 M4 stripes and the east column's M5 straps. Run T19 missed it by more (18.829%)
 in the rows below pipe 0, whose rails then reached the grid only at their ends;
 T20 feeds them through the M5 straps between the partitions' pins and the M6
-band along the rows. Its power is
-451.8 mW at the typical corner, of which 338.9 mW are the four partitions at
-the 84.71 mW of run P5 each. The macro powers used are 5 mW per
+band along the rows. T20's power is 454.3 mW at the typical corner, of which
+338.8 mW are the four partitions at the 84.71 mW of run P6 each. The macro powers used are 5 mW per
 256 x 128, 3 mW per 256 x 64 and 128 x 64, and 2 mW per 64 x 64 macro.
 
 Clocks

@@ -3,19 +3,19 @@ connection_table,bench_cycles,7005
 connection_table,bench_learn_beat_rate,1
 connection_table,bench_lookup_latency_cycles,9
 connection_table,bench_lookup_rate,1
-connection_table,cell_area_um2,5084.18
+connection_table,cell_area_um2,5606.72
 connection_table,core_area_um2,197524
 connection_table,die_area_um2,199613
 connection_table,excepted_endpoints,3298
 connection_table,exceptions,18
-connection_table,hold_slack_ns,-0.080726
+connection_table,hold_slack_ns,-0.075355
 connection_table,max_delays_ns,1
 connection_table,period_ns,1
-connection_table,power_mw,451.773
-connection_table,setup_slack_ns,-3.31492
+connection_table,power_mw,454.34
+connection_table,setup_slack_ns,-3.31113
 connection_table,synth_cells,19661
 connection_table,timed_endpoints,34642
-connection_table,wire_length_um,786602
+connection_table,wire_length_um,825655
 lookup_pipe,bench_cycles,7005
 lookup_pipe,bench_lookup_latency_cycles,9
 lookup_pipe,bench_lookup_rate,1

@@ -9,82 +9,86 @@ a 64-record learn queue that drains to the control plane, which answers with
 inserts and deletes. The block is four hardened `lookup_pipe` partitions under
 the `connection_table` top, with 47 SRAM macros.
 
-![connection_table after detailed routing, run T19](runs/pictures/connection_table_routed.png)
+![connection_table after detailed routing, run T20](runs/pictures/connection_table_routed.png)
 
-The picture is the top after detailed routing (run T19, supply nets hidden,
-written by `scripts/routed_picture.tcl`): the four `lookup_pipe` partitions in
-a row along the south edge, the 77 um strip along the north with the six filter
-macros against the north edge, the learn queue's five macros in the east
-column, and the APB pins on the west edge. One partition after detailed
-routing is in `runs/pictures/lookup_pipe_routed.png` (run P5).
+The picture is the top after its repair round and detailed routing (run T20,
+supply nets hidden, written by `scripts/routed_picture.tcl`): the four
+`lookup_pipe` partitions in a row along the south edge with the port buffer
+rows below them, the 77 um strip along the north with the six filter macros
+against the north edge, the learn queue's five macros in the east column, and
+the APB pins on the west edge. One partition after detailed routing is in
+`runs/pictures/lookup_pipe_routed.png` (run P5).
 
-## Status
+## Release 1.0
 
-Nothing is signed off. Both levels have a GDS and a full `signoff` run, and
-neither run ends in SIGNOFF PASS.
+Release 1.0 is the commit that adds this section. Its RTL, constraints and
+flow are those of commit 2306238, which only added the Makefile's level
+separation to 41c721e, the flow of the runs below. The release is not signed
+off: `signoff run signoff/NAME.toml --release` ends in SIGNOFF FAIL at both
+levels, and the listed misses below keep the block from sign-off.
 
-The partition (run P6) ends in SIGNOFF OPEN with 27 groups passed, DRC, LVS,
-IR drop, routing, clocks, equivalence, gate-level simulation, crossings,
-bench, coverage and mutants among them. Open are setup -13.1 ps on two
-endpoints, hold -0.4 ps on one memory input, two pins at 354.6 ps of slew, and
-43 clock wires off the trunk layers (`runs/lookup_pipe-closure.rst`,
-`signoff/pending`).
+| Level | Run | Built at | `signoff --record` | `signoff --release` |
+|---|---|---|---|---|
+| `lookup_pipe` | P6 | 41c721e (same netlist as at 431a627) | SIGNOFF OPEN, 26 groups passed (at e4a43d5) | SIGNOFF FAIL, 27 passed; slack, electrical |
+| `connection_table` | T20 | cd87383, repair round at 41c721e | SIGNOFF OPEN, 21 groups passed (at 2306238) | SIGNOFF FAIL, 22 passed |
 
-The top (run T19) is the first to be routed. Its floorplan was reworked: the
-filter macros stand against the north edge of a 77 um strip, which brings the
-die to 199,611 um2 within the 200,000 um2 goal, and every net whose pins lie on
-two sides of a partition is split where its path turns, so global routing
-after the tree ends with no overflow and no top net through a partition below
-M7 (`scripts/partition_crossings.tcl`). The learn port's output stage is a
-two-entry buffer behind a read pointer, the only flop that `learn_ready`
-reaches. The top's first `signoff` run ends in SIGNOFF FAIL with 20 groups
-passed, equivalence, gate-level simulation, bench, coverage, mutants,
-crossings, placement, grid and power among them. It misses setup by 265.4 ps
-at SS (1,066 endpoints, from the partitions' `update_` and `candidate_` paths
-into registers placed far from their pins), hold by 80.7 ps at FF (1,777
-endpoints), the slew limit on 674 pins and the port skew, because the top was
-taken from its tree to detailed routing without a repair round. Detailed
-routing left 71 markers, 66 of them M5 spacing to VSS at the partitions' south
-pins, with 2 shorts and 12 M5 bends that the DRC deck finds there, and the IR
-drop is 18.8% in the rows below pipe 0, whose rails reach the grid only at
-their ends (`runs/connection_table-rework.rst`). T19 was built on P5's
-partition views; P6's views have not been through the top yet.
+What is closed: RTL, bench, coverage, mutants, equivalence, gate-level
+simulation, crossings, constraints, placement, grid and power at both
+levels; DRC, LVS, routing, IR drop and clocks in the partition; the hand-off
+views and their checks at both levels (`make handoff`, `make handoff_check`,
+`doc/integration.rst`).
 
-RTL freeze is not declared. The top's timing misses are placement and repair
-work, but the learn count's release path and the credit return path have not
-been closed on a repaired top, and either may still ask for a register stage.
+What is open, by level (`signoff/pending`):
+
+- Partition P6: setup -13.1 ps on 2 endpoints, hold -0.4 ps on one memory
+  input, 2 pins at 354.6 ps against the 320 ps slew limit, and 43 clock wires
+  off the trunk layers.
+- Top T20: setup -301.8 ps at SS on 752 endpoints and hold
+  -72.6 ps at FF on 978 (the router's head register, spread along the strip,
+  and scan hops into it), shift-mode setup from the raw resets, 119 pins over
+  the slew limit, port skew 126.3 ps and clock pin slew 123.0 ps at TT, 104
+  router violations with 13 shorts in LVS from the repair round's route, IR
+  drop 12.5% at the learn queue's macros, 22 M5 bend markers at the partitions' south pins and 8 DRC markers at the routing violations, 409 clock wires off the
+  trunk layers, and the levels check, which needs the partition's run to pass.
+  The top's tree came out 420 ps later than T19's (register mean 1,216 ps),
+  which `runs/connection_table-release.rst` traces to the router's head
+  register and the reset synchronizers below the partitions.
+
+`make signoff` was run in the working build, not from a clean checkout: its
+partition part (`make signoff_partition`) at e4a43d5 and its top part and own
+checks (`make signoff_top own_checks`) at 2306238. Every stage of both levels
+had been built at the flow of 41c721e, the partition's database through its
+repair round again with the same netlist as P6, and the top's from scan
+insertion. A run from a clean checkout takes about five hours on this machine
+and was not done.
+
+## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | setup -13.1 ps at SS (2 endpoints), hold -0.4 ps at FF (1 endpoint) (signoff) | P6 |
-| Core clock, top | 1.0 GHz at SS | setup -265.4 ps at SS, hold -80.7 ps at FF (signoff) | T19 |
-| Lookup rate | 1 per pipe per cycle | 1.0 (`bench_lookup_rate`) | signoff bench, T19 |
-| Lookup latency | at most 11 cycles | 9 (`bench_lookup_latency_cycles`) | signoff bench, T19 |
-| Learn beat rate | one beat per cycle | 1.0 (`bench_learn_beat_rate`) | signoff bench, T19 |
-| Coverage | 90% of lines and branches | top passes signoff's coverage bar (3 of 3 items); partition 100% and 100% | signoff coverage, T19, P6 |
+| Core clock, top | 1.0 GHz at SS | setup -301.8 ps at SS (752 endpoints), hold -75.4 ps at TT and -72.6 ps at FF (978 endpoints) (signoff); T19: -265.4 ps (1,066), -80.7 ps (1,777) | T20 |
+| Lookup rate | 1 per pipe per cycle | 1.0 (`bench_lookup_rate`) | signoff bench, T20 |
+| Lookup latency | at most 11 cycles | 9 (`bench_lookup_latency_cycles`) | signoff bench, T20 |
+| Learn beat rate | one beat per cycle | 1.0 (`bench_learn_beat_rate`) | signoff bench, T20 |
+| Coverage | 90% of lines and branches | both levels pass signoff's coverage bar | signoff coverage, P6, T20 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 19 of 20 (at e5fef73); partition 100% and 95% | signoff mutants, P5 |
-| Die area | 31,500 um2 partition, 200,000 um2 top | 31,244.5 um2; 199,611 um2 (672.912 x 296.64 um) | P6, T19 |
+| Die area | 31,500 um2 partition, 200,000 um2 top | 31,244.5 um2; 199,611 um2 (672.912 x 296.64 um) | P6, T20 |
 | Cells, partition | about 22,000 as placed | 31,205 routed, without fill and taps | P6 |
-| Cells, top own | about 15,000 | 30,884 routed, without fill and taps (19,676 synthesized) | T19 |
-| Macros | 47 | 47 (4 x 9 + 11) | P6, T19 |
+| Cells, top own | about 15,000 | 35,239 routed, without fill and taps (19,661 synthesized) | T20 |
+| Macros | 47 | 47 (4 x 9 + 11) | P6, T20 |
 | Partition utilization | 52% at start, 65% routed | 54.4% routed (own check) | P6 |
-| SLVT share | at most 35% | 0% at both levels | P6, T19 |
-| IR drop | 0.5% partition, 2.5% top | partition 0.278% VDD, 0.248% VSS; top 18.8% VDD, 15.6% VSS, worst in the rows below pipe0 | P6, T19 |
-| Skew across hierarchy | 100 ps | 212.1 ps over 26,855 flops at SS (`scripts/clock_skew.tcl`) | T19 |
-| Manufacturability rules | zero violations | reserved tracks and padding clean at both levels; clock wires off the trunk layers: 43 (partition), 320 (top) | P6, T19 |
-| North strip | no overflow | no overflow after the tree (global route, 10 rounds) | T19 |
+| SLVT share | at most 35% | 0% at both levels (own check) | P6, T20 |
+| IR drop | 0.5% partition, 2.5% top | partition 0.278% VDD, 0.248% VSS; top 12.481% VDD, 8.198% VSS at the learn queue's macros (T19: 18.8% below pipe 0) | P6, T20 |
+| Port skew | 50 ps | partition within the bar; top 126.3 ps at SS (T19: 69.9 ps) | P6, T20 |
+| Skew across hierarchy | 100 ps | not measured on T20 (own check ran after this release was written); T19 212.1 ps | T20 |
+| Manufacturability rules | zero violations | reserved tracks and padding clean at both levels; clock wires off the trunk layers: 43 (partition), 409 (top) | P6, T20 |
+| DRC and LVS | clean | partition clean; top 30 DRC markers (22 M5 bends at the south pins), 13 shorts in LVS | P6, T20 |
+| North strip | no overflow | no overflow after the tree and after the repair round (global route, 10 rounds) | T20 |
 
-Run P6 was built at 431a627 (partition RTL of 66fe643) and judged by
-`signoff run signoff/lookup_pipe.toml` without `--record`; `runs/signoff.csv`
-still holds P5's recorded figures for the partition. Run T19 was built at
-d90c907 (RTL of c105210) on P5's views, with the top's grid from the flow of
-c5b4988 and its final netlist written by the finish stage of 4d8f477, and
-judged by `signoff run signoff/connection_table.toml --record` at 4d8f477,
-whose figures are in `runs/signoff.csv`. Its detailed route, repair pass-through, fill and GDS ran with `THREADS=14` on
-the command line, against the 6 that `flow/connection_table.mk` sets. The
-partition's grid changed in a4adbec, and the top's stages read the same bundle
-script, so `make` at the current commit builds both levels again from their
-grids.
+Run P6 and T20 are described in `runs/lookup_pipe-closure.rst` and
+`runs/connection_table-release.rst`, and every run in `runs/runs.rst`.
+`runs/signoff.csv` holds the figures of each level's last `signoff --record`.
 
 ## Layout of the repository
 
@@ -113,10 +117,10 @@ then builds the top. `make handoff LEVEL=...` writes a level's hand-off views
 report and pin order) from its routed database to `build/LEVEL/handoff/`, and
 `make handoff_check LEVEL=...` holds them to the layout (`doc/integration.rst`). Each stage saves a database under `build/LEVEL/` and
 reruns only when the content of its inputs changes. `make signoff` runs all of
-this from a clean checkout, then `signoff` on each level and the own checks
-of `doc/checks.rst`. It has not been run to its end yet. The top's stages took
-about 2 hours on 6 threads in run T19: 35 minutes in the tree stage, 2 in
-global routing and 26 in detailed routing on 14 threads.
+this, then `signoff` on each level and the own checks of `doc/checks.rst`.
+The top's stages took 2 hours 27 minutes on 10 threads in run T20, beside
+other runs: 22 minutes in the tree stage, 2 in global routing, 38 in detailed
+routing and 56 in the repair round, which routes the design again.
 
 ## Tools
 
