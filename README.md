@@ -54,6 +54,14 @@ What is open, by level (`signoff/pending`):
   which `runs/connection_table-release.rst` traces to the router's head
   register and the reset synchronizers below the partitions.
 
+Own checks on T20 and P6 (`make own_checks` at 466ff2e): scan shift PASS
+through every chain at both levels, four-state reset PASS at both levels,
+partition crossings PASS, SLVT 0% PASS, flat timing at SS FAIL (setup
+-301.8 ps, hold -71.6 ps), rules FAIL on rule (c). Flat timing at FF, the skew
+across the hierarchy and the hand-off checks of that run had not finished when
+this release was written; `make handoff_check` had passed at both levels
+before it.
+
 `make signoff` was run in the working build, not from a clean checkout: its
 partition part (`make signoff_partition`) at e4a43d5 and its top part and own
 checks (`make signoff_top own_checks`) at 2306238. Every stage of both levels
@@ -81,7 +89,7 @@ and was not done.
 | SLVT share | at most 35% | 0% at both levels (own check) | P6, T20 |
 | IR drop | 0.5% partition, 2.5% top | partition 0.278% VDD, 0.248% VSS; top 12.481% VDD, 8.198% VSS at the learn queue's macros (T19: 18.8% below pipe 0) | P6, T20 |
 | Port skew | 50 ps | partition within the bar; top 126.3 ps at SS (T19: 69.9 ps) | P6, T20 |
-| Skew across hierarchy | 100 ps | not measured on T20 (own check ran after this release was written); T19 212.1 ps | T20 |
+| Skew across hierarchy | 100 ps | not finished on T20 when this release was written; T19 212.1 ps | T19 |
 | Manufacturability rules | zero violations | reserved tracks and padding clean at both levels; clock wires off the trunk layers: 43 (partition), 409 (top) | P6, T20 |
 | DRC and LVS | clean | partition clean; top 30 DRC markers (22 M5 bends at the south pins), 13 shorts in LVS | P6, T20 |
 | North strip | no overflow | no overflow after the tree and after the repair round (global route, 10 rounds) | T20 |
