@@ -54,7 +54,7 @@ What is open, by level (`signoff/pending`):
   which `runs/connection_table-release.rst` traces to the router's head
   register and the reset synchronizers below the partitions.
 
-Own checks on T20 and P6 (`make own_checks` at 466ff2e): scan shift PASS
+Own checks on T20 and P6 (`make own_checks` at 26e2868): scan shift PASS
 through every chain at both levels, four-state reset PASS at both levels,
 partition crossings PASS, SLVT 0% PASS, flat timing at SS FAIL (setup
 -301.8 ps, hold -71.6 ps), rules FAIL on rule (c). Flat timing at FF, the skew
