@@ -152,6 +152,9 @@ Offset Name                  Access Reset       Contents
 ====== ===================== ====== =========== =====================================================
 
 Counters (RC) are 32 bits, stop at 0xFFFFFFFF, and are cleared by any write.
+A counter includes an event at most three core cycles after the event, because
+the pipes' events are registered at the partitions' pins and again beside the
+counters.
 ``VERSION_WRITE`` reads as zero. A write of ``INTERVAL`` below 256 stores 256.
 Candidates decided while the learn enable is 0 are neither admitted nor
 counted.

@@ -286,9 +286,12 @@ where it expects beat 1 or 2 drops the record that it had begun.
 
 The beats leave through a two-entry output buffer beside the learn pins.
 ``learn_valid`` and ``learn_data`` are the entry under a one-bit read pointer,
-which advances on every beat taken and is the only register that
-``learn_ready`` reaches. The hold delay that this input needs against the
-top's late register clock therefore stays on one short net. The rest of the
+which advances on every beat taken. The pointer is held in five equal
+registers, one for ``learn_valid`` and the queue itself and one for each
+quarter of ``learn_data``, because a single register driving all 129 muxes
+missed the learn output budget by 16.6 ps in run T26. These five are the only
+registers that ``learn_ready`` reaches, so the hold delay that this input
+needs against the top's late register clock stays on a few short nets. The rest of the
 queue learns of a taken beat a cycle later from a registered copy of the
 pointer, and refills that entry or marks it empty then. While ``learn_ready``
 stays high, an entry is refilled on the edge at which the other one is taken,

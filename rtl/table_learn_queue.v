@@ -32,12 +32,15 @@ module table_learn_queue (
     reg  [125:0] entry1_data;
     reg          fill_pointer;
     reg          read_pointer;
+    (* keep *) reg [3:0] data_pointer;
     reg          read_pointer_delayed;
     reg          record_released;
     reg  [125:0] beat_data;
     reg          reset_local_n;
 
     wire [319:0] read_record;
+    wire [127:0] entry_word0;
+    wire [127:0] entry_word1;
     wire         taken;
     wire         entry0_taken;
     wire         entry1_taken;
@@ -174,11 +177,15 @@ module table_learn_queue (
     end
 
     // advance the read pointer on every beat taken
+    // Each quarter of learn_data has a copy of the pointer of its own, so that no select net fans out to all
+    // 128 muxes. The copies are kept apart in synthesis, which would otherwise merge them.
     always @(posedge clk) begin
         if (!reset_local_n) begin
             read_pointer <= 1'b0;
+            data_pointer <= 4'd0;
         end else if (learn_valid & learn_ready) begin
             read_pointer <= ~read_pointer;
+            data_pointer <= ~data_pointer;
         end
     end
 
@@ -198,9 +205,17 @@ module table_learn_queue (
     end
 
     // select the entry at the read pointer
+    assign entry_word0 = {entry0_beat, entry0_data};
+    assign entry_word1 = {entry1_beat, entry1_data};
+
     // Only the top's reset gate on learn_valid stands between these muxes and the pins.
     assign learn_valid = read_pointer ? entry1_valid : entry0_valid;
-    assign learn_data = read_pointer ? {entry1_beat, entry1_data} : {entry0_beat, entry0_data};
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : data_quarter
+            assign learn_data[32*k +: 32] = data_pointer[k] ? entry_word1[32*k +: 32] : entry_word0[32*k +: 32];
+        end
+    endgenerate
+
     assign room_below63 = below63;
     assign room_below64 = below64;
     assign record_count = count;

@@ -74,6 +74,8 @@ module table_registers (
 
     reg  [3:0]   lookup_seen;
     reg  [3:0]   hit_seen;
+    reg  [3:0]   lookup_counted;
+    reg  [3:0]   hit_counted;
     reg  [3:0]   update_seen;
     reg  [3:0]   malformed_seen;
     reg  [3:0]   clear_done_seen;
@@ -173,10 +175,14 @@ module table_registers (
     end
 
     // partition events and table state
+    // The seen registers stand at each partition's pins, so a second stage carries the lookup and hit pulses
+    // across the strip to their counters, as the amount registers do for the summed events.
     always @(posedge clk) begin
         if (!reset_n) begin
             lookup_seen <= 4'd0;
             hit_seen <= 4'd0;
+            lookup_counted <= 4'd0;
+            hit_counted <= 4'd0;
             update_seen <= 4'd0;
             malformed_seen <= 4'd0;
             clear_done_seen <= 4'd0;
@@ -187,6 +193,8 @@ module table_registers (
         end else begin
             lookup_seen <= stat_lookup;
             hit_seen <= stat_hit;
+            lookup_counted <= lookup_seen;
+            hit_counted <= hit_seen;
             update_seen <= stat_update;
             malformed_seen <= stat_malformed;
             clear_done_seen <= stat_clear_done;
@@ -252,7 +260,7 @@ module table_registers (
                 .clk     (clk),
                 .reset_n (reset_n),
                 .clear   (write_select[LOOKUP_COUNT + n]),
-                .amount  ({2'd0, lookup_seen[n]}),
+                .amount  ({2'd0, lookup_counted[n]}),
                 .value   (register_value[32*(LOOKUP_COUNT + n) +: 32])
             );
 
@@ -260,7 +268,7 @@ module table_registers (
                 .clk     (clk),
                 .reset_n (reset_n),
                 .clear   (write_select[HIT_COUNT + n]),
-                .amount  ({2'd0, hit_seen[n]}),
+                .amount  ({2'd0, hit_counted[n]}),
                 .value   (register_value[32*(HIT_COUNT + n) +: 32])
             );
         end
