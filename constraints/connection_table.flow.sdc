@@ -29,3 +29,10 @@ foreach pin [get_pins -filter "direction == output" pipe*/*] {
         set_case_analysis 0 $pin
     }
 }
+
+# Pad the macros' write inputs for hold
+# The repair round pads hold on estimates and then routes every net again. In run T26 five paths from the
+# filter's record registers to the queue macros' write data lost about 20 ps in that routing and missed hold by
+# up to 9.5 ps at FF, so the flow asks 15 ps more of hold at the macros' clock pins than sign-off does.
+set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "direction == input && name =~ *clk*"]
+set_clock_uncertainty -hold 25 $macro_clock_pins

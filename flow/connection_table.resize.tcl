@@ -37,6 +37,15 @@ detour_nets signal $::env(DETOUR_BUFFER) detour_resize
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 200
 detailed_placement -max_displacement {3000 600}
 estimate_parasitics -placement
+
+# Repair the nets of the reset bypass
+# The flow holds test_mode at 0, which makes the bypass nets constant, and repair_design passes over them. In
+# run T26 the shift mode found an OR2x2 driving four detour buffers (121.4 fF against 92.16 fF).
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement -max_displacement {3000 600}
+estimate_parasitics -placement
 puts "resize: [detour_count signal] nets cross a partition"
 report_stage_timing resize
 
