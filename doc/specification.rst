@@ -197,7 +197,9 @@ A version write takes one slot. Its address and word are held in a register,
 and the macro writes the whole 64-bit word on the edge that ends the slot's L0,
 in place of that slot's read, so the lookup in the next slot reads the new
 word. Version writes must be at least 3 cycles apart, which every pair of APB
-accesses is.
+accesses is. The top registers the write, address and word again beside each
+partition, so all four pipes receive it on the same edge, one cycle after the
+core registers issue it.
 
 A malformed update (opcode 0 or 3, or a way not below ``WAYS``) is dropped at
 the intake without a slot and counted. Its credit is returned.
@@ -248,7 +250,9 @@ word (the new bit alone), chosen from the valid bit at the write edge. The
 generation interval counts core cycles. When it expires the two generations
 swap roles, and every valid bit of the new current generation is cleared on
 that edge. The interval is at least 256 cycles, and every write of the interval
-register restarts the count.
+register restarts the count. The write reaches the filter one cycle after the
+core registers execute it, from a register beside the filter, because the swap
+that it can cancel fans out to 384 valid bits.
 
 A candidate's seen test and its writes use the roles in force just before its
 read edge, so a swap never splits one decision, and its writes always land in a

@@ -137,6 +137,9 @@ module connection_table (
     wire          lookup_enable;
     reg  [3:0]    pipe_lookup_enable;
     reg  [3:0]    pipe_reset_n;
+    reg  [3:0]    pipe_version_valid;
+    reg  [31:0]   pipe_version_address;
+    reg  [255:0]  pipe_version_data;
     wire          learn_enable;
     wire          interval_write;
     wire [31:0]   interval_data;
@@ -267,6 +270,20 @@ module connection_table (
         end
     endgenerate
 
+    // register the version write beside each partition
+    // The version word stands beside the core registers at the west end, some 600 um from pipe 3's pins, so
+    // each partition takes the write from a copy of its own, one cycle later and on the same edge for all four.
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : version_block
+            (* keep *)
+            always @(posedge clk) begin
+                pipe_version_valid[p] <= version_valid;
+                pipe_version_address[8*p +: 8] <= version_address;
+                pipe_version_data[64*p +: 64] <= version_data;
+            end
+        end
+    endgenerate
+
     // register the synchronized reset beside each partition
     // One synchronizer cannot reach four partitions within the partitions'
     // reset budget. Each partition leaves reset a cycle after the top, which
@@ -309,9 +326,9 @@ module connection_table (
         .update_valid           (update_valid[0]),
         .update_data            (update_data[0 +: 64]),
         .update_credit          (update_credit[0]),
-        .update_version_valid   (version_valid),
-        .update_version_address (version_address),
-        .update_version_data    (version_data),
+        .update_version_valid   (pipe_version_valid[0]),
+        .update_version_address (pipe_version_address[7:0]),
+        .update_version_data    (pipe_version_data[63:0]),
         .stat_lookup            (stat_lookup[0]),
         .stat_hit               (stat_hit[0]),
         .stat_update            (stat_update[0]),
@@ -347,9 +364,9 @@ module connection_table (
         .update_valid           (update_valid[1]),
         .update_data            (update_data[64 +: 64]),
         .update_credit          (update_credit[1]),
-        .update_version_valid   (version_valid),
-        .update_version_address (version_address),
-        .update_version_data    (version_data),
+        .update_version_valid   (pipe_version_valid[1]),
+        .update_version_address (pipe_version_address[15:8]),
+        .update_version_data    (pipe_version_data[127:64]),
         .stat_lookup            (stat_lookup[1]),
         .stat_hit               (stat_hit[1]),
         .stat_update            (stat_update[1]),
@@ -385,9 +402,9 @@ module connection_table (
         .update_valid           (update_valid[2]),
         .update_data            (update_data[128 +: 64]),
         .update_credit          (update_credit[2]),
-        .update_version_valid   (version_valid),
-        .update_version_address (version_address),
-        .update_version_data    (version_data),
+        .update_version_valid   (pipe_version_valid[2]),
+        .update_version_address (pipe_version_address[23:16]),
+        .update_version_data    (pipe_version_data[191:128]),
         .stat_lookup            (stat_lookup[2]),
         .stat_hit               (stat_hit[2]),
         .stat_update            (stat_update[2]),
@@ -423,9 +440,9 @@ module connection_table (
         .update_valid           (update_valid[3]),
         .update_data            (update_data[192 +: 64]),
         .update_credit          (update_credit[3]),
-        .update_version_valid   (version_valid),
-        .update_version_address (version_address),
-        .update_version_data    (version_data),
+        .update_version_valid   (pipe_version_valid[3]),
+        .update_version_address (pipe_version_address[31:24]),
+        .update_version_data    (pipe_version_data[255:192]),
         .stat_lookup            (stat_lookup[3]),
         .stat_hit               (stat_hit[3]),
         .stat_update            (stat_update[3]),

@@ -71,6 +71,7 @@ module table_registers (
     reg  [7:0]   version_word_address;
     reg  [63:0]  version_word;
     reg          version_pulse;
+    reg          interval_pulse;
 
     reg  [3:0]   lookup_seen;
     reg  [3:0]   hit_seen;
@@ -151,6 +152,7 @@ module table_registers (
             version_word_address <= 8'd0;
             version_word <= 64'd0;
             version_pulse <= 1'b0;
+            interval_pulse <= 1'b0;
         end else begin
             if (write_select[CONTROL]) begin
                 control <= access_data[1:0];
@@ -165,6 +167,7 @@ module table_registers (
                 version_word[63:32] <= access_data;
             end
             version_pulse <= write_select[VERSION_WRITE] & access_data[0];
+            interval_pulse <= write_select[INTERVAL];
         end
     end
 
@@ -299,7 +302,7 @@ module table_registers (
     assign response_error = response_fail;
     assign lookup_enable = control[0];
     assign learn_enable = control[1];
-    assign interval_write = write_select[INTERVAL];
+    assign interval_write = interval_pulse;
     assign interval_data = access_data;
     assign version_valid = version_pulse;
     assign version_address = version_word_address;
