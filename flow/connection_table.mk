@@ -101,6 +101,9 @@ export DATA_SLEW_LIMIT_PS := 280
 # with setup repair added, and its partitions' clock pins are aligned again on the extracted tree.
 GLOBAL_ROUTE_SCRIPT := flow/connection_table.global_route.tcl
 export ECO_SETUP_REPAIR := 1
+# The repair round times the nets it changes on placement estimates and then routes every net again. In run
+# T26 it ended at +1.0 ps and the routed result read -86.7 ps, so it repairs to a margin.
+export ECO_SETUP_MARGIN_PS := 50
 PARTITION_MASTER := lookup_pipe
 PARTITION_CLOCK := core_clk
 PARTITION_CLOCK_REPORT := build/lookup_pipe/reports/view_SS_clock.txt

@@ -224,7 +224,8 @@ repair_design -slew_margin 10 -cap_margin 10
 # The top goes from its tree to routing without a repair at global route, so its setup misses are taken here.
 # Buffer removal stops the stage under incremental global routing (GRT-0703), as it did on run P6.
 if {[has_setting ECO_SETUP_REPAIR]} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20 -skip_buffer_removal
+    set setup_margin [expr {[has_setting ECO_SETUP_MARGIN_PS] ? $::env(ECO_SETUP_MARGIN_PS) : 0}]
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20 -skip_buffer_removal
 }
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
