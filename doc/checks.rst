@@ -1,11 +1,11 @@
 Own checks
 ==========
 
-Twelve scripts in ``scripts/`` cover what ``signoff`` does not judge at Andijan-CT's
+Thirteen scripts in ``scripts/`` cover what ``signoff`` does not judge at Andijan-CT's
 two levels: X on control outputs after reset, scan shift, the three
-manufacturability rules, the SLVT share, the partition's utilization, top
-nets routed through a partition, timing and clock skew across the
-hierarchy, the reset assertion at the ready and valid pins, and the hand-off
+manufacturability rules, bends in the supply grid, the SLVT share, the
+partition's utilization, top nets routed through a partition, timing and
+clock skew across the hierarchy, the reset assertion at the ready and valid pins, and the hand-off
 views against the layout that they describe.
 Each prints its progress, ends with
 one PASS or FAIL line and exits non-zero on a failure. A script that cannot
@@ -18,6 +18,7 @@ Script                  Run it as                                               
 ``fourstate_reset``     ``scripts/fourstate_reset.sh LEVEL [NETLIST...]``                 ``FOURSTATE PASS LEVEL``
 ``scan_shift``          ``scripts/scan_shift.sh LEVEL NETLIST...``                        ``SCAN PASS LEVEL``
 ``rules_report``        ``DATABASE=X.odb openroad -exit scripts/rules_report.tcl``        ``RULES PASS``
+``supply_bends``        ``DATABASE=X.odb openroad -exit scripts/supply_bends.tcl``        ``BENDS PASS``
 ``slvt_share``          ``DATABASE=X.odb openroad -exit scripts/slvt_share.tcl``          ``SLVT PASS``
 ``utilization``         ``DATABASE=X.odb openroad -exit scripts/utilization.tcl``         ``UTILIZATION PASS``
 ``partition_crossings`` ``DATABASE=X.odb openroad -exit scripts/partition_crossings.tcl`` ``CROSSINGS PASS``
@@ -173,6 +174,27 @@ fails. With ``RULES_PLACED=1`` only rule (b) is judged and the output says so.
 database whose design is neither level.
 
 The script passes when every rule ran and has zero violations.
+
+Supply bends
+------------
+
+``supply_bends.tcl`` takes the VDD and VSS special wires of the database on one
+layer (``BEND_LAYER``, M5 unless set), together with each via's enclosure on
+that layer, and ``BEND_WINDOW`` (four numbers in um) can narrow it to a window.
+Every shape that another shape of its net holds is set aside. Each remaining
+pair of one net that touches or overlaps without sharing both edges across
+the join, so that the two do not form one rectangle, is listed as a bend, and
+the script fails on any bend, on a missing database or layer, and on a window
+without supply shapes. A top's database holds only the partitions' abstracts,
+so run the script on the partition's database as well. A shape covered only by
+two others together is listed although it makes no bend. On run T26 it found
+no bend in the top's grid and six in the partition's ``2_6_pdn.odb`` and
+``6_final.odb``, where the 24 nm wide M5 enclosures of the M5 to M6 vias hang
+27 nm below the feet of six VDD straps (x 31.09 to 44.60 um, y 1.49 um). Every
+pipe carries the six. Placed with pipes 0 and 1 they give exactly the 22
+M5.AUX.3 markers of the top's sign-off in that run, which reported none at
+pipes 2 and 3 and none in the partition's own run. The script passes on the
+partition's grid that ``flow/bundles.tcl`` now builds without those vias.
 
 SLVT share
 ----------
