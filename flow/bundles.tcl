@@ -110,9 +110,13 @@ proc bundle_via {lower upper} {
 # tracks are staggered across the strap instead.
 proc connect_bundles {lower upper} {
     set via [bundle_via $lower $upper]
+    foreach part [$via getBoxes] {
+        set enclosure([[$part getTechLayer] getName]) [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
+    }
     set upper_vertical [is_vertical $upper]
     set count 0
     set dropped 0
+    set ends 0
     foreach net_name {VDD VSS} {
         set swire [supply_wire $net_name]
         set straps [wires_on $net_name $lower]
@@ -144,10 +148,20 @@ proc connect_bundles {lower upper} {
                     set place $middle
                 }
                 if {$upper_vertical} {
-                    odb::dbSBox_create $swire $via $centre $place STRIPE
+                    set via_xy [list $centre $place]
                 } else {
-                    odb::dbSBox_create $swire $via $place $centre STRIPE
+                    set via_xy [list $place $centre]
                 }
+
+                # Skip a crossing where the via's enclosure would stick out of a wire as a narrower tab
+                # Six of the partition's VDD straps end on the centre line of an M6 wire, and the 24 nm wide
+                # M5 enclosure of the via there hung 27 nm past the strap's end, a bend in the deck (M5.AUX.3).
+                # An enclosure as wide as the wire that it lengthens is kept, since the two form one rectangle.
+                if {![fits $strap $enclosure($lower) {*}$via_xy] || ![fits $wire $enclosure($upper) {*}$via_xy]} {
+                    incr ends
+                    continue
+                }
+                odb::dbSBox_create $swire $via {*}$via_xy STRIPE
                 incr count
                 incr wire_vias
             }
@@ -158,7 +172,17 @@ proc connect_bundles {lower upper} {
             }
         }
     }
-    puts "bundles: $count vias from $lower to $upper, $dropped wires without a crossing dropped"
+    puts "bundles: $count vias from $lower to $upper, $ends crossings at a wire's end skipped, $dropped wires without a crossing dropped"
+}
+
+proc fits {box enclosure x y} {
+    lassign $enclosure lx ly ux uy
+    set lx [expr {$x + $lx}]
+    set ux [expr {$x + $ux}]
+    set ly [expr {$y + $ly}]
+    set uy [expr {$y + $uy}]
+    if {[$box xMin] <= $lx && [$box yMin] <= $ly && [$box xMax] >= $ux && [$box yMax] >= $uy} { return 1 }
+    return [expr {([$box xMin] == $lx && [$box xMax] == $ux) || ([$box yMin] == $ly && [$box yMax] == $uy)}]
 }
 
 # Make every bundle wire a supply pin
