@@ -62,7 +62,8 @@ What is open (`signoff/pending`):
   counters across the strip), learn output setup -16.6 ps and hold -9.5 ps at
   signoff, 2.287 ns of slew on the synchronizers' tie-high net (fixed in
   `flow/connection_table.resize.tcl`, not yet run), one scan-mode load of
-  121.4 fF, and 22 M5 bend markers below pipes 0 and 1.
+  121.4 fF, and 22 M5 bend markers inside pipes 0 and 1 from six vias of
+  the partition's grid (`flow/bundles.tcl` now leaves them out; not yet rebuilt).
 - Own checks on T26: flat timing -88.4 ps setup at SS and -9.5 ps hold at FF,
   and the reset assertion (`scripts/reset_assert.tcl`) 682.2 ps to
   `lookup3_ready` against 600 ps. Scan shift, four-state reset and the skew
@@ -100,7 +101,7 @@ has not been run on this state.
 | Skew across hierarchy | 100 ps | 87.0 ps at SS over 27,133 flops (own check) | T26 |
 | Reset assertion | ready within 600 ps and valid within 550 ps of `rst_n` at SS | `lookup3_ready` 682.2 ps, `result1_valid` to `result3_valid` 581.6 to 682.2 ps (own check) | T26 |
 | Manufacturability rules | zero violations | reserved tracks and padding clean at both levels; clock wires off the trunk layers: 63 (partition), 409 (top) | P8, T20 |
-| DRC and LVS | clean | partition clean; top LVS clean, 22 DRC markers (M5 bends below pipes 0 and 1) | P8, T26 |
+| DRC and LVS | clean | partition clean; top LVS clean, 22 DRC markers (M5 bends from six vias of the partition's grid, inside pipes 0 and 1) | P8, T26 |
 | North strip | no overflow | no overflow at global route, 0 router violations | T25 |
 
 The runs are described in `runs/lookup_pipe-closure.rst` (P4 to P9),
