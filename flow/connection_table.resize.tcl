@@ -38,6 +38,14 @@ repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 200
 detailed_placement -max_displacement {3000 600}
 estimate_parasitics -placement
 
+# Repair setup on the repeated wires
+# The repeaters above are laid by length alone. In run T27 they left the core's cleared flag 1,314 ps from the
+# router across the die, behind 200 um spans of 203 ps each (-387.4 ps at placement). Buffers are kept here, so
+# that the repair cannot take the repeaters off again.
+repair_timing -setup -setup_margin 0 -max_passes 20 -repair_tns 100 -skip_buffer_removal
+detailed_placement -max_displacement {3000 600}
+estimate_parasitics -placement
+
 # Repair the nets of the reset bypass
 # The flow holds test_mode at 0, which makes the bypass nets constant, and repair_design passes over them. In
 # run T26 the shift mode found an OR2x2 driving four detour buffers (121.4 fF against 92.16 fF).
