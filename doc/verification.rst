@@ -210,15 +210,17 @@ hint             8,200  On every pipe: another VIP's live entry with another dig
                         first. Hit select by way, then entry. The first free entry by way,
                         then entry, at each of the 16 places, with the buckets filled one
                         entry at a time. Full buckets give hint 0. A deleted entry is named.
-registers        16,900 Accesses during the clear, every reset value, read-write registers,   R5
+registers        20,400 Accesses during the clear, every reset value, read-write registers,   R5
                         ignored address bits, ``PSLVERR`` on unmapped addresses and on writes
                         of read-only registers. Pairs of accesses back to back, the second
                         set up on the edge that completes the first, so that it waits for
                         the first acknowledge to fall. Every counter and its clear, a clear
                         under traffic, two version writes against lookups on every pipe (one
                         slot each) that swap versions 2A and 15 between current and
-                        previous, ``VERSION_WRITE`` without bit 0, core registers after a
-                        core reset.
+                        previous, ``VERSION_WRITE`` without bit 0. Version words at
+                        addresses FF, 00, A5 and 5A, each written with every field 0xFFC0
+                        and then 0x003F, and every VIP of the word looked up on every pipe
+                        (see `Version words`_). Core registers after a core reset.
 reset_core       27,400 ``test_mode`` held high through part of the power-on reset.           R5, R6, R7,
                         ``rst_n`` in mid-traffic after beat 0, 1 and 2 of a record and with   W1
                         beats flowing, each asserted 10 ps before a clock edge with every
@@ -267,6 +269,31 @@ The twelve runs take about 5 s together on the RTL, after a build of about
 30 s. Cases R10 to R15 of the
 design review concern the floorplan, power grid, timing and placement, and are
 covered by the flow's runs, not by this bench.
+
+Version words
+~~~~~~~~~~~~~
+
+Every pipe holds its own copy of each version word, so the registers run reads
+every version bit back on every pipe, as 1 and as 0. Two flows are inserted on
+every pipe, one with an entry of version 3F and one with an entry of version
+00. Each word is written twice, with every 16-bit field set to 0xFFC0 (current
+00, previous 3F, reserved bits 1) and then to 0x003F (current 3F, previous 00,
+reserved bits 0). After each write, every VIP of the word is looked up on every
+pipe with both flows and with a new flow:
+
+======== ========================= ========================= ====================
+Field    Flow of version 3F        Flow of version 00        New flow
+======== ========================= ========================= ====================
+0xFFC0   hit 3F (previous)         hit 00 (current)          miss, version 00
+0x003F   hit 3F (current)          hit 00 (previous)         miss, version 3F
+======== ========================= ========================= ====================
+
+A previous-version bit that is wrong turns a hit into a miss, and a wrong
+current-version bit changes the version of the miss. The addresses FF, 00, A5
+and 5A set and clear every address bit. The run fails unless all 48 results of
+each write were checked. The reserved bits 15 to 12 of each field are written
+as 1 and as 0 but cannot be observed, because a lookup reads only bits 11 to 0
+of its VIP's field.
 
 Ordering cases
 ~~~~~~~~~~~~~~

@@ -2274,6 +2274,32 @@ module connection_table_tb;
 
     // Run: registers
 
+    // Write one version word with every field set to {reserved, previous,
+    // current}, then look up every VIP of the word on every pipe with a flow
+    // whose entry holds 3F, one whose entry holds 00 and a new flow that misses
+    task version_word_case(int address, logic [15:0] field, int high_flow, int low_flow);
+      logic [63:0] word;
+      logic [9:0] vip;
+      longint checked_before;
+      for (int k = 0; k < 4; k++) word[16*k+:16] = field;
+      write_version_word(address, word);
+      version_words[address] = word;
+      checked_before = results_checked;
+      for (int k = 0; k < 4; k++) begin
+        vip = 10'(4 * address + k);
+        for (int p = 0; p < PIPES; p++) begin
+          plan_lookup(p, add_flow(flows[high_flow].key, vip));
+          plan_lookup(p, add_flow(flows[low_flow].key, vip));
+          plan_lookup(p, random_flow(vip));
+        end
+      end
+      wait_quiet();
+      wait_drained();
+      if (results_checked - checked_before != 3 * 4 * PIPES)
+        fail($sformatf("version word %02h: %0d results checked, %0d expected", address,
+                       results_checked - checked_before, 3 * 4 * PIPES));
+    endtask
+
     task test_registers();
       logic [31:0] data;
       logic [31:0] count_before;
@@ -2284,6 +2310,9 @@ module connection_table_tb;
       logic [11:0] unmapped[10];
       longint start_total;
       longint done_total;
+      int high_flow;
+      int low_flow;
+      int version_addresses[4] = '{8'hFF, 8'h00, 8'hA5, 8'h5A};
 
       release_resets();
 
@@ -2449,6 +2478,24 @@ module connection_table_tb;
       wait_quiet();
       wait_drained();
       check_counters();
+
+      // Version words of all ones and all zeros at addresses that set and
+      // clear every address bit. The entries of two flows hold 3F and 00 on
+      // every pipe, so each version bit must read back as 1 and as 0 in the
+      // current field (misses) and in the previous field (hits).
+      high_flow = random_flow(10'd0);
+      low_flow = random_flow(10'd0);
+      for (int p = 0; p < PIPES; p++) begin
+        insert_plan.push_back(insert_word(p, high_flow, p % WAYS, 2, 6'h3F));
+        insert_plan.push_back(insert_word(p, low_flow, (p + 1) % WAYS, 3, 6'h00));
+      end
+      wait_quiet();
+      foreach (version_addresses[i]) begin
+        version_word_case(version_addresses[i], 16'hFFC0, high_flow, low_flow);
+        version_word_case(version_addresses[i], 16'h003F, high_flow, low_flow);
+      end
+      check_counters();
+      note("version words of all ones and all zeros read back on every pipe");
 
       // Clear after a core reset
       core_reset(40.0);
