@@ -210,7 +210,7 @@ hint             8,200  On every pipe: another VIP's live entry with another dig
                         first. Hit select by way, then entry. The first free entry by way,
                         then entry, at each of the 16 places, with the buckets filled one
                         entry at a time. Full buckets give hint 0. A deleted entry is named.
-registers        20,400 Accesses during the clear, every reset value, read-write registers,   R5
+registers        36,200 Accesses during the clear, every reset value, read-write registers,   R5
                         ignored address bits, ``PSLVERR`` on unmapped addresses and on writes
                         of read-only registers. Pairs of accesses back to back, the second
                         set up on the edge that completes the first, so that it waits for
@@ -220,7 +220,9 @@ registers        20,400 Accesses during the clear, every reset value, read-write
                         previous, ``VERSION_WRITE`` without bit 0. Version words at
                         addresses FF, 00, A5 and 5A, each written with every field 0xFFC0
                         and then 0x003F, and every VIP of the word looked up on every pipe
-                        (see `Version words`_). Core registers after a core reset.
+                        (see `Version words`_). One entry in every bucket of every way on
+                        every pipe, read back as hits before a core reset and as misses
+                        after its clear (see `Clear`_). Core registers after a core reset.
 reset_core       27,400 ``test_mode`` held high through part of the power-on reset.           R5, R6, R7,
                         ``rst_n`` in mid-traffic after beat 0, 1 and 2 of a record and with   W1
                         beats flowing, each asserted 10 ps before a clock edge with every
@@ -294,6 +296,18 @@ and 5A set and clear every address bit. The run fails unless all 48 results of
 each write were checked. The reserved bits 15 to 12 of each field are written
 as 1 and as 0 but cannot be observed, because a lookup reads only bits 11 to 0
 of its VIP's field.
+
+Clear
+~~~~~
+
+The registers run writes one entry of version 00 into every bucket of every
+way on every pipe (8,192 inserts), using 512 flows whose four way indices are
+all equal to the bucket number, and looks every flow up on every pipe. Version
+00 is the previous version of VIPs 0 to 3 before the reset and their current
+version after it, so an entry that the clear left behind would still hit.
+After a core reset and its clear, every one of these lookups must miss, and so
+must lookups of every VIP in the version words written before the reset. A
+clear that skips one address of the bank macros fails this check.
 
 Ordering cases
 ~~~~~~~~~~~~~~

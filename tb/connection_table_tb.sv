@@ -2300,6 +2300,34 @@ module connection_table_tb;
                        results_checked - checked_before, 3 * 4 * PIPES));
     endtask
 
+    // Flows of every bucket index, one for each index in every way at once
+    task bucket_flows(ref int ids[$]);
+      logic [31:0] c;
+      logic [31:0] d;
+      ids.delete();
+      for (int index = 0; index < BUCKETS; index++) begin
+        c = 32'(random64());
+        d = 32'(random64());
+        for (int way = 0; way < WAYS; way++) place_index(c, d, way, 9'(index));
+        ids.push_back(designed_flow(c, d, 10'(index % 4)));
+      end
+    endtask
+
+    // Look up every flow on every pipe and count the hits against the expected number
+    task look_up_all(int ids[$], int expected_hits, string what);
+      longint hits_before[PIPES];
+      for (int p = 0; p < PIPES; p++) begin
+        hits_before[p] = hit_count[p];
+        foreach (ids[i]) plan_lookup(p, ids[i]);
+      end
+      wait_quiet();
+      for (int p = 0; p < PIPES; p++) begin
+        if (hit_count[p] - hits_before[p] != expected_hits)
+          fail($sformatf("%s: %0d of %0d lookups on pipe %0d hit, %0d expected", what, hit_count[p] - hits_before[p],
+                         ids.size(), p, expected_hits));
+      end
+    endtask
+
     task test_registers();
       logic [31:0] data;
       logic [31:0] count_before;
@@ -2497,6 +2525,23 @@ module connection_table_tb;
       check_counters();
       note("version words of all ones and all zeros read back on every pipe");
 
+      // Fill one entry of every bucket of every way on every pipe. The entries
+      // hold version 00, which stays live for VIPs 0 to 3 after the clear
+      // zeroes the version table, so an entry left behind would hit.
+      word = version_words[0];
+      for (int v = 0; v < 4; v++) word = set_vip_versions(word, 10'(v), 6'h21, 6'h00);
+      write_version_word(0, word);
+      version_words[0] = word;
+      bucket_flows(flow_set);
+      foreach (flow_set[i]) begin
+        for (int way = 0; way < WAYS; way++) begin
+          for (int p = 0; p < PIPES; p++) insert_plan.push_back(insert_word(p, flow_set[i], way, (i + way + p) % 4, 6'h00));
+        end
+      end
+      wait_quiet(20000);
+      look_up_all(flow_set, BUCKETS, "every bucket filled");
+      note($sformatf("%0d buckets of every way filled on every pipe", BUCKETS));
+
       // Clear after a core reset
       core_reset(40.0);
       wait_apb_edges(1);
@@ -2507,6 +2552,17 @@ module connection_table_tb;
       reg_check(ADDR_VERSION_ADDRESS, 32'h0, "VERSION_ADDRESS after core reset");
       check_counters();
       note("core reset clears the core registers");
+
+      // Every bucket and the version words written before the reset read back as zero
+      reg_write(ADDR_CONTROL, 32'h1);
+      look_up_all(flow_set, 0, "every bucket after the clear");
+      foreach (version_addresses[i]) begin
+        for (int k = 0; k < 4; k++) begin
+          for (int p = 0; p < PIPES; p++) plan_lookup(p, random_flow(10'(4 * version_addresses[i] + k)));
+        end
+      end
+      wait_quiet();
+      note("the clear leaves every bucket and version word empty");
     endtask
 
     // Runs: resets
