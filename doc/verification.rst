@@ -365,13 +365,14 @@ of each level, with every instance of a module counted as one::
 
 Each level must reach 90% of its lines and of its branches. The partition is
 measured through its four instances in the top, in the nine runs of
-``designs/lookup_pipe.json``. The figures below are from the twelve runs of the
-top and the nine of the partition on the RTL of commit aaf3397.
+``designs/lookup_pipe.json``. The top's figures below are from the twelve runs
+on the RTL and bench of commit aee4221, and the partition's from its nine runs
+on the RTL of commit aaf3397.
 
 ==================== ==================== ==================== =====================================
 Level                Lines                Branches             Not reached
 ==================== ==================== ==================== =====================================
-``connection_table`` 486 of 488 (99.6%)   207 of 208 (99.5%)   saturation of ``table_counter``
+``connection_table`` 506 of 508 (99.6%)   209 of 210 (99.5%)   saturation of ``table_counter``
 ``lookup_pipe``      130 of 130 (100%)    49 of 49 (100%)
 ==================== ==================== ==================== =====================================
 
@@ -383,27 +384,42 @@ in ``coverage/uncovered.txt`` of the run's output folder.
 Mutation check
 --------------
 
-``signoff run signoff/connection_table.toml --only mutants`` catches 27 of the
-30 drawn mutants and 19 of the 20 in control logic with the twelve runs on the
-RTL of commit aaf3397. An ``INTERVAL`` write that lands on the edge before
-expiry and still swaps on the next edge is caught by the interval run, which
-aims a write at that edge. An
+``signoff run signoff/connection_table.toml --only mutants`` catches 26 of the
+30 drawn mutants (86.7%) and 19 of the 20 in control logic (95%) with the
+twelve runs on the RTL and bench of commit aee4221, as it did before the
+version word and clear checks were added at commits 901ede6 and aee4221. An
+``INTERVAL`` write that lands on the edge before expiry and still swaps on the
+next edge is caught by the interval run, which aims a write at that edge. An
 ``insert_ready`` that falls for a cycle after the router sent the last insert
-that a pipe had credit for is caught by the updates run. The survivors, and the
-reason that no test at the ports catches them:
+that a pipe had credit for is caught by the updates run. Two mutants outside
+the draw fail the registers run: bit 7 of one pipe's copy of the version
+address stuck at 0, and a clear that writes bank address C2 in place of C3.
+
+Each survivor below was put into a copy of the RTL, and all twelve runs
+passed on every copy (the clear address with bit 2 inverted in all four
+partitions at once). The survivors, and the reason that no test at the ports
+catches them:
 
 ======================================= ==========================================================
 Mutant                                  Why it survives
 ======================================= ==========================================================
+Bit 15 of one pipe's copy of the        Bits 15 to 12 of each field are reserved. The version
+version word stuck at 0                 macro stores them, but a lookup reads only bits 11 to 0 of
+                                        its VIP's field, so no port shows them. The registers run
+                                        writes them as 1 and as 0 on every pipe.
 Saturation bit of a counter stuck at 0  The counter must first reach 0xFFFFFFFF, which takes 2^32
-                                        events.
+                                        events, and the bench sees only the ports, so it cannot
+                                        load a counter.
 Write clock of a learn queue macro      The write lands on the falling edge before, with the same
 inverted                                address and data. The queue never reads the word that it
                                         writes on the same edge, because the head equals the tail
                                         only when the queue is empty and its read is disabled.
-Bit 2 of a partition's clear address    The changed count still visits all 256 addresses and
-inverted                                reaches 255 on the 256th cycle, so the clear takes as long
-                                        and leaves the same tables.
+                                        Only timing with delays could show it.
+Bit 2 of a partition's clear address    The changed count visits the addresses in another order
+inverted                                within each group of eight, still all 256, and reaches 255
+                                        on the 256th cycle, so the clear takes as long and leaves
+                                        the same tables. The clear check of the registers run
+                                        passes on it.
 Capture condition of the register       The address is then taken on every other edge, and on the
 address inverted                        capture edge it keeps the value of the edge before. The APB
                                         side loads the held address with the request, two
