@@ -210,15 +210,19 @@ hint             8,200  On every pipe: another VIP's live entry with another dig
                         first. Hit select by way, then entry. The first free entry by way,
                         then entry, at each of the 16 places, with the buckets filled one
                         entry at a time. Full buckets give hint 0. A deleted entry is named.
-registers        16,900 Accesses during the clear, every reset value, read-write registers,   R5
+registers        36,200 Accesses during the clear, every reset value, read-write registers,   R5
                         ignored address bits, ``PSLVERR`` on unmapped addresses and on writes
                         of read-only registers. Pairs of accesses back to back, the second
                         set up on the edge that completes the first, so that it waits for
                         the first acknowledge to fall. Every counter and its clear, a clear
                         under traffic, two version writes against lookups on every pipe (one
                         slot each) that swap versions 2A and 15 between current and
-                        previous, ``VERSION_WRITE`` without bit 0, core registers after a
-                        core reset.
+                        previous, ``VERSION_WRITE`` without bit 0. Version words at
+                        addresses FF, 00, A5 and 5A, each written with every field 0xFFC0
+                        and then 0x003F, and every VIP of the word looked up on every pipe
+                        (see `Version words`_). One entry in every bucket of every way on
+                        every pipe, read back as hits before a core reset and as misses
+                        after its clear (see `Clear`_). Core registers after a core reset.
 reset_core       27,400 ``test_mode`` held high through part of the power-on reset.           R5, R6, R7,
                         ``rst_n`` in mid-traffic after beat 0, 1 and 2 of a record and with   W1
                         beats flowing, each asserted 10 ps before a clock edge with every
@@ -267,6 +271,43 @@ The twelve runs take about 5 s together on the RTL, after a build of about
 30 s. Cases R10 to R15 of the
 design review concern the floorplan, power grid, timing and placement, and are
 covered by the flow's runs, not by this bench.
+
+Version words
+~~~~~~~~~~~~~
+
+Every pipe holds its own copy of each version word, so the registers run reads
+every version bit back on every pipe, as 1 and as 0. Two flows are inserted on
+every pipe, one with an entry of version 3F and one with an entry of version
+00. Each word is written twice, with every 16-bit field set to 0xFFC0 (current
+00, previous 3F, reserved bits 1) and then to 0x003F (current 3F, previous 00,
+reserved bits 0). After each write, every VIP of the word is looked up on every
+pipe with both flows and with a new flow:
+
+======== ========================= ========================= ====================
+Field    Flow of version 3F        Flow of version 00        New flow
+======== ========================= ========================= ====================
+0xFFC0   hit 3F (previous)         hit 00 (current)          miss, version 00
+0x003F   hit 3F (current)          hit 00 (previous)         miss, version 3F
+======== ========================= ========================= ====================
+
+A previous-version bit that is wrong turns a hit into a miss, and a wrong
+current-version bit changes the version of the miss. The addresses FF, 00, A5
+and 5A set and clear every address bit. The run fails unless all 48 results of
+each write were checked. The reserved bits 15 to 12 of each field are written
+as 1 and as 0 but cannot be observed, because a lookup reads only bits 11 to 0
+of its VIP's field.
+
+Clear
+~~~~~
+
+The registers run writes one entry of version 00 into every bucket of every
+way on every pipe (8,192 inserts), using 512 flows whose four way indices are
+all equal to the bucket number, and looks every flow up on every pipe. Version
+00 is the previous version of VIPs 0 to 3 before the reset and their current
+version after it, so an entry that the clear left behind would still hit.
+After a core reset and its clear, every one of these lookups must miss, and so
+must lookups of every VIP in the version words written before the reset. A
+clear that skips one address of the bank macros fails this check.
 
 Ordering cases
 ~~~~~~~~~~~~~~
@@ -324,13 +365,14 @@ of each level, with every instance of a module counted as one::
 
 Each level must reach 90% of its lines and of its branches. The partition is
 measured through its four instances in the top, in the nine runs of
-``designs/lookup_pipe.json``. The figures below are from the twelve runs of the
-top and the nine of the partition on the RTL of commit aaf3397.
+``designs/lookup_pipe.json``. The top's figures below are from the twelve runs
+on the RTL and bench of commit aee4221, and the partition's from its nine runs
+on the RTL of commit aaf3397.
 
 ==================== ==================== ==================== =====================================
 Level                Lines                Branches             Not reached
 ==================== ==================== ==================== =====================================
-``connection_table`` 486 of 488 (99.6%)   207 of 208 (99.5%)   saturation of ``table_counter``
+``connection_table`` 506 of 508 (99.6%)   209 of 210 (99.5%)   saturation of ``table_counter``
 ``lookup_pipe``      130 of 130 (100%)    49 of 49 (100%)
 ==================== ==================== ==================== =====================================
 
@@ -342,27 +384,42 @@ in ``coverage/uncovered.txt`` of the run's output folder.
 Mutation check
 --------------
 
-``signoff run signoff/connection_table.toml --only mutants`` catches 27 of the
-30 drawn mutants and 19 of the 20 in control logic with the twelve runs on the
-RTL of commit aaf3397. An ``INTERVAL`` write that lands on the edge before
-expiry and still swaps on the next edge is caught by the interval run, which
-aims a write at that edge. An
+``signoff run signoff/connection_table.toml --only mutants`` catches 26 of the
+30 drawn mutants (86.7%) and 19 of the 20 in control logic (95%) with the
+twelve runs on the RTL and bench of commit aee4221, as it did before the
+version word and clear checks were added at commits 901ede6 and aee4221. An
+``INTERVAL`` write that lands on the edge before expiry and still swaps on the
+next edge is caught by the interval run, which aims a write at that edge. An
 ``insert_ready`` that falls for a cycle after the router sent the last insert
-that a pipe had credit for is caught by the updates run. The survivors, and the
-reason that no test at the ports catches them:
+that a pipe had credit for is caught by the updates run. Two mutants outside
+the draw fail the registers run: bit 7 of one pipe's copy of the version
+address stuck at 0, and a clear that writes bank address C2 in place of C3.
+
+Each survivor below was put into a copy of the RTL, and all twelve runs
+passed on every copy (the clear address with bit 2 inverted in all four
+partitions at once). The survivors, and the reason that no test at the ports
+catches them:
 
 ======================================= ==========================================================
 Mutant                                  Why it survives
 ======================================= ==========================================================
+Bit 15 of one pipe's copy of the        Bits 15 to 12 of each field are reserved. The version
+version word stuck at 0                 macro stores them, but a lookup reads only bits 11 to 0 of
+                                        its VIP's field, so no port shows them. The registers run
+                                        writes them as 1 and as 0 on every pipe.
 Saturation bit of a counter stuck at 0  The counter must first reach 0xFFFFFFFF, which takes 2^32
-                                        events.
+                                        events, and the bench sees only the ports, so it cannot
+                                        load a counter.
 Write clock of a learn queue macro      The write lands on the falling edge before, with the same
 inverted                                address and data. The queue never reads the word that it
                                         writes on the same edge, because the head equals the tail
                                         only when the queue is empty and its read is disabled.
-Bit 2 of a partition's clear address    The changed count still visits all 256 addresses and
-inverted                                reaches 255 on the 256th cycle, so the clear takes as long
-                                        and leaves the same tables.
+                                        Only timing with delays could show it.
+Bit 2 of a partition's clear address    The changed count visits the addresses in another order
+inverted                                within each group of eight, still all 256, and reaches 255
+                                        on the 256th cycle, so the clear takes as long and leaves
+                                        the same tables. The clear check of the registers run
+                                        passes on it.
 Capture condition of the register       The address is then taken on every other edge, and on the
 address inverted                        capture edge it keeps the value of the edge before. The APB
                                         side loads the held address with the request, two

@@ -2274,6 +2274,60 @@ module connection_table_tb;
 
     // Run: registers
 
+    // Write one version word with every field set to {reserved, previous,
+    // current}, then look up every VIP of the word on every pipe with a flow
+    // whose entry holds 3F, one whose entry holds 00 and a new flow that misses
+    task version_word_case(int address, logic [15:0] field, int high_flow, int low_flow);
+      logic [63:0] word;
+      logic [9:0] vip;
+      longint checked_before;
+      for (int k = 0; k < 4; k++) word[16*k+:16] = field;
+      write_version_word(address, word);
+      version_words[address] = word;
+      checked_before = results_checked;
+      for (int k = 0; k < 4; k++) begin
+        vip = 10'(4 * address + k);
+        for (int p = 0; p < PIPES; p++) begin
+          plan_lookup(p, add_flow(flows[high_flow].key, vip));
+          plan_lookup(p, add_flow(flows[low_flow].key, vip));
+          plan_lookup(p, random_flow(vip));
+        end
+      end
+      wait_quiet();
+      wait_drained();
+      if (results_checked - checked_before != 3 * 4 * PIPES)
+        fail($sformatf("version word %02h: %0d results checked, %0d expected", address,
+                       results_checked - checked_before, 3 * 4 * PIPES));
+    endtask
+
+    // Flows of every bucket index, one for each index in every way at once
+    task bucket_flows(ref int ids[$]);
+      logic [31:0] c;
+      logic [31:0] d;
+      ids.delete();
+      for (int index = 0; index < BUCKETS; index++) begin
+        c = 32'(random64());
+        d = 32'(random64());
+        for (int way = 0; way < WAYS; way++) place_index(c, d, way, 9'(index));
+        ids.push_back(designed_flow(c, d, 10'(index % 4)));
+      end
+    endtask
+
+    // Look up every flow on every pipe and count the hits against the expected number
+    task look_up_all(int ids[$], int expected_hits, string what);
+      longint hits_before[PIPES];
+      for (int p = 0; p < PIPES; p++) begin
+        hits_before[p] = hit_count[p];
+        foreach (ids[i]) plan_lookup(p, ids[i]);
+      end
+      wait_quiet();
+      for (int p = 0; p < PIPES; p++) begin
+        if (hit_count[p] - hits_before[p] != expected_hits)
+          fail($sformatf("%s: %0d of %0d lookups on pipe %0d hit, %0d expected", what, hit_count[p] - hits_before[p],
+                         ids.size(), p, expected_hits));
+      end
+    endtask
+
     task test_registers();
       logic [31:0] data;
       logic [31:0] count_before;
@@ -2284,6 +2338,9 @@ module connection_table_tb;
       logic [11:0] unmapped[10];
       longint start_total;
       longint done_total;
+      int high_flow;
+      int low_flow;
+      int version_addresses[4] = '{8'hFF, 8'h00, 8'hA5, 8'h5A};
 
       release_resets();
 
@@ -2450,6 +2507,41 @@ module connection_table_tb;
       wait_drained();
       check_counters();
 
+      // Version words of all ones and all zeros at addresses that set and
+      // clear every address bit. The entries of two flows hold 3F and 00 on
+      // every pipe, so each version bit must read back as 1 and as 0 in the
+      // current field (misses) and in the previous field (hits).
+      high_flow = random_flow(10'd0);
+      low_flow = random_flow(10'd0);
+      for (int p = 0; p < PIPES; p++) begin
+        insert_plan.push_back(insert_word(p, high_flow, p % WAYS, 2, 6'h3F));
+        insert_plan.push_back(insert_word(p, low_flow, (p + 1) % WAYS, 3, 6'h00));
+      end
+      wait_quiet();
+      foreach (version_addresses[i]) begin
+        version_word_case(version_addresses[i], 16'hFFC0, high_flow, low_flow);
+        version_word_case(version_addresses[i], 16'h003F, high_flow, low_flow);
+      end
+      check_counters();
+      note("version words of all ones and all zeros read back on every pipe");
+
+      // Fill one entry of every bucket of every way on every pipe. The entries
+      // hold version 00, which stays live for VIPs 0 to 3 after the clear
+      // zeroes the version table, so an entry left behind would hit.
+      word = version_words[0];
+      for (int v = 0; v < 4; v++) word = set_vip_versions(word, 10'(v), 6'h21, 6'h00);
+      write_version_word(0, word);
+      version_words[0] = word;
+      bucket_flows(flow_set);
+      foreach (flow_set[i]) begin
+        for (int way = 0; way < WAYS; way++) begin
+          for (int p = 0; p < PIPES; p++) insert_plan.push_back(insert_word(p, flow_set[i], way, (i + way + p) % 4, 6'h00));
+        end
+      end
+      wait_quiet(20000);
+      look_up_all(flow_set, BUCKETS, "every bucket filled");
+      note($sformatf("%0d buckets of every way filled on every pipe", BUCKETS));
+
       // Clear after a core reset
       core_reset(40.0);
       wait_apb_edges(1);
@@ -2460,6 +2552,17 @@ module connection_table_tb;
       reg_check(ADDR_VERSION_ADDRESS, 32'h0, "VERSION_ADDRESS after core reset");
       check_counters();
       note("core reset clears the core registers");
+
+      // Every bucket and the version words written before the reset read back as zero
+      reg_write(ADDR_CONTROL, 32'h1);
+      look_up_all(flow_set, 0, "every bucket after the clear");
+      foreach (version_addresses[i]) begin
+        for (int k = 0; k < 4; k++) begin
+          for (int p = 0; p < PIPES; p++) plan_lookup(p, random_flow(10'(4 * version_addresses[i] + k)));
+        end
+      end
+      wait_quiet();
+      note("the clear leaves every bucket and version word empty");
     endtask
 
     // Runs: resets
