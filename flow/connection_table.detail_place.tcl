@@ -89,8 +89,9 @@ set laid 1
 
 # Lay each side's chain
 # Every synchronizer taps the chain where it stands, and a buffer beside it drives the rest. A gap longer than
-# 160 um gets evenly spaced repeaters, about the span at which the estimate of a BUFx16f stage per micron is
-# lowest.
+# 160 um gets evenly spaced repeaters. The routing stages lift the chain onto M6, where run T26's extraction
+# gives 13.0 ohm and 0.204 fF per micron (156 um from resetchain_east_1 in 45.0 ps), and at that RC a BUFx16f
+# stage costs least per micron at about 160 um, so a shorter span would only add buffers.
 set span [dbu 160.0]
 set near [dbu 20.0]
 foreach side {east west} {
@@ -207,6 +208,23 @@ foreach port [get_ports {lookup*_ready result*_valid}] {
 }
 set sta_preset_clear_arcs_enabled 0
 puts "place: [llength $swapped] cells on the reset assertion paths swapped to SLVT"
+
+# Keep the later stages off the reset assertion nets
+# No later repair times these paths. On run T26 the stitch stage's slew repair laid a BUFx16f beside each turn
+# buffer, the tree stage's long-wire repair another at the foot of three channels and its detour split a BUFx8
+# at the foot of two, and pipe 3's wire took 167.8 ps from its turn buffer to its gate at signoff. The chain
+# and turn buffers, their output nets and the synchronizers' output nets are marked dont-touch, which repair
+# and the detour split respect, and the routing stages lift these nets onto M6 and M7 (flow/trunk.tcl).
+set fixed 0
+foreach inst [$block getInsts] {
+    if {![regexp {^reset(chain|turn)_} [$inst getName] -> kind]} continue
+    set nets [list [[$inst findITerm Y] getNet]]
+    if {$kind eq "turn"} { lappend nets [[$inst findITerm A] getNet] }
+    $inst setDoNotTouch 1
+    foreach net $nets { $net setDoNotTouch 1 }
+    incr fixed
+}
+puts "place: $fixed reset buffers and their nets marked dont-touch"
 
 # Legalize with padding
 set_padding

@@ -261,13 +261,14 @@ proc detour_clock_port {net} {
 # Split every net that crosses a partition
 # A buffer added in the strip may still drive loads low in another column, so the search repeats on the
 # nets it made. Timing repair may take such a buffer off again, so every stage that repairs runs this after.
+# Dont-touch nets, the reset assertion wires laid at placement, are left as they are.
 proc detour_nets {kind cell prefix} {
     detour_setup
     set block [ord::get_db_block]
     set added {}
     set nets [lmap net [$block getNets] {
         set type [$net getSigType]
-        if {$type in {POWER GROUND} || [$net isSpecial]} continue
+        if {$type in {POWER GROUND} || [$net isSpecial] || [$net isDoNotTouch]} continue
         if {($kind eq "clock") != ($type eq "CLOCK")} continue
         if {[detour_clock_port $net]} continue
         set net
@@ -292,7 +293,7 @@ proc detour_count {kind} {
     set count 0
     foreach net [[ord::get_db_block] getNets] {
         set type [$net getSigType]
-        if {$type in {POWER GROUND} || [$net isSpecial]} continue
+        if {$type in {POWER GROUND} || [$net isSpecial] || [$net isDoNotTouch]} continue
         if {($kind eq "clock") != ($type eq "CLOCK")} continue
         if {[detour_clock_port $net]} continue
         set driver [$net getFirstOutput]

@@ -29,9 +29,10 @@ global_route -congestion_iterations 10 -allow_congestion \
 # have worked from still had the clock trunks on M2 to M4 (setup -440.3 ps, hold -137.6 ps), so the top goes
 # to detailed routing as placed and its misses are judged on extracted parasitics.
 
-# Keep the clock trunks on their layers
+# Keep the clock trunks and the reset assertion nets on the upper layers
 source $::env(FLOW_DIR)/trunk.tcl
 lift_trunk_guides
+lift_reset_guides
 
 estimate_parasitics -global_routing
 report_stage_timing global_route

@@ -291,6 +291,7 @@ if {$afresh} {
     global_route -end_incremental -congestion_report_file $::level_dir/reports/eco_congestion.rpt
 }
 lift_trunk_guides
+lift_reset_guides
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_ROUTING_LAYER)
 detailed_route -output_drc $::level_dir/reports/eco_route_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
     -verbose 1
