@@ -603,6 +603,31 @@ proposed here and are not yet in the specification or the flow.
        pins, T26 682.2 ps (265.1 ps of it to pipe 3's clear pin in T25).
        The shift-mode bound of the bypass runs along the same wires. The
        reset-edge test has no delays and cannot show it.
+
+       On T26 the hub's wire to pipe 2 and ``resetchain_east_1`` ran on M2
+       and M4 (141 um in 114.1 ps) and each synchronizer's wire down its
+       channel on M3 (216 um in 53.2 to 147.5 ps). The stitch and tree
+       stages had laid seven buffers on those wires and the detour split
+       two more, so pipe 3 took 167.8 ps from its turn buffer to its gate.
+       The placement stage now marks the chain and turn buffers, their nets
+       and the synchronizers' output nets dont-touch, which repair and the
+       detour split respect, and the global route and the repair round lift
+       these nets onto M6 and M7 (``lift_reset_guides``). The 160 um span
+       stays, because on M6 a BUFx16f stage costs least per micron near it.
+       ``scripts/reset_estimate.tcl`` times the paths on a stage database.
+       All of the following are estimates at SS on T26's databases. From
+       the guides of ``5_1_grouted`` it gives 628.9 ps to ``lookup3_ready``
+       and 661.8 ps to ``result2_valid``. With the nine later buffers taken
+       out, the nets marked and the top routed globally again, the router's
+       own layers give 608.3 ps to ``result3_valid``, and placement
+       estimates at the RC that T26's extraction gives its M6 wire (13.0 ohm
+       and 0.204 fF per um) give 460.0 ps to ``result3_valid`` (183.2 ps to
+       the clear pin, 83.8 ps to the output, 105.6 ps to the gate, 87.4 ps
+       to the pin), 90.0 ps under its bound, and 130 to 222 ps under on
+       every other pin. The same method gives 28.6 ps for the M6 wire that
+       T26's extraction puts at 45.0 ps. The lifted guides themselves carry
+       no vias, and the estimate from them leaves those nets without wire,
+       so it is not used. The change has not been through a full top run.
    * - X2
      - Branches of the same cell kinds, balanced at SS, part at FF by their
        wire. On P6's gated clock paths the cell delay at FF is 0.548 of its
