@@ -627,7 +627,14 @@ proposed here and are not yet in the specification or the flow.
        every other pin. The same method gives 28.6 ps for the M6 wire that
        T26's extraction puts at 45.0 ps. The lifted guides themselves carry
        no vias, and the estimate from them leaves those nets without wire,
-       so it is not used. The change has not been through a full top run.
+       so it is not used. The placement, stitch, tree and global route
+       stages were also run with the change from T26's resized database:
+       none laid a buffer on these nets, the tree stage's detour split laid
+       one signal buffer where T26's laid three, and the estimate at M6 RC
+       gave the same figures. A detailed route of the lifted nets on T26's
+       routed database was stopped in its first round for lack of memory,
+       so there is no routed or extracted figure yet, and the change has not
+       been through a full top run.
    * - X2
      - Branches of the same cell kinds, balanced at SS, part at FF by their
        wire. On P6's gated clock paths the cell delay at FF is 0.548 of its
