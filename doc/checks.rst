@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-Thirteen scripts in ``scripts/`` cover what ``signoff`` does not judge at Andijan-CT's
+Fourteen scripts in ``scripts/`` cover what ``signoff`` does not judge at Andijan-CT's
 two levels: X on control outputs after reset, scan shift, the three
 manufacturability rules, bends in the supply grid, the SLVT share, the
 partition's utilization, top nets routed through a partition, timing and
@@ -25,6 +25,7 @@ Script                  Run it as                                               
 ``flat_timing``         ``CORNER=SS sta -exit scripts/flat_timing.tcl``                   ``FLAT PASS CORNER``
 ``clock_skew``          ``sta -exit scripts/clock_skew.tcl``                              ``SKEW PASS``
 ``reset_assert``        ``sta -exit scripts/reset_assert.tcl``                            ``RESET PASS CORNER``
+``reset_estimate``      ``DATABASE=X.odb openroad -exit scripts/reset_estimate.tcl``      ``RESET_ESTIMATE PASS``
 ``lef_gds``             ``$PYTHON_EXE scripts/lef_gds.py LEF GDS``                        ``LEF PASS LEVEL``
 ``netlist_database``    ``scripts/netlist_database.sh LEVEL NETLIST X.odb [physical]``    ``NETLIST PASS LEVEL NETLIST``
 ``liberty_timing``      ``CORNER=SS sta -exit scripts/liberty_timing.tcl``                ``LIBERTY PASS lookup_pipe CORNER``
@@ -378,6 +379,16 @@ check fails on all eight pins, the worst being ``lookup3_ready`` at 1,084.2 ps
 98.9 ps to the pin). In T20 the synchronizers stood below the partitions and
 ``rst_n`` reached them through repair buffers. A run takes about 4 minutes on
 one thread.
+
+``reset_estimate.tcl`` times the same eight paths on a stage database before
+routing is done, so that a change to the reset wires can be judged at
+placement or global route. Run it through ``openroad`` with the flow's
+environment and ``DATABASE`` set. It estimates a placed database from
+placement and a globally routed one from its guides, except the nets whose
+guides the routing stages lifted to M6 and M7, which have no vias in their
+guides and are estimated from placement at the trunk layers' RC. Its last line
+is ``RESET_ESTIMATE PASS`` or ``RESET_ESTIMATE FAIL``. On run T26's global
+route it fails with ``result2_valid`` at 661.8 ps.
 
 Hand-off views
 --------------
