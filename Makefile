@@ -328,10 +328,12 @@ signoff: signoff_partition signoff_top own_checks
 signoff_partition:
 	$(SUBMAKE) gds LEVEL=lookup_pipe
 	$(SUBMAKE) abstract LEVEL=lookup_pipe VIEW_STAGE=finish
+	@mkdir -p $(SIGNOFF_DIR)
 	-signoff run signoff/lookup_pipe.toml --record --out $(PIPE_OUT) > $(PIPE_OUT).log 2>&1
 
 signoff_top:
 	$(SUBMAKE) gds LEVEL=connection_table
+	@mkdir -p $(SIGNOFF_DIR)
 	-signoff run signoff/connection_table.toml --record --out $(TOP_OUT) > $(TOP_OUT).log 2>&1
 
 own_checks:
