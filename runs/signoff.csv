@@ -32,7 +32,7 @@ connection_table,setup_slack_ns,-0.086664
 connection_table,synth_cells,20267
 connection_table,timed_endpoints,35820
 connection_table,wire_length_um,759021
-lookup_pipe,bench_cycles,7245
+lookup_pipe,bench_cycles,7255
 lookup_pipe,bench_insert_rate_blocking,0.285
 lookup_pipe,bench_insert_rate_distinct_four,0.571
 lookup_pipe,bench_insert_rate_distinct_pipe0,0.142
@@ -51,15 +51,15 @@ lookup_pipe,bench_insert_rate_merged_pipe2,0.444
 lookup_pipe,bench_insert_rate_merged_pipe3,0.572
 lookup_pipe,bench_lookup_latency_cycles,9
 lookup_pipe,bench_lookup_rate,1
-lookup_pipe,cell_area_um2,4683.87
+lookup_pipe,cell_area_um2,4683.94
 lookup_pipe,core_area_um2,30537.9
 lookup_pipe,die_area_um2,31244.5
 lookup_pipe,excepted_endpoints,0
 lookup_pipe,exceptions,4
-lookup_pipe,hold_slack_ns,0.010488
+lookup_pipe,hold_slack_ns,0.010983
 lookup_pipe,period_ns,1
-lookup_pipe,power_mw,86.8032
-lookup_pipe,setup_slack_ns,0.017773
+lookup_pipe,power_mw,86.7619
+lookup_pipe,setup_slack_ns,0.01871
 lookup_pipe,synth_cells,22554
 lookup_pipe,timed_endpoints,23004
-lookup_pipe,wire_length_um,382050
+lookup_pipe,wire_length_um,382001
