@@ -395,6 +395,17 @@ and routing overflow are given once the run reaches the stage that makes them.
      - 0 markers, 0 router violations (P8's signoff)
      - 30,429
      - 4,684
+   * - P10
+     - lookup_pipe
+     - grid at 9f6bb11, global route onwards at 9dab31b (bundle via fix, whole extraction in the repair round)
+     - GDS, signoff: SIGNOFF PASS (28 groups passed)
+     - +18.7 (signoff)
+     - 0
+     - +11.0 at FF (signoff)
+     - 0
+     - 0 markers, 0 router violations
+     - 30,429
+     - 4,684
    * - T25a
      - connection_table
      - 8aeba49 from synthesis, on P8's views (probe, stopped after global route)
