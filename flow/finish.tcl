@@ -16,6 +16,13 @@ foreach master $::env(FILL_CELLS) {
     }
 }
 filler_placement $fillers
+
+# Release the dont-touch cells before the supply pins are tied
+# global_connect passes over dont-touch instances, which left the seven reset buffers of run T28 without supply
+# (signoff's grid check). No stage after this one repairs, so the marks are taken off here.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+}
 global_connect
 check_placement -verbose
 

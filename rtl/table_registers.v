@@ -81,7 +81,7 @@ module table_registers (
     reg  [3:0]   malformed_seen;
     reg  [3:0]   clear_done_seen;
     reg          cleared;
-    (* keep *) reg cleared_copy;
+    reg          cleared_copy;
     reg  [2:0]   update_amount;
     reg  [2:0]   malformed_amount;
     reg  [2:0]   overwritten_amount;
@@ -190,8 +190,6 @@ module table_registers (
             update_seen <= 4'd0;
             malformed_seen <= 4'd0;
             clear_done_seen <= 4'd0;
-            cleared <= 1'b0;
-            cleared_copy <= 1'b0;
             update_amount <= 3'd0;
             malformed_amount <= 3'd0;
             overwritten_amount <= 3'd0;
@@ -203,11 +201,23 @@ module table_registers (
             update_seen <= stat_update;
             malformed_seen <= stat_malformed;
             clear_done_seen <= stat_clear_done;
-            cleared <= &clear_done_seen;
-            cleared_copy <= &clear_done_seen;
             update_amount <= {2'd0, update_seen[0]} + {2'd0, update_seen[1]} + {2'd0, update_seen[2]} + {2'd0, update_seen[3]};
             malformed_amount <= {2'd0, malformed_seen[0]} + {2'd0, malformed_seen[1]} + {2'd0, malformed_seen[2]} + {2'd0, malformed_seen[3]};
             overwritten_amount <= {2'd0, overwritten_event[0]} + {2'd0, overwritten_event[1]} + {2'd0, overwritten_event[2]} + {2'd0, overwritten_event[3]};
+        end
+    end
+
+    // register the cleared flag for each side
+    // The APB side at the west end and the router at the east end each take a copy of their own. The block is
+    // kept, or synthesis merges the two into one register again (run T28).
+    (* keep *)
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            cleared <= 1'b0;
+            cleared_copy <= 1'b0;
+        end else begin
+            cleared <= &clear_done_seen;
+            cleared_copy <= &clear_done_seen;
         end
     end
 
@@ -310,8 +320,7 @@ module table_registers (
     assign version_valid = version_pulse;
     assign version_address = version_word_address;
     assign version_data = version_word;
-    // The router at the east end takes a copy of the flag of its own, because one register between it and the
-    // APB side at the west end stood 1,314 ps of wire from it in run T27's placement (-387.4 ps).
+    // One flag for both sides stood 1,314 ps of wire from the router in run T27's placement (-387.4 ps).
     assign tables_cleared = cleared_copy;
     assign core_ready = cleared;
 
