@@ -508,3 +508,113 @@ hold misses are five write data bits from ``filter.d_record`` into the
 queue's macros at FF. The reset assertion grew by 43 ps at pipe 3, on the
 chain from ``rst_n`` to its synchronizer (the repair round does not time the
 clear arcs).
+
+Run T27: counters and the learn pointer, stopped at detailed routing
+====================================================================
+
+Run T27 started from synthesis at c72fc99 on P8's views (P9's GDS), with the
+RTL changes that T26's paths asked for:
+
+* The lookup and hit pulses are registered a second time beside their
+  counters (``lookup_counted``, ``hit_counted``), so the wire across the strip
+  and the 33-bit increment no longer share one cycle.
+* The learn read pointer is held in five copies, one for ``learn_valid`` and
+  one for each quarter of ``learn_data``.
+* The interval write reaches the filter from a register (``interval_pulse``),
+  and the version write is registered again beside each partition
+  (``version_block``).
+
+The flow also repairs the reset bypass nets with ``test_mode`` free at the
+resize stage, asks 15 ps more hold at the macros' clock pins, and the repair
+round repairs setup to a 50 ps margin (``ECO_SETUP_MARGIN_PS``).
+
+Its placement read -387.4 ps on one path, from the core's cleared flag
+(``registers.cleared``, named ``apb_slave.core_ready`` after the wire that it
+drives) to the router's ``cleared_local``: the one flag served the APB side at
+the west end and the router at the east end, and stood 1,314 ps of wire from
+the router behind 200 um repeater spans of 203 ps each. A trial of the resize
+stage with setup repaired again after the wires are repeated brought it to
+-152.8 ps, which no buffering on that wire could close, so the router now has
+its own copy of the flag (``cleared_copy``). The run's tree met its tap check
+(worst offset 11.2 ps against 15 ps) and its global route estimate read
+-126.6 ps. It was stopped during detailed routing to leave the memory to run
+T28 and the partition's P10.
+
+Run T28: the repair round to a margin, on P8's views
+====================================================
+
+Run T28 is built from synthesis on P8's views and GDS (P9's database), with
+T27's changes, the router's own copy of the cleared flag, the reset assertion
+wires kept from later repairs and lifted to M6 and M7 at global route
+(``lift_reset_guides``), and the learn queue's record release register fixed
+beside the drain. Synthesis to the grid ran at f9bcf82 and f858906, whose
+inputs to those stages are the same, and global placement onwards at 9dab31b.
+A first start at f858906 placed the record release register towards the
+count in the strip (-180.8 ps at placement), so it was stopped in its tree
+stage and placed again with the register fixed.
+
+=========================================== ====================== ======================
+Figure                                      T26                    T28
+=========================================== ====================== ======================
+Setup after placement (estimate)            +12.4 ps (T25)         -19.5 ps
+Setup after the tree stage (estimate)       +1.5 ps (T25)          -34.6 ps
+Setup at global route (estimate)            -178.9 ps (T25)        -187.3 ps
+Setup on the first extraction               -199.5 ps              -46.2 ps
+Setup after the repair round (extracted)    -86.7 ps               -28.6 ps
+Hold after the repair round (FF)            -9.5 ps                -23.4 ps
+Worst tap offset, tree stage                10.3 ps (T25)          12.9 ps
+Cells after the repair round                37,043                 37,643
+=========================================== ====================== ======================
+
+The repair round now repairs setup to a 50 ps margin. It ended at +46.4 ps
+on its estimates, and the routed result read -28.6 ps, where T26's round
+ended at +1.0 ps and read -86.7 ps. The counter, interval, version and learn
+output paths of T26 are gone. What is left is the arbiter's select from the
+holding registers' full flags to the filter's first stage (-28.6 ps, 320
+muxes across the strip) and the core reset synchronizer's output to the
+insert transport stages (-23.0 ps), one register driving synchronous resets
+across the die.
+
+The hold misses at FF are the filter's record registers into the queue
+macros' write data. The flow now asks 15 ps more hold at the macros' clock
+pins, and the repair round found none left on its estimates, but its route
+moved them by up to 45 ps. The queue macros hang on the east branch behind a
+BUFx12f that drives all five clock pins (138 fF), which reaches them 52 ps
+after the buffer at FF and 133 ps after the filter's registers, so the
+macros have no lead at the top. Their clock wants a branch of its own, as in
+the partition.
+
+``signoff run signoff/connection_table.toml --record`` on T28 gives SIGNOFF
+FAIL with 21 groups passed:
+
+============== ===========================================================================================
+Group          T28
+============== ===========================================================================================
+slack          setup -28.6 ps at SS on 13 of 18,225 endpoints (holding.full to filter.f1_record), hold
+               -8.4 ps at FF on 16 (filter.d_record to the queue macros' write data); the learn outputs pass
+electrical     20 slews over 320 ps at SS, worst 387.7 ps, on the version word's nets into the four
+               copies beside the partitions (pipe_version_data); the tie-high net and the scan-mode load of
+               T26 are gone
+clocks         one clock pin slew of 60.017 ps against 60 ps at TT (lookup1_reset_sync)
+crossings      the synthesis merged the router's copy of the cleared flag with the APB side's flag, so the
+               copy fed the APB synchronizer (fixed at 2743cec, not run)
+grid, ir       the seven reset buffers that the placement stage marks dont-touch had no supply pins,
+               because global_connect passes over dont-touch cells (fixed in flow/finish.tcl at 2743cec,
+               not run); IR could not be counted
+drc            the 22 M5.AUX.3 markers of P9's grid, which P10 removes
+levels         the partition's signoff run (P9's) was recorded before the top's RTL changed
+============== ===========================================================================================
+
+LVS, routing, macros, power, corners, parasitics, gatesim, equivalence,
+bench, coverage and mutants (86.7% and 95%) pass. The own checks on T28:
+the reset assertion passes at SS (worst ``result3_valid`` at 408.4 ps against
+550 ps, T26 682.2 ps), the skew across the hierarchy passes (91.2 ps over
+27,438 flops), scan shift, four-state reset, SLVT share (2.0%) and partition
+crossings pass, flat timing fails with setup -28.6 ps at SS and hold -8.4 ps at
+FF, and the rules report fails rule (c) with 190 clock wires off M6 and M7
+(T20: 409).
+
+Next: the top on P10's views with the fixes at 2743cec, a clock branch for
+the queue macros that gives them their lead, a register stage or copies for
+the arbiter's select and for the core reset into the insert stages, and a
+slew repair of the version word's nets.

@@ -439,6 +439,28 @@ and routing overflow are given once the run reaches the stage that makes them.
      - 22 M5.AUX.3 markers, 0 router violations
      - 37,043
      - 5,260
+   * - T27
+     - connection_table
+     - c72fc99 from synthesis on P8's views (probe, stopped in detailed routing)
+     - global route
+     - -126.6 (global route estimate); -387.4 at placement
+     - not run
+     - not run
+     - not run
+     - not run
+     - 36,717
+     - 5,216
+   * - T28
+     - connection_table
+     - f9bcf82 to the grid, 9dab31b from global placement, on P8's views and P9's GDS
+     - GDS, full signoff: SIGNOFF FAIL (21 groups passed)
+     - -28.6 (signoff); learn outputs pass
+     - -121
+     - -8.4 at FF (signoff)
+     - 0
+     - 22 M5.AUX.3 markers (P9's grid), 0 router violations
+     - 37,643
+     - 5,232
 
 Records
 -------

@@ -1,5 +1,5 @@
 name,figure,value
-connection_table,bench_cycles,7225
+connection_table,bench_cycles,7255
 connection_table,bench_insert_rate_blocking,0.285
 connection_table,bench_insert_rate_distinct_four,0.571
 connection_table,bench_insert_rate_distinct_pipe0,0.142
@@ -19,19 +19,19 @@ connection_table,bench_insert_rate_merged_pipe3,0.572
 connection_table,bench_learn_beat_rate,1
 connection_table,bench_lookup_latency_cycles,9
 connection_table,bench_lookup_rate,1
-connection_table,cell_area_um2,5027.08
+connection_table,cell_area_um2,4999.2
 connection_table,core_area_um2,197524
 connection_table,die_area_um2,199613
 connection_table,excepted_endpoints,372
 connection_table,exceptions,18
-connection_table,hold_slack_ns,-0.009455
+connection_table,hold_slack_ns,-0.008424
 connection_table,max_delays_ns,11
 connection_table,period_ns,1
-connection_table,power_mw,461.559
-connection_table,setup_slack_ns,-0.086664
-connection_table,synth_cells,20267
-connection_table,timed_endpoints,35820
-connection_table,wire_length_um,759021
+connection_table,power_mw,461.347
+connection_table,setup_slack_ns,-0.028631
+connection_table,synth_cells,20919
+connection_table,timed_endpoints,37056
+connection_table,wire_length_um,753602
 lookup_pipe,bench_cycles,7255
 lookup_pipe,bench_insert_rate_blocking,0.285
 lookup_pipe,bench_insert_rate_distinct_four,0.571
