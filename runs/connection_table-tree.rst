@@ -618,3 +618,14 @@ Next: the top on P10's views with the fixes at 2743cec, a clock branch for
 the queue macros that gives them their lead, a register stage or copies for
 the arbiter's select and for the core reset into the insert stages, and a
 slew repair of the version word's nets.
+
+Run T29 (placement only)
+========================
+
+Run T29 is the top from synthesis at 35e451e on P10's views, in the same
+build folder as P10, so that the top and its partition come from one
+commit. It was taken to placement only before the session ended. Synthesis
+keeps both cleared flags (``apb_slave.core_ready`` and
+``registers.cleared_copy``), and placement reads setup +1.8 ps with ideal
+clocks (T28 -19.5 ps, on the record release register to the queue's count).
+The stages from the tree on have not been run.

@@ -461,6 +461,17 @@ and routing overflow are given once the run reaches the stage that makes them.
      - 22 M5.AUX.3 markers (P9's grid), 0 router violations
      - 37,643
      - 5,232
+   * - T29
+     - connection_table
+     - 35e451e from synthesis on P10's views (stopped after placement at the end of the session)
+     - placement
+     - +1.8 (placement, ideal clocks)
+     - 0
+     - not run
+     - not run
+     - not run
+     - not counted
+     - not counted
 
 Records
 -------
