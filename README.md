@@ -26,7 +26,8 @@ No release has been made. The partition is signed off: run P10, built at
 signoff/lookup_pipe.toml --record`. P8 and P9 (P8's database rebuilt from an
 empty folder) passed `--record` and `--release` before the grid's bundle via
 fix. The top is not signed off: its newest routed run, T28, was built on P9's
-views and GDS and fails signoff with 21 groups passed.
+views and GDS and fails signoff with 21 groups passed. Run T29, the top on
+P10's views at 35e451e, has been taken to placement only (+1.8 ps).
 
 | Level | Run | Built at | `signoff --record` |
 |---|---|---|---|
