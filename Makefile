@@ -146,7 +146,9 @@ $(LEVEL_DIR)/synth.done: build/kit/kit.done $(call hash,$(RTL_FILES) $(SYNTH_INP
 	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
 
 # Floorplan stages
-STAGE_COMMON := $(call hash,flow/common.tcl $(wildcard constraints/$(LEVEL).*.sdc) settings flow/$(LEVEL).mk $(STAGE_INPUTS))
+# The stages read the level's flow constraints only; the views and the hand-off read the mode constraints and
+# stamp them themselves, so that a change to a mode's constraints rebuilds no layout.
+STAGE_COMMON := $(call hash,flow/common.tcl $(SDC_FILE) settings flow/$(LEVEL).mk $(STAGE_INPUTS))
 
 scan: $(LEVEL_DIR)/scan.done
 $(LEVEL_DIR)/scan.done: $(LEVEL_DIR)/synth.done $(STAGE_COMMON) $(call hash,flow/scan.tcl)
@@ -302,7 +304,7 @@ VIEW_SOURCE := $(if $(filter finish,$(VIEW_STAGE)),6_final,3_3_placed)
 
 abstract: $(ABSTRACT_DIR)/abstract.done
 $(ABSTRACT_DIR)/abstract.done: $(LEVEL_DIR)/$(VIEW_STAGE).done $(STAGE_COMMON) \
-		$(call hash,flow/abstract.tcl flow/extract.tcl $(LEVEL_DIR)/$(VIEW_SOURCE).odb)
+		$(call hash,flow/abstract.tcl flow/extract.tcl constraints/$(LEVEL).func.sdc $(LEVEL_DIR)/$(VIEW_SOURCE).odb)
 	@mkdir -p $(@D)
 	$(call run_stage,abstract,env VIEW_DIR=$(ABSTRACT_DIR) VIEW_SOURCE=$(VIEW_SOURCE) \
 		VIEW_SDC=constraints/$(LEVEL).func.sdc bash -ec 'for part in lef $(VIEW_CORNERS); do \
@@ -317,7 +319,8 @@ HANDOFF_MODES := func shift
 
 handoff: $(HANDOFF_DIR)/handoff.done
 $(HANDOFF_DIR)/handoff.done: $(STAGE_COMMON) $(call hash,flow/abstract.tcl flow/extract.tcl flow/handoff.tcl \
-		constraints/pin_order.tcl scripts/rules_report.tcl $(LEVEL_DIR)/6_final.odb $(LEVEL_DIR)/6_final.gds)
+		$(foreach mode,$(HANDOFF_MODES),constraints/$(LEVEL).$(mode).sdc) constraints/pin_order.tcl \
+		scripts/rules_report.tcl $(LEVEL_DIR)/6_final.odb $(LEVEL_DIR)/6_final.gds)
 	@mkdir -p $(@D)
 	$(call run_stage,handoff,env VIEW_DIR=$(HANDOFF_DIR) VIEW_SOURCE=6_final VIEW_SDC=constraints/$(LEVEL).func.sdc \
 		VIEW_STUB=$(HANDOFF_DIR)/$(DESIGN)_ports.v VIEW_REPORT=handoff HANDOFF_DIR=$(HANDOFF_DIR) bash -ec ' \

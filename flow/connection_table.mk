@@ -1,7 +1,7 @@
 # Top settings
 
-# The top is built after its partition, so it takes 10 threads.
-THREADS := 10
+# The top is built after its partition, beside the partition's signoff, so it takes 12 threads.
+THREADS := 12
 
 DESIGN := connection_table
 RTL_FILES := rtl/connection_table.v $(sort $(wildcard rtl/table_*.v)) rtl/reset_sync.v rtl/bit_sync.v \

@@ -5,7 +5,8 @@ RTL_FILES := $(sort $(wildcard rtl/lookup_*.v)) rtl/crc_partial.v rtl/clock_gate
 BLACK_BOXES := fakeram_256x128 fakeram_256x64
 SDC_FILE := constraints/lookup_pipe.flow.sdc
 CLOCK_PERIOD_PS := 1000
-THREADS := 6
+# The partition is built alone, ahead of the top, so it takes 12 of the 15 cores.
+THREADS := 12
 
 # synthesis
 SYNTH_VT := RVT LVT
