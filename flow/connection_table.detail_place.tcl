@@ -31,9 +31,10 @@ foreach inst [$block getInsts] {
 }
 puts "place: $moved registers moved out from below the partitions"
 
-# Drive rst_n to the pipes' reset synchronizers
-# rst_n clears each pipe's synchronizer, whose output gates lookupN_ready and resultN_valid, and those pins must
-# fall within 600 and 550 ps of rst_n at SS. No repair sees that path, because OpenSTA leaves clear arcs out,
+# Drive rst_n to the reset synchronizers of the pins
+# rst_n clears each pipe's synchronizer, whose output gates lookupN_ready and resultN_valid, and east_reset_sync,
+# which gates insert_ready and learn_valid beside their pins. Those pins must fall within 600, 550, 500 and
+# 450 ps of rst_n at SS. No repair sees that path, because OpenSTA leaves clear arcs out,
 # and in probe T24p rst_n reached pipe 3's synchronizer through five repair buffers in 419 ps, four of them
 # BUFx6f or smaller. The clear pins are therefore taken off that tree and driven by a chain of strong buffers
 # along the synchronizers' row, from a hub below the port, with a buffer beside each synchronizer that passes
@@ -42,12 +43,12 @@ set reset_port [$block findBTerm rst_n]
 set reset_net [$reset_port getNet]
 set clears {}
 foreach inst [$block getInsts] {
-    if {![regexp {^lookup(\d+)_reset_sync\.stages} [$inst getName] -> pipe]} continue
+    if {![regexp {^(?:lookup(\d+)|(east))_reset_sync\.stages} [$inst getName] -> pipe east]} continue
     if {![regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]} continue
-    dict lappend clears $pipe [$inst findITerm RESETN]
+    dict lappend clears "$pipe$east" [$inst findITerm RESETN]
 }
-if {[dict size $clears] != [llength $::detour_boxes]} {
-    error "place: found the reset synchronizers of [dict size $clears] pipes"
+if {[dict size $clears] != [llength $::detour_boxes] + 1 || ![dict exists $clears east]} {
+    error "place: found the reset synchronizers of [dict keys $clears], not of every pipe and the east pins"
 }
 
 # Take the clear pins off their tree
@@ -81,7 +82,10 @@ dict for {pipe iterms} $clears {
     lassign [[[lindex $iterms end] getInst] getLocation] x y
     lappend synchronizers [list $pipe $x $y [lmap iterm $iterms { detour_sta_pin $iterm }]]
 }
-set row_y [tcl::mathfunc::min {*}[lmap item $synchronizers { lindex $item 2 }]]
+set row_y [tcl::mathfunc::min {*}[lmap item $synchronizers {
+    if {[lindex $item 0] eq "east"} continue
+    lindex $item 2
+}]]
 set all_pins [concat {*}[lmap item $synchronizers { lindex $item 3 }]]
 insert_buffer -buffer_cell $::env(RESET_GATING_BUFFER) -net [get_nets -of_objects [lindex $all_pins 0]] \
     -load_pins $all_pins -location [list [um $port_x] [um $row_y]] -buffer_name resetchain_hub -net_name resetchain_hub
@@ -91,7 +95,9 @@ set laid 1
 # Every synchronizer taps the chain where it stands, and a buffer beside it drives the rest. A gap longer than
 # 160 um gets evenly spaced repeaters. The routing stages lift the chain onto M6, where run T26's extraction
 # gives 13.0 ohm and 0.204 fF per micron (156 um from resetchain_east_1 in 45.0 ps), and at that RC a BUFx16f
-# stage costs least per micron at about 160 um, so a shorter span would only add buffers.
+# stage costs least per micron at about 160 um, so a shorter span would only add buffers. East_reset_sync
+# stands beside the south pins in the east column, well below the row, so the chain turns down the column to
+# it and its repeaters follow the turn.
 set span [dbu 160.0]
 set near [dbu 20.0]
 foreach side {east west} {
@@ -106,10 +112,22 @@ foreach side {east west} {
     foreach item $order {
         lassign $item pipe x y pins
         set segments [expr {max(1, int(ceil(double(abs($x - $at_x) + abs($y - $row_y)) / $span)))}]
+        set across [expr {abs($x - $at_x)}]
+        set down [expr {abs($y - $row_y) > $near ? abs($y - $row_y) : 0}]
         for {set step 1} {$step < $segments} {incr step} {
-            set along_x [expr {$at_x + ($x - $at_x) * $step / $segments}]
+            set along [expr {($across + $down) * $step / $segments}]
+            if {!$down} {
+                set along_x [expr {$at_x + ($x - $at_x) * $step / $segments}]
+                set along_y $row_y
+            } elseif {$along <= $across} {
+                set along_x [expr {$at_x + ($x > $at_x ? $along : -$along)}]
+                set along_y $row_y
+            } else {
+                set along_x $x
+                set along_y [expr {$row_y + ($y > $row_y ? 1 : -1) * ($along - $across)}]
+            }
             insert_buffer -buffer_cell $::env(RESET_GATING_BUFFER) -net [get_nets -of_objects [lindex $loads 0]] \
-                -load_pins $loads -location [list [um $along_x] [um $row_y]] \
+                -load_pins $loads -location [list [um $along_x] [um $along_y]] \
                 -buffer_name resetchain_${side}_$laid -net_name resetchain_${side}_$laid
             incr laid
         }
@@ -192,7 +210,7 @@ puts "place: $repeaters buffers on the reset gating wires"
 set sta_preset_clear_arcs_enabled 1
 estimate_parasitics -placement
 set swapped {}
-foreach port [get_ports {lookup*_ready result*_valid}] {
+foreach port [get_ports {lookup*_ready result*_valid insert_ready learn_valid}] {
     foreach end [find_timing_paths -path_delay max -from [get_ports rst_n] -to $port] {
         foreach point [get_property $end points] {
             set pin [get_property $point pin]

@@ -19,17 +19,18 @@ source [file join [file dirname [info script]] flat_session.tcl]
 # Bounds from rst_n, the period less each pin's output delay
 # rst_n may fall just before an edge, and the pins must be seen low by the receiver at the next one, the
 # edge at which the top's registers take the synchronized reset.
-set limits {lookup_ready 600.0 result_valid 550.0}
+set limits {lookup_ready 600.0 result_valid 550.0 insert_ready 500.0 learn_valid 450.0}
 
-# List each pipe's ready and valid pins
+# List the ready and valid pins with the synchronizer that gates each
 set pipes [llength $partitions]
 set pins {}
 for {set pipe 0} {$pipe < $pipes} {incr pipe} {
-    foreach {kind port} [list lookup_ready lookup${pipe}_ready result_valid result${pipe}_valid] {
-        if {[get_ports -quiet $port] eq ""} {
-            finish FAIL "the top has no port $port"
-        }
-        lappend pins $pipe $kind $port
+    lappend pins lookup$pipe lookup_ready lookup${pipe}_ready lookup$pipe result_valid result${pipe}_valid
+}
+lappend pins east insert_ready insert_ready east learn_valid learn_valid
+foreach {owner kind port} $pins {
+    if {[get_ports -quiet $port] eq ""} {
+        finish FAIL "the top has no port $port"
     }
 }
 if {[get_ports -quiet rst_n] eq ""} {
@@ -40,7 +41,7 @@ if {[get_ports -quiet rst_n] eq ""} {
 set failures {}
 set worst {}
 set report [open $report_dir/paths.txt w]
-foreach {pipe kind port} $pins {
+foreach {owner kind port} $pins {
     set ends [find_timing_paths -path_delay max -from [get_ports rst_n] -to [get_ports $port] -unique_paths_to_endpoint]
     if {![llength $ends]} {
         close $report
@@ -72,9 +73,9 @@ foreach {pipe kind port} $pins {
         if {[get_property $pin is_port]} continue
         set cell [get_cells -of_objects $pin]
         set cell_name [get_full_name $cell]
-        if {[regexp {^lookup(\d+)_reset_sync} $cell_name -> owner]} {
+        if {[regexp {^(lookup\d+|east)_reset_sync} $cell_name -> gating]} {
             if {[get_property $pin direction] eq "input"} {
-                set clear [list $name $arrival $owner]
+                set clear [list $name $arrival $gating]
             } else {
                 set output [list $name $arrival]
             }
@@ -89,9 +90,9 @@ foreach {pipe kind port} $pins {
         close $report
         finish FAIL "the path from rst_n to $port does not pass a reset synchronizer's clear and a gate after it"
     }
-    if {[lindex $clear 2] != $pipe} {
+    if {[lindex $clear 2] ne $owner} {
         close $report
-        finish FAIL "$port is gated by lookup[lindex $clear 2]_reset_sync, not its own pipe's"
+        finish FAIL "$port is gated by [lindex $clear 2]_reset_sync, not ${owner}_reset_sync"
     }
 
     # Judge the pin

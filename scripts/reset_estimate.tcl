@@ -56,10 +56,10 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 puts "reset_estimate: $stage at SS, wires from $source"
 
 # Bounds from rst_n, the period less each pin's output delay
-set limits {ready 600.0 valid 550.0}
+set limits {ready 600.0 valid 550.0 insert_ready 500.0 learn_valid 450.0}
 set failures {}
-set ports [lsort [lmap port [get_ports {lookup*_ready result*_valid}] { get_full_name $port }]]
-if {[llength $ports] != 8} { finish FAIL "found [llength $ports] ready and valid ports, not 8" }
+set ports [lsort [lmap port [get_ports {lookup*_ready result*_valid insert_ready learn_valid}] { get_full_name $port }]]
+if {[llength $ports] != 10} { finish FAIL "found [llength $ports] ready and valid ports, not 10" }
 set report [open $::level_dir/reset_estimate_paths.txt w]
 foreach port $ports {
     set ends [find_timing_paths -path_delay max -from [get_ports rst_n] -to [get_ports $port]]
@@ -77,7 +77,7 @@ foreach port $ports {
         set previous $arrival
         if {[get_property $pin is_port]} continue
         set cell [get_full_name [get_cells -of_objects $pin]]
-        if {[regexp {^lookup\d+_reset_sync} $cell]} {
+        if {[regexp {^(lookup\d+|east)_reset_sync} $cell]} {
             if {[get_property $pin direction] eq "input"} { set clear $arrival } else { set output $arrival }
         } elseif {$output ne "" && $gate eq "" && [get_property $pin direction] eq "input" &&
                 ![regexp {^(BUF|INV|HB)} $master]} {
@@ -89,7 +89,11 @@ foreach port $ports {
         close $report
         finish FAIL "the path to $port does not pass a synchronizer's clear and a gate after it"
     }
-    set limit [dict get $limits [expr {[string match *ready $port] ? "ready" : "valid"}]]
+    if {[dict exists $limits $port]} {
+        set limit [dict get $limits $port]
+    } else {
+        set limit [dict get $limits [expr {[string match *ready $port] ? "ready" : "valid"}]]
+    }
     puts [format "reset_estimate: %-14s %6.1f ps (limit %.0f, margin %6.1f): to clear %.1f, clear to output %.1f, to gate %.1f, gate to pin %.1f" \
         $port $previous $limit [expr {$limit - $previous}] $clear [expr {$output - $clear}] [expr {$gate - $output}] \
         [expr {$previous - $gate}]]
