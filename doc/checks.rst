@@ -365,16 +365,19 @@ Reset assertion
 
 ``rst_n`` clears each pipe's reset synchronizer (``lookupN_reset_sync``)
 asynchronously, and the synchronizer's output gates ``lookupN_ready`` and
-``resultN_valid`` in the port buffer rows. ``rst_n`` can fall just before a
-clock edge, and the receiver must see both pins low at the next edge, so the
-path from ``rst_n`` through the clear pin to each pin must take no more than
-the period less that pin's output delay:
+``resultN_valid`` in the port buffer rows. ``east_reset_sync`` gates
+``insert_ready`` and ``learn_valid`` in the same way beside their pins.
+``rst_n`` can fall just before a clock edge, and the receiver must see the pins
+low at the next edge, so the path from ``rst_n`` through the clear pin to each
+pin must take no more than the period less that pin's output delay:
 
 ===================== ============ ==========
 Pin                   Output delay Bound
 ===================== ============ ==========
 ``lookupN_ready``     400 ps       600 ps
 ``resultN_valid``     450 ps       550 ps
+``insert_ready``      500 ps       500 ps
+``learn_valid``       550 ps       450 ps
 ===================== ============ ==========
 
 These are the required times that OpenSTA itself gives the paths under the
@@ -386,15 +389,15 @@ reaches no output at all.
 
 ``reset_assert.tcl`` sets that variable and opens the same flat session as
 ``flat_timing.tcl``, with the same inputs, at SS unless ``CORNER`` names
-another corner. For each pipe it finds the worst path from ``rst_n`` to both
-pins and prints its delay in four parts: ``rst_n`` to the clear pin, the clear
+another corner. For each of the ten pins it finds the worst path from
+``rst_n`` and prints its delay in four parts: ``rst_n`` to the clear pin, the clear
 pin to the synchronizer's output, the output to the gate (the last cell before
 the pin that is neither a buffer nor an inverter), and the gate to the pin.
 Every point of every path goes to ``REPORT_DIR/paths.txt``. The check fails
 when a pin has no path from ``rst_n``, when the path does not pass the clear
-pin of its own pipe's synchronizer and a gate after it, when an arrival cannot
-be read, or when a pin is over its bound. It passes when all eight pins are
-within their bounds.
+pin of the synchronizer that gates it and a gate after it, when an arrival
+cannot be read, or when a pin is over its bound. It passes when all ten pins
+are within their bounds.
 
 On the final netlists and SPEF of run T20 (signoff outputs of T20 and P6) the
 check fails on all eight pins, the worst being ``lookup3_ready`` at 1,084.2 ps
@@ -403,7 +406,7 @@ check fails on all eight pins, the worst being ``lookup3_ready`` at 1,084.2 ps
 ``rst_n`` reached them through repair buffers. A run takes about 4 minutes on
 one thread.
 
-``reset_estimate.tcl`` times the same eight paths on a stage database before
+``reset_estimate.tcl`` times the same ten paths on a stage database before
 routing is done, so that a change to the reset wires can be judged at
 placement or global route. Run it through ``openroad`` with the flow's
 environment and ``DATABASE`` set. It estimates a placed database from
