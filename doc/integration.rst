@@ -616,14 +616,14 @@ released at any time, because both are synchronized inside. Then:
    ``VERSION_DATA_HIGH`` and ``VERSION_WRITE``, one word at a time.
 3. Set ``INTERVAL`` if its reset value of 65,536 cycles does not suit, then set
    ``CONTROL`` bits 0 and 1 (lookup and learn enable). ``lookupN_ready``
-   follows the lookup enable three core cycles after the core takes the write,
+   follows the lookup enable two core cycles after the core takes the write,
    which is before the APB access completes.
 4. Replay the control plane's entries as inserts on the insert stream.
 
 A core reset alone repeats all four steps, because it clears the tables and
 every core register. An APB reset alone needs none of them, since it leaves the
-core, the tables and the traffic alone, and an access that it cut still
-completes in the core.
+core, the tables and the traffic alone, and an access in flight that it cuts
+still completes in the core.
 
 The minimum lengths count clock edges. ``rst_n`` must cover four ``apb_clk``
 periods, so that the ``core_ready`` flag and the pending APB request are

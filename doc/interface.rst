@@ -4,7 +4,8 @@ Interface
 This page gives what you see at the ports and registers of Andijan-CT, and the
 outcome wherever two requests meet on one address or resource. Every stream
 uses valid and ready, and a transfer takes place on a rising edge at which both
-are high. Results and learn candidates have no ready.
+are high. An offer on ``lookupN_`` or ``insert_`` may be withdrawn or changed
+before it is taken. Results and learn candidates have no ready.
 
 Top ports
 ---------
@@ -123,7 +124,7 @@ Registers
 ---------
 
 APB accesses take wait states. The registers at 0x000 and 0x004 are in the
-``apb_clk`` domain and answer in the access phase. Every other register is in
+``apb_clk`` domain and answer without wait states. Every other register is in
 the core and is reached through the access handshake. Accesses to unlisted
 addresses, and writes to read-only registers, complete with ``PSLVERR`` and
 change nothing. A read with ``PSLVERR`` returns zero.
@@ -135,26 +136,30 @@ Offset Name                  Access Reset       Contents
 0x004  ``CORE_STATE``        RO     0           bit 0: core is out of reset and every table is cleared
 0x010  ``CONTROL``           RW     0           bit 0: lookup enable, bit 1: learn enable
 0x014  ``INTERVAL``          RW     65536       generation interval in core cycles, at least 256
-0x018  ``STATUS``            RO                 bits 6 to 0: records in the learn queue, bit 8: queue
-                                                full, bit 9: current generation, bit 10: tables cleared
+0x018  ``STATUS``            RO     0x400       bits 6 to 0: records stored in the learn queue, from
+                                                each record's write to the second edge after its beat 1
+                                                is taken, bit 8: bits 6 to 0 equal 64, bit 9: current
+                                                generation, bit 10: tables cleared
 0x020  ``VERSION_ADDRESS``   RW     0           bits 7 to 0: version word address (VIP bits 9 to 2)
 0x024  ``VERSION_DATA_LOW``  RW     0           bits 31 to 0 of the version word
 0x028  ``VERSION_DATA_HIGH`` RW     0           bits 63 to 32 of the version word
 0x02C  ``VERSION_WRITE``     WO                 writing bit 0 as 1 writes the version word to every pipe
-0x030  ``MALFORMED_COUNT``   RC     0           updates dropped as malformed
-0x034  ``UPDATE_COUNT``      RC     0           inserts and deletes written, all pipes
-0x038  ``LEARNED_COUNT``     RC     0           records admitted to the learn queue
-0x03C  ``FILTERED_COUNT``    RC     0           candidates found seen by the filter
-0x040  ``DROPPED_COUNT``     RC     0           candidates not admitted because the queue was full
-0x044  ``OVERWRITTEN_COUNT`` RC     0           candidates replaced in a holding register
-0x050  ``LOOKUP_COUNT0..3``  RC     0           lookups accepted by pipe N, at 0x050 + 4N
-0x060  ``HIT_COUNT0..3``     RC     0           hits of pipe N, at 0x060 + 4N
+0x030  ``MALFORMED_COUNT``   WC     0           updates dropped as malformed
+0x034  ``UPDATE_COUNT``      WC     0           inserts and deletes written, all pipes
+0x038  ``LEARNED_COUNT``     WC     0           records admitted to the learn queue
+0x03C  ``FILTERED_COUNT``    WC     0           candidates found seen by the filter
+0x040  ``DROPPED_COUNT``     WC     0           candidates not admitted because the queue was full
+0x044  ``OVERWRITTEN_COUNT`` WC     0           candidates replaced in a holding register
+0x050  ``LOOKUP_COUNT0..3``  WC     0           lookups accepted by pipe N, at 0x050 + 4N
+0x060  ``HIT_COUNT0..3``     WC     0           hits of pipe N, at 0x060 + 4N
 ====== ===================== ====== =========== =====================================================
 
-Counters (RC) are 32 bits, stop at 0xFFFFFFFF, and are cleared by any write.
-A counter includes an event at most three core cycles after the event, because
-the pipes' events are registered at the partitions' pins and again beside the
-counters.
+Bits that the table does not list read as zero and are ignored on write.
+``INTERVAL`` holds 32 bits. Counters (WC) are 32 bits, stop at 0xFFFFFFFF, are
+cleared by any write and are not changed by a read. A counter includes an event
+(the event of ``HIT_COUNTn`` is the result on ``resultN_*``) at most three core
+cycles after the event, because the pipes' events are registered at the
+partitions' pins and again beside the counters.
 ``VERSION_WRITE`` reads as zero. A write of ``INTERVAL`` below 256 stores 256.
 Candidates decided while the learn enable is 0 are neither admitted nor
 counted.
@@ -215,18 +220,18 @@ Resets
 within 550 ps at SS, the period less each pin's output delay. A receiver that
 meets the port timing above then sees both pins low at every edge a full
 period or more after ``rst_n`` falls, and a lookup taken at an earlier edge is
-lost with the rest of the pipeline. This is not yet met. On placement
-estimates of the current top, pipe 3 takes 608.4 ps to ``lookup3_ready`` and
-608.2 ps to ``result3_valid``, and pipes 0 to 2 at most 520.8 ps. Until a
-routed top passes ``scripts/reset_assert.tcl``, allow ``lookup3_ready`` and
-``result3_valid`` to fall one edge later.
+lost with the rest of the pipeline.
 Lookups are accepted again only after the tables are cleared and software sets
 the lookup enable, which resets to 0. Restore the version table first, because
 version writes need no lookup traffic.
 
 ``apb_rst_n`` alone resets the APB side. ``apb_pready`` is low while it is
 asserted. Core registers, tables and traffic are not touched, and an access
-that was in flight still completes in the core.
+that was in flight still completes in the core. An access is in flight once the
+APB side has raised its request: on the ``apb_clk`` edge that samples its setup
+phase, or, while the acknowledge of the access before is still seen high, on
+the first edge at which it is seen low. A write cut before that never reaches
+the core.
 
 The first access after either reset ends is served normally, once
 ``CORE_STATE`` reads 1 for a core register.

@@ -9,8 +9,8 @@ and a new flow is queued to the control plane, which writes entries back with
 inserts and deletes. The block is built in ASAP7 at 1.0 GHz.
 
 The ports, registers and every ordering rule that you can observe from outside
-are given in :doc:`interface`. This document gives the function behind them,
-the pipeline, the memories, clocks and resets, and the floorplan.
+are given in the Interface document. This document gives the function behind
+them, the pipeline, the memories, clocks and resets, and the floorplan.
 
 Levels
 ------
@@ -159,10 +159,10 @@ current version, and the lookup becomes a learn candidate.
 
 A candidate carries the key, VIP, current version, the three filter positions
 and a 6-bit hint (bit 5 valid, bits 4 to 2 way, bits 1 to 0 entry). The hint
-names the first entry, by way and then entry, whose digest matches but whose
-version is dead. Without one it names the first invalid entry of the buckets
-read, and without one of those it is zero. An entry stores no VIP, so no valid
-entry with another digest is ever named. The hint can be stale by the time the
+names the first valid entry, by way and then entry, whose digest matches but
+whose version is dead. Without one it names the first invalid entry of the
+buckets read, and without one of those it is zero. An entry stores no VIP, so
+no valid entry with another digest is ever named. The hint can be stale by the time the
 control plane reads it.
 
 Pipeline
@@ -197,12 +197,11 @@ Slots
 Every cycle the partition fills its L0 slot with one of, in this priority:
 a write-buffer flush, a version write, an update, or a lookup. ``lookup_ready``
 is low in every cycle that a higher-priority slot is taken, before the clear
-after reset is done, and while the lookup enable is 0. The partition registers
-``lookup_enable`` and decides ``lookup_ready`` one cycle ahead, so that both
-ports keep their budgets, and a change of the enable shows on ``lookup_ready``
-two cycles later. The top registers ``CONTROL`` bit 0 once more beside each
-partition, so a change of the register reaches ``lookupN_ready`` three cycles
-later.
+after reset is done, and while the lookup enable is 0. The partition decides
+``lookup_ready`` one cycle ahead from ``lookup_enable``, so a change of the
+enable shows on ``lookup_ready`` one cycle later. The top registers
+``CONTROL`` bit 0 beside each partition, so a change of the register reaches
+``lookupN_ready`` two cycles later.
 
 An update (insert or delete) is a read-modify-write of one bucket, because the
 bank macros have no write mask. Its slot reads the bucket at L3 like a lookup.
@@ -216,7 +215,8 @@ bucket merges into the buffer. An update of another bucket waits at the intake
 until the buffer is empty and no update of the buffered bucket is still in the
 pipeline. A buffer that is still full 8 cycles after it was
 filled takes the next slot as a flush, which writes it. A merge into a full
-buffer does not restart that count. Under traffic that keeps the bank busy an
+buffer does not restart that count. A buffer that is written and filled again
+on one edge starts a new count. Under traffic that keeps the bank busy an
 update therefore costs two slots, and otherwise one. The buffer fills 5 edges
 after the update's slot, so a flush slot comes 14 edges after it.
 
@@ -229,7 +229,9 @@ partition, so all four pipes receive it on the same edge, one cycle after the
 core registers issue it.
 
 A malformed update (opcode 0 or 3, or a way not below ``WAYS``) is dropped at
-the intake without a slot and counted. Its credit is returned.
+the intake without a slot and counted. Its credit is returned. One entry leaves
+the intake per edge. A malformed entry at the head is dropped on the next edge,
+whatever takes the slot.
 
 Clear
 -----
@@ -339,9 +341,11 @@ needs against the top's late register clock stays on a few short nets. The rest 
 queue learns of a taken beat a cycle later from a registered copy of the
 pointer, and refills that entry or marks it empty then. While ``learn_ready``
 stays high, an entry is refilled on the edge at which the other one is taken,
-so the port carries one beat per cycle, across records as well. A record's
-beat 2 is read out of the macros on the edge after its beat 0 is taken, before
-the record stops counting as stored.
+so the port carries one beat per cycle, across records as well. With the
+output buffer empty, a record written at edge ``g+3`` offers beat 0 after edge
+``g+5``, so it can be taken at edge ``g+6``. A record's beat 2 is read out of
+the macros on the edge after its beat 0 is taken, before the record stops
+counting as stored.
 
 The queue takes the top's synchronized reset a cycle late from two registers
 of its own, one beside the count for the count, the room test and the macro
@@ -579,9 +583,9 @@ Reset alone         Result
                     registers complete with ``PSLVERR`` until ``core_ready`` is
                     seen again, about 260 core cycles after release.
 ``apb_rst_n``       The APB side and its handshake registers are reset and
-                    ``apb_pready`` is low. A pending access is abandoned, and
-                    the core finishes it (a write still lands). Core registers,
-                    tables and traffic are not touched.
+                    ``apb_pready`` is low. An access in flight is abandoned,
+                    and the core finishes it (a write still lands). Core
+                    registers, tables and traffic are not touched.
 =================== =========================================================
 
 Scan and clock gating

@@ -235,8 +235,8 @@ reset_core       27,400 ``test_mode`` held high through part of the power-on res
                         head register must show four credits again on every pipe. Three
                         resets of 40 ns from idle.
 reset_apb        12,000 ``apb_rst_n`` alone in mid-traffic, an access in the first cycle      R4
-                        after, pending writes abandoned at each cycle of their access (the
-                        write still lands), and both resets together at 40 ns and 20 ns from
+                        after, writes cut at each cycle of their access (a write in flight
+                        still lands), and both resets together at 40 ns and 20 ns from
                         random points of traffic.
 reset_crossing   63,700 ``rst_n`` of 40 ns asserted at each core cycle of an APB read and of  R4
                         an APB write of a core register. A read ends with ``PSLVERR`` and
@@ -342,11 +342,12 @@ The bench cannot see the landing edge of a counter write, so a counter write
 against an event is checked only as far as the landing window allows. Only
 ``INTERVAL`` writes are aimed at one core edge, from the landing found in the
 interval run. Counter saturation at 0xFFFFFFFF needs 2^32 events and is not
-run. The width of ``INTERVAL`` and the reserved bits of ``CONTROL``
-and ``VERSION_ADDRESS`` are not specified, so only values within 17 bits and
-the defined bits are written. A seen candidate while the queue is full is
-counted as filtered, and a candidate overwritten while learning is disabled is
-counted as overwritten, which are the bench's reading of the register table.
+run. The bench writes ``INTERVAL`` only with values within 17 bits, and
+``CONTROL`` and ``VERSION_ADDRESS`` only in their listed bits, so the upper bits
+of ``INTERVAL`` and writes to unlisted bits are not tested. A seen candidate
+while the queue is full is counted as filtered, and a candidate overwritten
+while learning is disabled is counted as overwritten, which are the bench's
+reading of the register table.
 
 The specification gives no rate for the learn port. The learn_full run
 requires one beat per cycle across record boundaries while records are queued
