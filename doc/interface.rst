@@ -216,11 +216,13 @@ Resets
 ``rst_n`` alone resets the core and clears the tables. ``lookupN_ready``,
 ``insert_ready`` and ``learn_valid`` drop on the falling edge of ``rst_n``.
 
-``lookupN_ready`` must fall within 600 ps of ``rst_n`` and ``resultN_valid``
-within 550 ps at SS, the period less each pin's output delay. A receiver that
-meets the port timing above then sees both pins low at every edge a full
-period or more after ``rst_n`` falls, and a lookup taken at an earlier edge is
-lost with the rest of the pipeline.
+``lookupN_ready`` must fall within 600 ps of ``rst_n``, ``resultN_valid``
+within 550 ps, ``insert_ready`` within 500 ps and ``learn_valid`` within
+450 ps at SS, the period less each pin's output delay. A receiver that meets
+the port timing above then sees these pins low at every edge a full period or
+more after ``rst_n`` falls. A lookup taken at an earlier edge is lost with the
+rest of the pipeline, an insert taken then is lost as the router resets, and a
+learn beat taken then belongs to the record that the reset cuts.
 Lookups are accepted again only after the tables are cleared and software sets
 the lookup enable, which resets to 0. Restore the version table first, because
 version writes need no lookup traffic.
