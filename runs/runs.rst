@@ -428,6 +428,17 @@ and routing overflow are given once the run reaches the stage that makes them.
      - clean, 0 router violations
      - 30,429
      - 4,684
+   * - P11
+     - lookup_pipe
+     - synthesis to GDS at 2ccbf83 on 12 threads (make gds LEVEL=lookup_pipe, 45 minutes)
+     - GDS, signoff without record: SIGNOFF PASS (29 groups passed)
+     - +18.7 (signoff)
+     - 0
+     - +11.0 at FF (signoff)
+     - 0
+     - 0 markers, 0 router violations
+     - 30,429
+     - 4,684
    * - T25a
      - connection_table
      - 8aeba49 from synthesis, on P8's views (probe, stopped after global route)

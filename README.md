@@ -65,6 +65,24 @@ views and their checks at both levels (P10, and T34 with the GDS of 2ad6429;
 
 What is open (`signoff/pending`):
 
+- Four checks are weaker than the sign-off above, and T34's figures do not
+  cover them. The reset assertion check now holds `insert_ready` to 500 ps and
+  `learn_valid` to 450 ps of `rst_n` at SS, and the placement stage drives
+  `rst_n` to `east_reset_sync` by the strong-buffer chain (cece021); no top
+  has been built or checked since. The partition's Liberty views carry each
+  output's clock-to-output from its latest path only, so the top times hold
+  from the latest launching register; the views' check compares two outputs'
+  late arcs and runs for the partition only. The shift-mode constraints hold
+  `scan_enable` at the port, which leaves every register behind a clock gate
+  unclocked in that mode at both levels. `make signoff` exits 0 whatever the
+  verdicts. Each is open until a new layout of both levels is signed off with
+  the mended checks.
+- The partition was rebuilt from synthesis at 2ccbf83 as run P11 (45 minutes
+  on 12 threads), and `signoff run` without `--record` gives SIGNOFF PASS with
+  29 groups and P10's figures, setup +18.7 ps and hold +11.0 ps
+  (`runs/lookup_pipe-closure.rst`). Its views, own checks and a top on it
+  were not run.
+
 - Rule (c), a three-attempt miss at both levels. In the partition 64 clock
   wires lie off M5 and M6 outside pin access (P10). The lifted guides in the
   flow, a reroute of the offending nets (P7) and the local trunk pass with the
