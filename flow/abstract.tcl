@@ -132,6 +132,104 @@ close $file
 file delete $views/${::design}_$part.lib.model
 set supply_pins [regsub -all {\n *pin\("(VDD|VSS)"\) \{[^\}]*\}} $text "" text]
 if {$supply_pins != 2} { error "abstract: found $supply_pins supply pins in the timing model, expected 2" }
+
+# Add the early clock-to-output arcs
+# write_timing_model takes each output's clock-to-output tables from its latest path alone, so the top would time
+# hold from the latest launching register. Each output therefore gets a second rising_edge group with the
+# tables of its earliest path, measured here at the same loads. The sdf_cond keeps OpenSTA from dropping it as
+# a duplicate of the first group, and OpenSTA then takes the smaller arc for early and the larger for late
+# arrival. The model is written without derates, so they are taken off for the measurement.
+unset_timing_derate
+set outputs {}
+set lines [split $text \n]
+for {set row 0} {$row < [llength $lines]} {incr row} {
+    set line [lindex $lines $row]
+    if {[regexp {^    pin\("([^"]+)"\) \{} $line -> name]} continue
+    if {$line ne "      timing() \{"} continue
+    set end [lsearch -start $row -exact $lines "      \}"]
+    set timing [join [lrange $lines $row $end] \n]
+    if {[regexp {timing_type : rising_edge;} $timing]} {
+        regexp {related_pin : "([^"]+)";} $timing -> related
+        regexp {cell_rise\([^)]*\) \{\s*index_1\("([^"]*)"\)} $timing -> loads
+        dict set outputs $name,$related [list $name $related [split [string map {" " ""} $loads] ,] $timing $end]
+    }
+    set row $end
+}
+if {![dict size $outputs]} { error "abstract: no clock-to-output arcs in the timing model" }
+set clocks {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        dict set clocks [get_full_name $source] $clock
+    }
+}
+
+# Measure the earliest and latest arrival of each output at each load of its table
+set points [llength [lindex [dict values $outputs] 0 2]]
+set early {}
+for {set index 0} {$index < $points} {incr index} {
+    set agreement 0.0
+    dict for {key output} $outputs {
+        lassign $output name related loads
+        set_load [lindex $loads $index] [get_ports $name]
+    }
+    dict for {related clock} $clocks {
+        set names [lsort -unique [lmap {key output} $outputs {
+            expr {[lindex $output 1] eq $related ? [lindex $output 0] : [continue]}
+        }]]
+        if {![llength $names]} continue
+        set launch [all_registers -clock $clock -edge_triggered -clock_pins]
+        foreach delay {min max} {
+            foreach edge {rise fall} {
+                set paths [find_timing_paths -from $launch -${edge}_to [get_ports $names] -path_delay $delay \
+                    -group_path_count [expr {[llength $names] + 1}] -endpoint_path_count 1]
+                foreach path $paths {
+                    set point [lindex [get_property $path points] end]
+                    set port [get_full_name [get_property $point pin]]
+                    set arrival [get_property $point arrival]
+                    if {$delay eq "min"} {
+                        dict set early $port,$related,$index cell_$edge $arrival
+                        dict set early $port,$related,$index ${edge}_transition \
+                            [get_property [get_ports $port] slew_min_$edge]
+                        continue
+                    }
+                    set timing [lindex [dict get $outputs $port,$related] 3]
+                    regexp "cell_$edge\\(\[^)\]*\\) \\\{\[^\}\]*values\\(\"(\[^\"\]*)\"\\)" $timing -> values
+                    set late [lindex [split [string map {" " ""} $values] ,] $index]
+                    if {abs($late - $arrival) > $agreement} {
+                        set agreement [expr {abs($late - $arrival)}]
+                        set farthest $port
+                    }
+                }
+            }
+        }
+    }
+    puts [format "abstract: load point %d of %d, late arcs within %.2f ps of the latest arrivals (%s)" \
+        [expr {$index + 1}] $points $agreement $farthest]
+}
+
+# Write the early group after the late one
+set additions {}
+dict for {key output} $outputs {
+    lassign $output name related loads timing end
+    set copy [string map [list "timing_type : rising_edge;" "timing_type : rising_edge;\n        sdf_cond : \"early\";"] $timing]
+    foreach table {cell_rise rise_transition cell_fall fall_transition} {
+        set values {}
+        for {set index 0} {$index < $points} {incr index} {
+            if {![dict exists $early $key,$index $table]} {
+                error "abstract: no early path from $related to $name"
+            }
+            lappend values [format %.5f [dict get $early $key,$index $table]]
+        }
+        regsub "($table\\(\[^)\]*\\) \\\{\[^\}\]*values\\(\")\[^\"\]*" $copy "\\1[join $values ,]" copy
+    }
+    dict set additions $end $copy
+}
+foreach end [lsort -integer -decreasing [dict keys $additions]] {
+    set lines [linsert $lines [expr {$end + 1}] [dict get $additions $end]]
+}
+set text [join $lines \n]
+puts "abstract: added [dict size $additions] early clock-to-output arcs"
+
 set file [open $views/${::design}_$part.lib w]
 puts -nonewline $file $text
 close $file
