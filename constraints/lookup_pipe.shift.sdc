@@ -11,9 +11,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Shift controls
-# Both test controls are held at 1 for the whole shift, so the chains and the clock gates' test enable are
-# the only paths that matter in this mode.
-set_case_analysis 1 [get_ports scan_enable]
+# scan_enable is held at 1 on the scan flops' SE pins, not on its port. The port also drives the clock gates'
+# SE pins, and OpenSTA passes no clock edge through a gate whose SE pin is held at 1, so a case on the port
+# would leave every register behind a gate unclocked. The gates' SE pins stay free and are timed from the port.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+
+# test_mode is held at 1 for the whole shift.
 set_case_analysis 1 [get_ports test_mode]
 
 # Derates

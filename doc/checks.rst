@@ -310,13 +310,9 @@ routing you can write them from a placed database yourself, with
 
 Run it at SS for setup and at FF for hold, once with the functional
 constraints and once with ``FLAT_SDC=constraints/connection_table.shift.sdc``.
-The shift constraints hold ``scan_enable`` at 1 at its port, and OpenSTA passes
-no clock edge through a clock gate whose SE pin is held at 1, so in the flat
-netlist every register behind a gate would lose its clock (on T34, 44,082
-unconstrained endpoints, 22,636 of them scan inputs). With constraints whose
-file name ends in ``.shift.sdc`` the session therefore moves the value from
-the port to the SE pins of the scan flops, and leaves the gates' SE pins
-free. It fails if the netlist has no scan flop. At 128,000 cells a run takes 3 to 5
+The shift constraints hold ``scan_enable`` at 1 on the SE pins of every scan
+flop that they find, which in the flat netlist includes the partitions' own, and
+leave the clock gates' SE pins free. At 128,000 cells a run takes 3 to 5
 minutes on one thread and about 2 GB. It prints the setup and hold WNS, TNS
 and failing endpoints of the whole design, and the ten worst setup and hold
 paths that pass a pin of a partition, each with the level in which it starts

@@ -676,10 +676,23 @@ with P10's netlist in each partition (27,530 scan flops, all on chains).
 Shift with ``scan_enable`` and ``test_mode`` at 1 and both clocks at 100 MHz,
 and hold ``rst_n`` and ``apb_rst_n`` high for the whole shift. ``test_mode``
 bypasses both reset synchronizers, so a reset pin acts directly on the logic
-while it is 1. The clock gates take ``scan_enable`` as their test enable. In
-T34 the shift mode meets its constraints at every corner (signoff), with its
+while it is 1. The clock gates take ``scan_enable`` as their test enable.
+
+The shift SDC of each level holds ``scan_enable`` at 1 on the SE pins of the
+level's scan flops rather than at the port, and leaves the clock gates' SE pins
+free. A case at the port would reach the gates' SE pins too, and OpenSTA
+passes no clock edge through a gate whose SE pin is held at 1, so every
+register behind a gate would be left without a clock. The gates' SE pins are
+timed from the port instead. At the top the partitions' ``scan_enable`` pins
+get no case, so the setup and hold arcs of the partition's view at that pin
+stay timed. If you time the block with your own shift constraints, hold the
+value at the scan flops in the same way.
+
+In T34 the shift mode met its constraints at every corner (signoff), with its
 worst setup slack +584.5 ps at SS and +5.14 ns on the path from ``apb_rst_n``
-through that bypass to ``apb_pready``.
+through that bypass to ``apb_pready``. Those constraints held ``scan_enable``
+at its port. Neither level's shift mode has been judged by signoff on a routed
+layout with the present constraints.
 
 Hand-off views
 --------------

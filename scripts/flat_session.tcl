@@ -131,23 +131,6 @@ if {[catch {read_sdc $sdc} message]} {
     finish FAIL "cannot read $sdc: $message"
 }
 
-# Hold the scan flops in shift, not the clock gates
-# The shift constraints hold scan_enable at 1 at its port, and OpenSTA passes no clock edge through a clock
-# gate whose SE pin is held at 1, so every register behind a gate would be left unclocked (44,082
-# unconstrained endpoints on run T34, 22,636 of them scan-in pins). The value is held at the scan flops' SE
-# pins instead, which selects their scan input, and the gates' SE pins stay free.
-if {[string match *.shift.sdc [file tail $sdc]]} {
-    set scan_enables {}
-    foreach pin [get_pins -quiet -hierarchical */SE -filter "direction == input"] {
-        set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
-        if {[string match SDF* $master]} { lappend scan_enables $pin }
-    }
-    if {![llength $scan_enables]} { finish FAIL "no scan flop SE pins in the flat netlist" }
-    unset_case_analysis [get_ports scan_enable]
-    set_case_analysis 1 $scan_enables
-    puts "flat: shift mode, scan_enable held at [llength $scan_enables] scan flop SE pins"
-}
-
 # Derate the partition's macros
 # The top's constraints derate only its own typical-only macros. The bank and version macros get the 10%
 # that the partition's constraints give them.
