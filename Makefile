@@ -335,7 +335,10 @@ $(HANDOFF_DIR)/handoff.done: $(STAGE_COMMON) $(call hash,flow/abstract.tcl flow/
 
 # Checks of the hand-off views
 # Every check runs and logs to build/checks, and the target fails at the end if any of them failed. The
-# Liberty is compared with the partition's own timing at SS and FF.
+# Liberty is compared with the partition's own timing at SS and FF. Each mode's SDC must leave no endpoint
+# unconstrained on the hand-off netlist, with the partition's views at the top.
+HANDOFF_VIEWS := $(foreach macro,$(BLACK_BOXES),$(wildcard $(ABSTRACT_DIR)/$(macro)_SS.lib))
+
 handoff_check: $(HANDOFF_DIR)/handoff.done
 	@mkdir -p build/checks
 	@set -o pipefail; status=0; log=build/checks/handoff_$(LEVEL); \
@@ -351,7 +354,13 @@ handoff_check: $(HANDOFF_DIR)/handoff.done
 			2>&1 | grep -v "^Warning" | tee $$log.liberty_$$corner.log || status=1; \
 		tail -n 1 $$log.liberty_$$corner.log | grep -q "^LIBERTY PASS" || status=1; \
 	done; fi; \
-	echo "handoff_check: $(LEVEL) $$([ $$status = 0 ] && echo passed || echo failed)"; exit $$status
+	for mode in $(HANDOFF_MODES); do \
+		DESIGN=$(DESIGN) NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SDC=$(HANDOFF_DIR)/$(DESIGN).$$mode.sdc \
+			VIEWS="$(HANDOFF_VIEWS)" REPORT_DIR=build/checks sta -no_splash -exit scripts/constrained_endpoints.tcl \
+			2>&1 | grep -v "^Warning" | tee $$log.constrained_$$mode.log || status=1; \
+		tail -n 1 $$log.constrained_$$mode.log | grep -q "^CONSTRAINED PASS" || status=1; \
+	done; \
+	echo "HANDOFF $$([ $$status = 0 ] && echo PASS || echo FAIL) $(LEVEL)"; exit $$status
 
 # North strip congestion of the placed top
 .PHONY: strip

@@ -1,37 +1,40 @@
 Own checks
 ==========
 
-Fourteen scripts in ``scripts/`` cover what ``signoff`` does not judge at Andijan-CT's
+Fifteen scripts in ``scripts/`` cover what ``signoff`` does not judge at Andijan-CT's
 two levels: X on control outputs after reset, scan shift, the three
 manufacturability rules, bends in the supply grid, the SLVT share, the
 partition's utilization, top nets routed through a partition, timing and
-clock skew across the hierarchy, the reset assertion at the ready and valid pins, and the hand-off
-views against the layout that they describe.
+clock skew across the hierarchy, the reset assertion at the ready and valid pins, the hand-off
+views against the layout that they describe, and unconstrained endpoints in
+the hand-off constraints of each mode.
 Each prints its progress, ends with
 one PASS or FAIL line and exits non-zero on a failure. A script that cannot
 run its tool, read its input or parse a result fails. Scratch files go to
 ``build/checks/``.
 
-======================= ================================================================= ===================================
-Script                  Run it as                                                         Last line
-======================= ================================================================= ===================================
-``fourstate_reset``     ``scripts/fourstate_reset.sh LEVEL [NETLIST...]``                 ``FOURSTATE PASS LEVEL``
-``scan_shift``          ``scripts/scan_shift.sh LEVEL NETLIST...``                        ``SCAN PASS LEVEL``
-``rules_report``        ``DATABASE=X.odb openroad -exit scripts/rules_report.tcl``        ``RULES PASS``
-``supply_bends``        ``DATABASE=X.odb openroad -exit scripts/supply_bends.tcl``        ``BENDS PASS``
-``slvt_share``          ``DATABASE=X.odb openroad -exit scripts/slvt_share.tcl``          ``SLVT PASS``
-``utilization``         ``DATABASE=X.odb openroad -exit scripts/utilization.tcl``         ``UTILIZATION PASS``
-``partition_crossings`` ``DATABASE=X.odb openroad -exit scripts/partition_crossings.tcl`` ``CROSSINGS PASS``
-``flat_timing``         ``CORNER=SS sta -exit scripts/flat_timing.tcl``                   ``FLAT PASS CORNER``
-``clock_skew``          ``sta -exit scripts/clock_skew.tcl``                              ``SKEW PASS``
-``reset_assert``        ``sta -exit scripts/reset_assert.tcl``                            ``RESET PASS CORNER``
-``reset_estimate``      ``DATABASE=X.odb openroad -exit scripts/reset_estimate.tcl``      ``RESET_ESTIMATE PASS``
-``lef_gds``             ``$PYTHON_EXE scripts/lef_gds.py LEF GDS``                        ``LEF PASS LEVEL``
-``netlist_database``    ``scripts/netlist_database.sh LEVEL NETLIST X.odb [physical]``    ``NETLIST PASS LEVEL NETLIST``
-``liberty_timing``      ``CORNER=SS sta -exit scripts/liberty_timing.tcl``                ``LIBERTY PASS lookup_pipe CORNER``
-======================= ================================================================= ===================================
+========================= ================================================================= ===================================
+Script                    Run it as                                                         Last line
+========================= ================================================================= ===================================
+``fourstate_reset``       ``scripts/fourstate_reset.sh LEVEL [NETLIST...]``                 ``FOURSTATE PASS LEVEL``
+``scan_shift``            ``scripts/scan_shift.sh LEVEL NETLIST...``                        ``SCAN PASS LEVEL``
+``rules_report``          ``DATABASE=X.odb openroad -exit scripts/rules_report.tcl``        ``RULES PASS``
+``supply_bends``          ``DATABASE=X.odb openroad -exit scripts/supply_bends.tcl``        ``BENDS PASS``
+``slvt_share``            ``DATABASE=X.odb openroad -exit scripts/slvt_share.tcl``          ``SLVT PASS``
+``utilization``           ``DATABASE=X.odb openroad -exit scripts/utilization.tcl``         ``UTILIZATION PASS``
+``partition_crossings``   ``DATABASE=X.odb openroad -exit scripts/partition_crossings.tcl`` ``CROSSINGS PASS``
+``flat_timing``           ``CORNER=SS sta -exit scripts/flat_timing.tcl``                   ``FLAT PASS CORNER``
+``clock_skew``            ``sta -exit scripts/clock_skew.tcl``                              ``SKEW PASS``
+``reset_assert``          ``sta -exit scripts/reset_assert.tcl``                            ``RESET PASS CORNER``
+``reset_estimate``        ``DATABASE=X.odb openroad -exit scripts/reset_estimate.tcl``      ``RESET_ESTIMATE PASS``
+``lef_gds``               ``$PYTHON_EXE scripts/lef_gds.py LEF GDS``                        ``LEF PASS LEVEL``
+``netlist_database``      ``scripts/netlist_database.sh LEVEL NETLIST X.odb [physical]``    ``NETLIST PASS LEVEL NETLIST``
+``liberty_timing``        ``CORNER=SS sta -exit scripts/liberty_timing.tcl``                ``LIBERTY PASS lookup_pipe CORNER``
+``constrained_endpoints`` ``sta -exit scripts/constrained_endpoints.tcl``                   ``CONSTRAINED PASS LEVEL MODE``
+========================= ================================================================= ===================================
 
-``LEVEL`` is ``connection_table`` or ``lookup_pipe``.
+``LEVEL`` is ``connection_table`` or ``lookup_pipe``, and ``MODE`` is ``func``
+or ``shift``.
 
 Reset in four states
 --------------------
@@ -412,11 +415,12 @@ route it fails with ``result2_valid`` at 661.8 ps.
 Hand-off views
 --------------
 
-``make handoff_check LEVEL=...`` runs the next three checks on the views that
+``make handoff_check LEVEL=...`` runs the next four checks on the views that
 ``make handoff`` wrote to ``build/LEVEL/handoff/`` and logs each of them to
 ``build/checks/handoff_LEVEL.*.log``. The Liberty check runs on the partition
 only, at SS and FF. The checks need the level's settings from the make files,
-so run them through the target.
+so run them through the target. Its last line is ``HANDOFF PASS LEVEL`` or
+``HANDOFF FAIL LEVEL``.
 
 LEF against GDS
 ---------------
@@ -505,6 +509,48 @@ within 0.01 ps. ``flow/abstract.tcl`` now leaves out ``set_load`` as well as the
 cells (from commit 92381c3). P6's views written again that way pass the
 check on all twelve arcs at SS and FF (``result_valid`` rising 769.56 ps in
 both the view and the partition's own timing at SS, 432.12 ps at FF).
+
+Unconstrained endpoints
+-----------------------
+
+``constrained_endpoints.tcl`` links a level's netlist in OpenSTA on the kit's
+views at SS, the macros' views and the Liberty views in ``VIEWS`` (the
+partition's, at the top), reads the SDC of one mode and runs ``check_setup
+-unconstrained_endpoints -no_clock``. It prints how many endpoints are
+unconstrained, how many of them are scan inputs (SI pins) and how many
+register clock pins have no clock, writes the list to
+``REPORT_DIR/constrained_LEVEL_MODE.txt`` (``build/checks`` unless set), and
+fails on any of them. A leaf cell without a timing view, an SDC that does not
+read and a report line that it cannot parse fail as well. ``DESIGN``,
+``NETLIST`` and ``SDC`` must be set, and the mode is taken from the SDC's name.
+``make handoff_check`` runs it on the hand-off netlist with the hand-off SDC of
+each mode, which is what integration times the block with.
+
+Note that a register left without a clock is not listed by ``-no_clock``
+itself, because OpenSTA finds the clock network without the constants of
+case analysis. It shows at the scan input of the register after it, whose data
+then arrives from an unclocked launch. For that reason the check counts the
+scan inputs apart.
+
+The check was run on the partition's routed netlist and the top's scan
+netlist of the current layout run, with the shift SDC as read and as
+OpenROAD's ``write_sdc`` writes it in the hand-off. With ``scan_enable`` held
+at its port it fails at both levels, and with the value held at the scan
+flops' SE pins it passes:
+
+==================== ======================= ======================= ===========
+Level                Case on ``scan_enable`` Unconstrained endpoints Scan inputs
+==================== ======================= ======================= ===========
+``lookup_pipe``      port                    9,736                   4,871
+``lookup_pipe``      scan flops' SE pins     0                       0
+``connection_table`` port                    5,138                   3,156
+``connection_table`` scan flops' SE pins     0                       0
+==================== ======================= ======================= ===========
+
+The top was linked with a partition view written from the stitched placed
+partition, because the views of the unstitched placement have no arc to
+``scan_out``, which leaves the 32 scan outputs of the partitions' chains
+unconstrained in either mode. The functional SDC passes at both levels.
 
 Faults planted in the hand-off views
 ------------------------------------

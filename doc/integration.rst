@@ -737,7 +737,8 @@ clock pin of the register nearest the mean clock arrival, as a
 
 ``make handoff_check LEVEL=...`` holds the views to the layout: the LEF to the
 GDS, both netlists to the database, and, for the partition, the Liberty arcs to
-its own timing (``doc/checks.rst``).
+its own timing (``doc/checks.rst``). It also fails when the SDC of either mode
+leaves an endpoint of the netlist unconstrained.
 
 ==================================== ====================================================================
 View                                 Checked against
@@ -750,7 +751,8 @@ Liberty, TT                          no check of its own
 Netlist without physical cells       the routed database less its physical cells (``make handoff_check``)
 Netlist with physical cells          the routed database with every cell (``make handoff_check``)
 SPEF, one per corner                 no check of its own
-SDC, one per mode (func, shift)      the constraints that signoff judged in both modes
+SDC, one per mode (func, shift)      the constraints that signoff judged in both modes, and no
+                                     unconstrained endpoint on the netlist (``make handoff_check``)
 Rules report                         zero violations of each manufacturability rule
 Pin table                            the recorded pin order of ``constraints/pin_order.tcl``
 ==================================== ====================================================================
@@ -758,8 +760,11 @@ Pin table                            the recorded pin order of ``constraints/pin
 ``make handoff`` and ``make handoff_check`` were run on P10's final database
 and GDS, the files that P10's sign-off read, and on T34's final database with
 the GDS that the GDS stage of 2ad6429 wrote from it, the files that T34's
-sign-off at 2ad6429 read. Every check of ``make handoff_check`` passes on the
-views of both levels. The rules report fails rule (c) at both levels.
+sign-off at 2ad6429 read. The LEF, netlist and Liberty checks pass on the
+views of both levels. The unconstrained-endpoint check has not been run on
+these views. Their shift SDCs were written from constraints that held
+``scan_enable`` at its port, which that check fails at both levels
+(``doc/checks.rst``). The rules report fails rule (c) at both levels.
 
 LEF against GDS
 ~~~~~~~~~~~~~~~

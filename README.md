@@ -60,8 +60,9 @@ round's extraction and routes in sessions of its own.
 What is closed: RTL, bench (with the insert rates), coverage, mutants,
 equivalence, gate-level simulation, constraints, placement, routing, LVS,
 DRC, IR drop and every other `signoff` group at both levels; the hand-off
-views and their checks at both levels (P10, and T34 with the GDS of 2ad6429;
-`make handoff`, `make handoff_check`, `doc/integration.rst`).
+views at both levels with their LEF and netlist checks and the partition's
+Liberty check (P10, and T34 with the GDS of 2ad6429; `make handoff`,
+`make handoff_check`, `doc/integration.rst`).
 
 What is open (`signoff/pending`):
 
@@ -88,6 +89,13 @@ What is open (`signoff/pending`):
   seen at the ports (`doc/verification.rst`).
 - `make signoff` from a clean checkout and `signoff --release` have not been
   run, so no release is made.
+- Shift mode under the present shift constraints, which hold `scan_enable`
+  at the scan flops' SE pins so that the registers behind clock gates are
+  timed, has not been signed off at either level. P10 and T34 were judged
+  with the value held at the port, which left those registers unclocked. On
+  the partition's routed netlist of the current layout run and the top's scan
+  netlist the new constraints leave no endpoint unconstrained, where the old
+  ones left 9,736 and 5,138 (`doc/checks.rst`).
 - The register block's `cleared` flag and its copy for the router are one
   flop in 792671a's netlist, because both sit in one kept always block and
   synthesis merges equal flops. T34 meets timing with the one flop, so the
