@@ -400,17 +400,42 @@ ci_top:
 
 # Full sign-off from a clean checkout
 # Each level is built to GDS and judged by signoff in full, the partition first because the top reads its
-# views and its run. A failing run does not stop the rest, so that every check reports; the summary at the
-# end gives each verdict. The own checks end with each level's hand-off views and their checks.
+# views and its run. A failing run does not stop the rest, so that every check reports. The summary at the
+# end gives each verdict and fails unless both levels pass signoff and every own check passes. The own
+# checks end with each level's hand-off views and their checks.
 SIGNOFF_DIR := build/signoff
 CHECK_DIR := build/checks
 PIPE_OUT := $(SIGNOFF_DIR)/lookup_pipe
 TOP_OUT := $(SIGNOFF_DIR)/connection_table
-.PHONY: signoff signoff_partition signoff_top own_checks
+.PHONY: signoff signoff_partition signoff_top own_checks signoff_summary
 
 signoff: signoff_partition signoff_top own_checks
-	@grep -h "^SIGNOFF\|PASS\|FAIL" $(PIPE_OUT).log $(TOP_OUT).log | grep "^SIGNOFF" || true
-	@tail -q -n 1 $(CHECK_DIR)/*.log
+	@$(SUBMAKE) --no-print-directory signoff_summary
+
+# Judge the logs of a full sign-off
+# A level passes when its log ends in SIGNOFF PASS, since OPEN and PARTIAL exit 0 too. Every log in the
+# check folder is read, so a check added to own_checks is judged without a change here. Its last line must be
+# a PASS verdict (NAME PASS ...), and a log that ends in anything else, such as a crash or make's error line,
+# fails.
+signoff_summary:
+	@status=0; \
+	for level in lookup_pipe connection_table; do \
+		log=$(SIGNOFF_DIR)/$$level.log; \
+		last=$$(tail -n 1 $$log 2>/dev/null); \
+		if [[ "$$last" =~ ^SIGNOFF\ PASS( |$$) ]]; then verdict=passed; else verdict=failed; status=1; fi; \
+		echo "signoff_summary: $$level $$verdict: $${last:-no log $$log}"; \
+	done; \
+	logs=$$(ls $(CHECK_DIR)/*.log 2>/dev/null); \
+	if [ -z "$$logs" ]; then echo "signoff_summary: no check logs in $(CHECK_DIR)"; status=1; fi; \
+	for log in $$logs; do \
+		last=$$(tail -n 1 $$log); \
+		if [[ "$$last" =~ ^[A-Z_]+\ PASS( |$$) ]]; then verdict=passed; \
+		elif [[ "$$last" =~ ^[A-Z_]+\ FAIL( |$$) ]]; then verdict=failed; status=1; \
+		else verdict="failed, no verdict line"; status=1; fi; \
+		echo "signoff_summary: $$(basename $$log .log) $$verdict: $$last"; \
+	done; \
+	echo "signoff_summary: $$([ $$status = 0 ] && echo "every level and check passed" || echo "not signed off")"; \
+	exit $$status
 
 signoff_partition:
 	$(SUBMAKE) gds LEVEL=lookup_pipe

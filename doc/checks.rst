@@ -36,6 +36,15 @@ Script                    Run it as                                             
 ``LEVEL`` is ``connection_table`` or ``lookup_pipe``, and ``MODE`` is ``func``
 or ``shift``.
 
+``make signoff`` runs the own checks after both levels' ``signoff run`` and
+logs each to ``build/checks/`` (the hand-off checks through ``make
+handoff_check``), without stopping at a failure. It then runs ``make signoff_summary``, which prints the last line of each level's
+``signoff`` log and of every log in ``build/checks/``, and exits non-zero
+unless both levels end in ``SIGNOFF PASS`` and every log ends in a ``PASS``
+verdict line. A log that ends in anything else fails, so a check that crashed
+or a ``make`` error counts as a failure. You can judge the logs of another
+run with ``make signoff_summary SIGNOFF_DIR=... CHECK_DIR=...``.
+
 Reset in four states
 --------------------
 

@@ -171,7 +171,9 @@ before the final stage. `make handoff LEVEL=...` writes a level's hand-off views
 report and pin order) from its routed database to `build/LEVEL/handoff/`, and
 `make handoff_check LEVEL=...` holds them to the layout (`doc/integration.rst`). Each stage saves a database under `build/LEVEL/` and
 reruns only when the content of its inputs changes. `make signoff` runs all of
-this, then `signoff` on each level and the own checks of `doc/checks.rst`.
+this, then `signoff` on each level and the own checks of `doc/checks.rst`,
+and ends with `make signoff_summary`, which exits non-zero unless both levels
+give SIGNOFF PASS and every own check passes.
 The top takes 10 threads (`flow/connection_table.mk`). Run T32 reached its
 tree stage in 17 minutes, 6.5 of them in global placement and 5 in the grid
 stage; the tree stage took 13 minutes, detailed routing 33, the repair round
