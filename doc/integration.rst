@@ -676,10 +676,23 @@ with P10's netlist in each partition (27,530 scan flops, all on chains).
 Shift with ``scan_enable`` and ``test_mode`` at 1 and both clocks at 100 MHz,
 and hold ``rst_n`` and ``apb_rst_n`` high for the whole shift. ``test_mode``
 bypasses both reset synchronizers, so a reset pin acts directly on the logic
-while it is 1. The clock gates take ``scan_enable`` as their test enable. In
-T34 the shift mode meets its constraints at every corner (signoff), with its
+while it is 1. The clock gates take ``scan_enable`` as their test enable.
+
+The shift SDC of each level holds ``scan_enable`` at 1 on the SE pins of the
+level's scan flops rather than at the port, and leaves the clock gates' SE pins
+free. A case at the port would reach the gates' SE pins too, and OpenSTA
+passes no clock edge through a gate whose SE pin is held at 1, so every
+register behind a gate would be left without a clock. The gates' SE pins are
+timed from the port instead. At the top the partitions' ``scan_enable`` pins
+get no case, so the setup and hold arcs of the partition's view at that pin
+stay timed. If you time the block with your own shift constraints, hold the
+value at the scan flops in the same way.
+
+In T34 the shift mode met its constraints at every corner (signoff), with its
 worst setup slack +584.5 ps at SS and +5.14 ns on the path from ``apb_rst_n``
-through that bypass to ``apb_pready``.
+through that bypass to ``apb_pready``. Those constraints held ``scan_enable``
+at its port. Neither level's shift mode has been judged by signoff on a routed
+layout with the present constraints.
 
 Hand-off views
 --------------
@@ -724,7 +737,8 @@ clock pin of the register nearest the mean clock arrival, as a
 
 ``make handoff_check LEVEL=...`` holds the views to the layout: the LEF to the
 GDS, both netlists to the database, and, for the partition, the Liberty arcs to
-its own timing (``doc/checks.rst``).
+its own timing (``doc/checks.rst``). It also fails when the SDC of either mode
+leaves an endpoint of the netlist unconstrained.
 
 ==================================== ====================================================================
 View                                 Checked against
@@ -737,7 +751,8 @@ Liberty, TT                          no check of its own
 Netlist without physical cells       the routed database less its physical cells (``make handoff_check``)
 Netlist with physical cells          the routed database with every cell (``make handoff_check``)
 SPEF, one per corner                 no check of its own
-SDC, one per mode (func, shift)      the constraints that signoff judged in both modes
+SDC, one per mode (func, shift)      the constraints that signoff judged in both modes, and no
+                                     unconstrained endpoint on the netlist (``make handoff_check``)
 Rules report                         zero violations of each manufacturability rule
 Pin table                            the recorded pin order of ``constraints/pin_order.tcl``
 ==================================== ====================================================================
@@ -745,8 +760,11 @@ Pin table                            the recorded pin order of ``constraints/pin
 ``make handoff`` and ``make handoff_check`` were run on P10's final database
 and GDS, the files that P10's sign-off read, and on T34's final database with
 the GDS that the GDS stage of 2ad6429 wrote from it, the files that T34's
-sign-off at 2ad6429 read. Every check of ``make handoff_check`` passes on the
-views of both levels. The rules report fails rule (c) at both levels.
+sign-off at 2ad6429 read. The LEF, netlist and Liberty checks pass on the
+views of both levels. The unconstrained-endpoint check has not been run on
+these views. Their shift SDCs were written from constraints that held
+``scan_enable`` at its port, which that check fails at both levels
+(``doc/checks.rst``). The rules report fails rule (c) at both levels.
 
 LEF against GDS
 ~~~~~~~~~~~~~~~
