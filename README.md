@@ -73,10 +73,12 @@ What is open (`signoff/pending`):
   strong-buffer chain (cece021). The partition's Liberty views carried each
   output's clock-to-output from its latest path only, so the top timed hold
   from the latest launching register; the views now carry an early arc from
-  each output's earliest path as well (0c6e3bd), and on P11's routed database
-  the earlier views are up to 25 ps optimistic on 784 early arcs where the new
-  ones are within 2 ps on all 1,284 (own comparison, not yet committed as the
-  views' check, which still compares two late arcs for the partition only).
+  each output's earliest path as well (0c6e3bd). These early tables are the
+  earliest arrivals at the model's load points, which include the port's
+  wire, so they are read at a different load from the late ones; the views'
+  check in the tree still compares two late arcs for the partition only. On
+  P11's routed database the views written before 0c6e3bd are too optimistic
+  on all 784 early arcs, by up to 35.5 ps at SS and 17.1 ps at FF.
   `make signoff` ends with `make signoff_summary`, which fails unless both
   levels give SIGNOFF PASS and every own check passes.
 - The partition was rebuilt from synthesis at 2ccbf83 as run P11 (45 minutes
