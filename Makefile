@@ -335,7 +335,10 @@ $(HANDOFF_DIR)/handoff.done: $(STAGE_COMMON) $(call hash,flow/abstract.tcl flow/
 
 # Checks of the hand-off views
 # Every check runs and logs to build/checks, and the target fails at the end if any of them failed. The
-# Liberty is compared with the partition's own timing at SS and FF.
+# Liberty is compared with the level's own timing at SS and FF, the top's through the partition views that
+# it was built with.
+BLOCK_VIEWS = $(foreach block,$(filter-out fake%,$(BLACK_BOXES)),$(ABSTRACT_DIR)/$(block)_$$corner.lib)
+
 handoff_check: $(HANDOFF_DIR)/handoff.done
 	@mkdir -p build/checks
 	@set -o pipefail; status=0; log=build/checks/handoff_$(LEVEL); \
@@ -345,12 +348,13 @@ handoff_check: $(HANDOFF_DIR)/handoff.done
 		scripts/netlist_database.sh $(DESIGN) $(HANDOFF_DIR)/$$netlist $(LEVEL_DIR)/6_final.odb \
 			$$([ $$netlist = $(DESIGN).v ] || echo physical) 2>&1 | tee $$log.$$netlist.log || status=1; \
 	done; \
-	if [ $(LEVEL) = lookup_pipe ]; then for corner in SS FF; do \
+	for corner in SS FF; do \
 		DESIGN=$(DESIGN) CORNER=$$corner NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SPEF=$(HANDOFF_DIR)/$(DESIGN)_$$corner.spef \
-			LIBERTY=$(HANDOFF_DIR)/$(DESIGN)_$$corner.lib sta -no_splash -exit scripts/liberty_timing.tcl \
+			LIBERTY=$(HANDOFF_DIR)/$(DESIGN)_$$corner.lib BLOCK_LIBERTY="$(BLOCK_VIEWS)" \
+			sta -no_splash -exit scripts/liberty_timing.tcl \
 			2>&1 | grep -v "^Warning" | tee $$log.liberty_$$corner.log || status=1; \
 		tail -n 1 $$log.liberty_$$corner.log | grep -q "^LIBERTY PASS" || status=1; \
-	done; fi; \
+	done; \
 	echo "handoff_check: $(LEVEL) $$([ $$status = 0 ] && echo passed || echo failed)"; exit $$status
 
 # North strip congestion of the placed top

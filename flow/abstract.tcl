@@ -136,9 +136,9 @@ if {$supply_pins != 2} { error "abstract: found $supply_pins supply pins in the 
 # Add the early clock-to-output arcs
 # write_timing_model takes each output's clock-to-output tables from its latest path alone, so the top would time
 # hold from the latest launching register. Each output therefore gets a second rising_edge group with the
-# tables of its earliest path, measured here at the same loads. The sdf_cond keeps OpenSTA from dropping it as
-# a duplicate of the first group, and OpenSTA then takes the smaller arc for early and the larger for late
-# arrival. The model is written without derates, so they are taken off for the measurement.
+# tables of its earliest path. The sdf_cond keeps OpenSTA from dropping it as a duplicate of the first group,
+# and OpenSTA then takes the smaller arc for early and the larger for late arrival. The model is written
+# without derates, so they are taken off for the measurement.
 unset_timing_derate
 set outputs {}
 set lines [split $text \n]
@@ -163,11 +163,12 @@ foreach clock [all_clocks] {
     }
 }
 
-# Measure the earliest and latest arrival of each output at each load of its table
+# Measure how much earlier each output's earliest path is than its latest at each load of its table
+# The early tables are the late ones less that lead, so that they keep the model's own reading of a load
+# index, which includes the port's wire capacitance that the view gives as the pin's.
 set points [llength [lindex [dict values $outputs] 0 2]]
-set early {}
+set arrivals {}
 for {set index 0} {$index < $points} {incr index} {
-    set agreement 0.0
     dict for {key output} $outputs {
         lassign $output name related loads
         set_load [lindex $loads $index] [get_ports $name]
@@ -185,42 +186,43 @@ for {set index 0} {$index < $points} {incr index} {
                 foreach path $paths {
                     set point [lindex [get_property $path points] end]
                     set port [get_full_name [get_property $point pin]]
-                    set arrival [get_property $point arrival]
-                    if {$delay eq "min"} {
-                        dict set early $port,$related,$index cell_$edge $arrival
-                        dict set early $port,$related,$index ${edge}_transition \
-                            [get_property [get_ports $port] slew_min_$edge]
-                        continue
-                    }
-                    set timing [lindex [dict get $outputs $port,$related] 3]
-                    regexp "cell_$edge\\(\[^)\]*\\) \\\{\[^\}\]*values\\(\"(\[^\"\]*)\"\\)" $timing -> values
-                    set late [lindex [split [string map {" " ""} $values] ,] $index]
-                    if {abs($late - $arrival) > $agreement} {
-                        set agreement [expr {abs($late - $arrival)}]
-                        set farthest $port
-                    }
+                    dict set arrivals $port,$related,$index $delay,cell_$edge [get_property $point arrival]
+                    dict set arrivals $port,$related,$index $delay,${edge}_transition \
+                        [get_property [get_ports $port] slew_${delay}_$edge]
                 }
             }
         }
     }
-    puts [format "abstract: load point %d of %d, late arcs within %.2f ps of the latest arrivals (%s)" \
-        [expr {$index + 1}] $points $agreement $farthest]
+    puts "abstract: measured the outputs at load point [expr {$index + 1}] of $points"
 }
 
 # Write the early group after the late one
 set additions {}
+set widest -1.0
+set widest_port ""
 dict for {key output} $outputs {
     lassign $output name related loads timing end
     set copy [string map [list "timing_type : rising_edge;" "timing_type : rising_edge;\n        sdf_cond : \"early\";"] $timing]
+    set lead 0.0
     foreach table {cell_rise rise_transition cell_fall fall_transition} {
+        if {![regexp "$table\\(\[^)\]*\\) \\\{\[^\}\]*values\\(\"(\[^\"\]*)\"\\)" $timing -> late]} {
+            error "abstract: no $table in the clock-to-output group of $name"
+        }
+        set late [split [string map {" " ""} $late] ,]
         set values {}
         for {set index 0} {$index < $points} {incr index} {
-            if {![dict exists $early $key,$index $table]} {
-                error "abstract: no early path from $related to $name"
+            if {![dict exists $arrivals $key,$index min,$table] || ![dict exists $arrivals $key,$index max,$table]} {
+                error "abstract: no early or late path from $related to $name"
             }
-            lappend values [format %.5f [dict get $early $key,$index $table]]
+            set difference [expr {[dict get $arrivals $key,$index max,$table] - [dict get $arrivals $key,$index min,$table]}]
+            if {[string match cell_* $table]} { set lead [expr {max($lead, $difference)}] }
+            lappend values [format %.5f [expr {[lindex $late $index] - $difference}]]
         }
         regsub "($table\\(\[^)\]*\\) \\\{\[^\}\]*values\\(\")\[^\"\]*" $copy "\\1[join $values ,]" copy
+    }
+    if {$lead > $widest} {
+        set widest $lead
+        set widest_port $name
     }
     dict set additions $end $copy
 }
@@ -228,7 +230,8 @@ foreach end [lsort -integer -decreasing [dict keys $additions]] {
     set lines [linsert $lines [expr {$end + 1}] [dict get $additions $end]]
 }
 set text [join $lines \n]
-puts "abstract: added [dict size $additions] early clock-to-output arcs"
+puts [format "abstract: added %d early clock-to-output arcs, the widest %.1f ps ahead of its late arc (%s)" \
+    [dict size $additions] $widest $widest_port]
 
 set file [open $views/${::design}_$part.lib w]
 puts -nonewline $file $text

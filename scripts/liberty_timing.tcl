@@ -1,4 +1,4 @@
-# Partition Liberty against its own port timing
+# Liberty view against the level's own port timing
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 catch {suppress_msg 1212}
@@ -15,18 +15,11 @@ if {$corner ni {SS TT FF}} {
     finish FAIL "CORNER is $corner, not SS, TT or FF"
 }
 
-# Arcs compared, as port, kind and Liberty timing type
-# An output arc is read at the view's own capacitance of its pin and timed with no load on the port, the one
-# load at which the view's table holds the delay that it was written from. Input arcs are scalar.
-set tolerance_ps 1.0
-set arcs {
-    result_valid    clock_to_output rising_edge
-    candidate_valid clock_to_output rising_edge
-    lookup_valid    setup           setup_rising
-    lookup_valid    hold            hold_rising
-    update_valid    setup           setup_rising
-    update_valid    hold            hold_rising
-}
+# Tolerance
+# An output's view is read at the capacitance of its pin, which holds the port's own wire, and the netlist is
+# timed with no load on the port. The view's table is linear between its load points there, which the
+# driver's delay is not quite, so the two can differ by about a picosecond.
+set tolerance_ps 2.0
 
 # Check the inputs
 foreach name {NETLIST SPEF LIBERTY} {
@@ -37,6 +30,12 @@ foreach name {NETLIST SPEF LIBERTY} {
         finish FAIL "missing or empty $name $::env($name)"
     }
 }
+set blocks [expr {[info exists ::env(BLOCK_LIBERTY)] ? $::env(BLOCK_LIBERTY) : ""}]
+foreach view $blocks {
+    if {![file exists $view] || [file size $view] == 0} {
+        finish FAIL "missing or empty block view $view"
+    }
+}
 set sdc [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : "$root/constraints/$design.func.sdc"}]
 set kit_lib [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "$root/build/kit"}]/lib
 if {![file exists $sdc]} {
@@ -44,43 +43,13 @@ if {![file exists $sdc]} {
 }
 puts "liberty: $design at $corner, view $::env(LIBERTY)"
 
-# Read one timing group of a port from the view
-# Returns the pin's capacitance and the rise and fall tables, each as a list of load points and a list of
-# values.
-proc liberty_arc {text port type} {
-    set start [string first "pin(\"$port\") \{" $text]
-    if {$start < 0} { error "no pin $port in the view" }
-    set depth 0
-    for {set end $start} {$end < [string length $text]} {incr end} {
-        set char [string index $text $end]
-        if {$char eq "\{"} { incr depth }
-        if {$char eq "\}" && [incr depth -1] == 0} break
-    }
-    set found {}
-    set body [string range $text $start $end]
-    foreach timing [regexp -all -inline {timing\(\) \{.*?\n      \}} $body] {
-        if {![regexp {related_pin : "clk";} $timing] || ![regexp "timing_type : $type;" $timing]} continue
-        foreach edge {rise fall} {
-            set table [expr {$type eq "rising_edge" ? "cell_$edge" : "${edge}_constraint"}]
-            if {![regexp "$table\\(\[^)\]*\\) \\{(\[^\}\]*)\\}" $timing -> content]} {
-                error "no $table in the $type arc of $port"
-            }
-            set loads {}
-            regexp {index_1\("([^"]*)"\)} $content -> loads
-            regexp {values\("([^"]*)"\)} $content -> values
-            dict set found $edge [list [split [string map {" " ""} $loads] ,] [split [string map {" " ""} $values] ,]]
-        }
-    }
-    if {![dict size $found]} { error "no $type arc from clk to $port in the view" }
-    if {![regexp {capacitance : ([-0-9.eE+]+);} $body -> capacitance]} { error "no capacitance on pin $port" }
-    dict set found capacitance $capacitance
-    return $found
-}
-
+# Read the view's clock arcs
+# Each pin of the cell starts at an indent of four and each timing group at six, as write_timing_model and
+# flow/abstract.tcl write them. An output has a late and an early rising_edge group. A view written with only
+# one has it serve for both.
 # Interpolate a table at one load, linearly and past its ends
-proc table_value {table load} {
-    lassign $table loads values
-    if {[llength $loads] == 0} { return [lindex $values 0] }
+proc table_value {loads values load} {
+    if {[llength $loads] < 2} { return [lindex $values 0] }
     set i 1
     while {$i < [llength $loads] - 1 && [lindex $loads $i] < $load} { incr i }
     set x0 [lindex $loads [expr {$i - 1}]]
@@ -96,6 +65,50 @@ close $file
 if {![regexp "cell \\(\"?$design\"?\\)" $model]} {
     finish FAIL "$::env(LIBERTY) holds no cell $design"
 }
+set view {}
+set name ""
+set lines [split $model \n]
+for {set row 0} {$row < [llength $lines]} {incr row} {
+    set line [lindex $lines $row]
+    if {[regexp {^    pin\("([^"]+)"\) \{} $line -> name]} {
+        set pin_row $row
+        continue
+    }
+    if {$line ne "      timing() \{"} continue
+    set end [lsearch -start $row -exact $lines "      \}"]
+    if {$end < 0 || $name eq ""} {
+        finish FAIL "cannot read the timing group at line [expr {$row + 1}] of the view"
+    }
+    set timing [join [lrange $lines $row $end] \n]
+    set row $end
+    if {![regexp {timing_type : (rising_edge|setup_rising|hold_rising);} $timing -> type]} continue
+    if {![regexp {related_pin : "([^"]+)";} $timing -> related]} {
+        finish FAIL "no related pin in a $type group of $name"
+    }
+    set kind [dict get {rising_edge output setup_rising setup hold_rising hold} $type]
+    if {![regexp {capacitance : ([-0-9.eE+]+);} [join [lrange $lines $pin_row $row] \n] -> capacitance]} {
+        finish FAIL "no capacitance on pin $name"
+    }
+    foreach edge {rise fall} {
+        set table [expr {$kind eq "output" ? "cell_$edge" : "${edge}_constraint"}]
+        if {![regexp "$table\\(\[^)\]*\\) \\\{(\[^\}\]*)\\\}" $timing -> content] ||
+            ![regexp {values\("([^"]*)"\)} $content -> values]} {
+            finish FAIL "no $table in the $type group of $name"
+        }
+        set loads {}
+        regexp {index_1\("([^"]*)"\)} $content -> loads
+        if {$kind ne "output" && $loads ne ""} {
+            finish FAIL "the $type group of $name is a table, the check reads only scalar constraints"
+        }
+        set value [table_value [split [string map {" " ""} $loads] ,] [split [string map {" " ""} $values] ,] $capacitance]
+        set entries [expr {[dict exists $view $kind,$related,$name $edge] ? [dict get $view $kind,$related,$name $edge] : {}}]
+        dict set view $kind,$related,$name $edge [linsert $entries end $value]
+    }
+}
+if {![dict size $view]} {
+    finish FAIL "no clock arcs in the view"
+}
+puts "liberty: [dict size $view] clock arcs of ports in the view"
 
 # Read the kit's views of the corner and the netlist
 set flavors {}
@@ -116,8 +129,8 @@ foreach flavor [dict keys $flavors] {
         read_liberty [lindex $files 0]
     }
 }
-foreach view [lsort [glob -nocomplain $kit_lib/fake*.lib]] {
-    read_liberty $view
+foreach library [concat [lsort [glob -nocomplain $kit_lib/fake*.lib]] $blocks] {
+    read_liberty $library
 }
 read_verilog $::env(NETLIST)
 if {[catch {link_design $design} message]} {
@@ -128,92 +141,120 @@ if {[catch {read_spef $::env(SPEF)} message]} {
 }
 
 # Read the constraints as the view's session does
-# The view is meant to be written without the driving cells, port delays, loads and derates, so they are
-# left out here too.
-# Port delays are set on the compared ports alone, to the ideal clock edge. Uncertainty is set to zero,
-# because the view's arcs do not hold it.
+# The view is written without the driving cells, loads and derates, so they are left out here too. Port
+# delays are set below, to the ideal clock edge, one clock at a time. Uncertainty is set to zero, because the
+# view's arcs do not hold it.
 set ::test_controls_free 1
 set ::clock_tree_built 1
-foreach command {set_driving_cell set_input_delay set_output_delay set_timing_derate set_load} {
+set left_out {set_driving_cell set_input_delay set_output_delay set_timing_derate set_load}
+foreach command $left_out {
     rename $command kept_$command
     proc $command {args} {}
 }
 set read [catch {read_sdc $sdc} message]
-foreach command {set_driving_cell set_input_delay set_output_delay set_timing_derate set_load} {
+foreach command $left_out {
     rename $command {}
     rename kept_$command $command
 }
 if {$read} {
     finish FAIL "cannot read $sdc: $message"
 }
-set clock [get_clocks core_clk]
-if {$clock eq ""} {
-    finish FAIL "$sdc defines no core_clk"
-}
-set period [get_property $clock period]
-set_clock_uncertainty 0 $clock
-puts [format "liberty: %s read without drivers, port delays, loads and derates, period %.1f ps" $sdc $period]
-
-# Find the worst slack of one edge at a port
-proc port_slack {edge direction port delay} {
-    set object [get_ports -quiet $port]
-    if {$object eq ""} { error "no port $port" }
-    set paths [find_timing_paths -${edge}_$direction $object -path_delay $delay \
-        -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $paths]} { error "no $delay path $direction $port" }
-    set worst ""
-    foreach path $paths {
-        set slack [get_property $path slack]
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
+set clocks {}
+foreach clock [all_clocks] {
+    set_clock_uncertainty 0 $clock
+    foreach source [get_property $clock sources] {
+        dict set clocks [get_full_name $source] $clock
     }
-    return $worst
 }
+puts "liberty: $sdc read without drivers, port delays, loads and derates, clocks [lmap clock [all_clocks] {get_name $clock}]"
 
-# Measure the clock to output delays, then the setup and hold constraints of the inputs
-# With the port's delay at the ideal clock edge and no uncertainty, a clock to output delay and a setup
-# constraint are the period less the setup slack, and a hold constraint is the hold slack negated.
-set figures {}
-set timed [catch {
-    foreach {port kind type} $arcs {
-        if {$kind ne "clock_to_output"} continue
-        set_output_delay 0 -clock core_clk [get_ports $port]
-        foreach edge {rise fall} {
-            dict set figures $port,$kind,$edge [expr {$period - [port_slack $edge to $port max]}]
+# Time the ports of each clock
+# With each port's delay at the ideal clock edge and no uncertainty, a late clock to output delay and a setup
+# constraint are the period less the setup slack, an early clock to output delay is the hold slack, and a hold
+# constraint is the hold slack negated.
+set measured {}
+dict for {related clock} $clocks {
+    set period [get_property $clock period]
+    set inputs {}
+    set outputs {}
+    dict for {key tables} $view {
+        lassign [split $key ,] kind arc_clock port
+        if {$arc_clock ne $related} continue
+        if {$kind eq "output"} {
+            lappend outputs $port
+        } else {
+            lappend inputs $port
         }
     }
-    foreach {port kind type} $arcs {
-        if {$kind eq "clock_to_output"} continue
-        set_input_delay 0 -clock core_clk [get_ports $port]
-        foreach edge {rise fall} {
-            if {$kind eq "setup"} {
-                dict set figures $port,$kind,$edge [expr {$period - [port_slack $edge from $port max]}]
-            } else {
-                dict set figures $port,$kind,$edge [expr {-[port_slack $edge from $port min]}]
+    set inputs [lsort -unique $inputs]
+    foreach port [concat $inputs $outputs] {
+        if {[get_ports -quiet $port] eq ""} {
+            finish FAIL "the netlist has no port $port of the view"
+        }
+    }
+    if {[llength $inputs]} { set_input_delay 0 -clock $clock [get_ports $inputs] }
+    if {[llength $outputs]} { set_output_delay 0 -clock $clock [get_ports $outputs] }
+    foreach port [concat $inputs $outputs] {
+        foreach delay {max min} {
+            foreach edge {rise fall} {
+                set slack [get_property [get_ports $port] slack_${delay}_$edge]
+                if {![string is double -strict $slack] || abs($slack) > 1e20} {
+                    finish FAIL "no $delay path through $port ($edge) from or to [get_name $clock]"
+                }
+                dict set measured $related,$port,$delay,$edge $slack
             }
         }
     }
-} message]
-if {$timed} {
-    finish FAIL "cannot time the ports: $message"
+    if {[llength $inputs]} { unset_input_delay -clock $clock [get_ports $inputs] }
+    if {[llength $outputs]} { unset_output_delay -clock $clock [get_ports $outputs] }
+    dict set clocks $related [list $clock $period]
+    puts "liberty: [get_name $clock] timed at [llength $inputs] inputs and [llength $outputs] outputs"
 }
 
-# Compare each arc with the view
+# Compare each arc with the netlist
+# A late arc fails where the view is earlier than the netlist, an early arc where it is later. A setup
+# constraint is a late arc and a hold constraint an early one.
 set failures 0
-foreach {port kind type} $arcs {
-    if {[catch {liberty_arc $model $port $type} tables]} {
-        finish FAIL "cannot read the view: $tables"
-    }
+set worst {}
+dict for {key tables} $view {
+    lassign [split $key ,] kind related port
+    lassign [dict get $clocks $related] clock period
+    set bus [regsub {\[[0-9]+\]$} $port {}]
     foreach edge {rise fall} {
-        set library [table_value [dict get $tables $edge] [dict get $tables capacitance]]
-        set measured [dict get $figures $port,$kind,$edge]
-        set difference [expr {$library - $measured}]
-        set verdict [expr {abs($difference) <= $tolerance_ps ? "ok" : "off"}]
-        if {$verdict ne "ok"} { incr failures }
-        puts [format "liberty: %s %-15s %-15s %-4s view %8.2f ps, timing %8.2f ps, difference %6.2f ps, tolerance %.1f ps, %s" \
-            $corner $port $kind $edge $library $measured $difference $tolerance_ps $verdict]
+        set values [dict get $tables $edge]
+        if {$kind eq "output"} {
+            set arcs [list late [tcl::mathfunc::max {*}$values] \
+                [expr {$period - [dict get $measured $related,$port,max,$edge]}] \
+                early [tcl::mathfunc::min {*}$values] [dict get $measured $related,$port,min,$edge]]
+        } elseif {$kind eq "setup"} {
+            set arcs [list setup [tcl::mathfunc::max {*}$values] \
+                [expr {$period - [dict get $measured $related,$port,max,$edge]}]]
+        } else {
+            set arcs [list hold [tcl::mathfunc::min {*}$values] [expr {-[dict get $measured $related,$port,min,$edge]}]]
+        }
+        foreach {arc library netlist} $arcs {
+            set optimism [expr {$arc in {late setup} ? $netlist - $library : $library - $netlist}]
+            if {$optimism > $tolerance_ps} {
+                incr failures
+                puts [format "liberty: %s %-28s %-5s %-4s view %8.2f ps, netlist %8.2f ps, %6.2f ps optimistic, off" \
+                    $corner $port $arc $edge $library $netlist $optimism]
+            }
+            set group $bus,$arc
+            if {![dict exists $worst $group] || $optimism > [lindex [dict get $worst $group] 0]} {
+                dict set worst $group [list $optimism $port $edge $library $netlist]
+            }
+        }
     }
+}
+
+# Report the worst bit of each bus and arc
+foreach group [lsort [dict keys $worst]] {
+    lassign [split $group ,] bus arc
+    lassign [dict get $worst $group] optimism port edge library netlist
+    puts [format "liberty: %s worst %-5s of %-22s %-28s %-4s view %8.2f ps, netlist %8.2f ps, optimism %6.2f ps" \
+        $corner $arc $bus $port $edge $library $netlist $optimism]
 }
 if {$failures} {
-    finish FAIL "$failures arcs differ by more than $tolerance_ps ps"
+    finish FAIL "$failures arcs more than $tolerance_ps ps optimistic"
 }
-finish PASS "[expr {[llength $arcs] / 3 * 2}] arcs within $tolerance_ps ps"
+finish PASS "[dict size $view] port arcs, none more than $tolerance_ps ps optimistic"
