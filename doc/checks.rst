@@ -28,7 +28,7 @@ Script                  Run it as                                               
 ``reset_estimate``      ``DATABASE=X.odb openroad -exit scripts/reset_estimate.tcl``      ``RESET_ESTIMATE PASS``
 ``lef_gds``             ``$PYTHON_EXE scripts/lef_gds.py LEF GDS``                        ``LEF PASS LEVEL``
 ``netlist_database``    ``scripts/netlist_database.sh LEVEL NETLIST X.odb [physical]``    ``NETLIST PASS LEVEL NETLIST``
-``liberty_timing``      ``CORNER=SS sta -exit scripts/liberty_timing.tcl``                ``LIBERTY PASS lookup_pipe CORNER``
+``liberty_timing``      ``CORNER=SS sta -exit scripts/liberty_timing.tcl``                ``LIBERTY PASS LEVEL CORNER``
 ======================= ================================================================= ===================================
 
 ``LEVEL`` is ``connection_table`` or ``lookup_pipe``.
@@ -418,8 +418,8 @@ Hand-off views
 
 ``make handoff_check LEVEL=...`` runs the next three checks on the views that
 ``make handoff`` wrote to ``build/LEVEL/handoff/`` and logs each of them to
-``build/checks/handoff_LEVEL.*.log``. The Liberty check runs on the partition
-only, at SS and FF. The checks need the level's settings from the make files,
+``build/checks/handoff_LEVEL.*.log``. The Liberty check runs at SS and FF on
+both levels. The checks need the level's settings from the make files,
 so run them through the target.
 
 LEF against GDS
@@ -451,70 +451,60 @@ sides hold the same lines. Without ``physical``, fill, decap and tap cells
 out of the database's side. With it, they and every supply connection are
 compared.
 
-Partition Liberty against its timing
-------------------------------------
+Liberty against the level's timing
+----------------------------------
 
-``liberty_timing.tcl`` times the partition's hand-off netlist in OpenSTA with
-the SPEF of one corner and compares six arcs with the Liberty view of that
-corner, each at both edges:
+``liberty_timing.tcl`` times a level's hand-off netlist in OpenSTA with the
+SPEF of one corner and compares every clock arc of the Liberty view of that
+corner with it, at both edges: the late and the early clock to output of each
+output, and setup and hold of each input, to each clock whose source is a
+port (``core_clk`` on ``clk``, and at the top also ``apb_clk``). The top is
+linked with the partition views that it was built with, which ``make
+handoff_check`` passes as ``BLOCK_LIBERTY``.
 
-=================== ==================================
-Port                Arcs
-=================== ==================================
-``result_valid``    clock to output
-``candidate_valid`` clock to output
-``lookup_valid``    setup and hold to ``clk``
-``update_valid``    setup and hold to ``clk``
-=================== ==================================
+The constraints are read as the view's own session reads them, without the
+driving cells, port delays, loads and derates, which ``write_timing_model``
+leaves out of the view. Each port of a clock then gets a delay of 0 to that
+clock's ideal edge, and the uncertainty is set to 0. A late clock to output
+delay and a setup constraint are the period less the setup slack, an early
+clock to output delay is the hold slack, and a hold constraint is the hold
+slack negated. An output's arcs are read from the view's tables at the
+capacitance that the view gives its pin, which is the wire of the port's net,
+and are timed with no load on the port. Where an output has two clock to
+output groups, the larger is its late arc and the smaller its early one, as
+OpenSTA reads them.
 
-The constraints are read as the view's own session should read them, without
-the driving cells, port delays, loads and derates, which
-``write_timing_model`` leaves out of the view. Each compared port then gets a
-delay of 0 to the ideal ``core_clk`` edge, and the uncertainty is set to 0. A
-clock to output delay and a setup constraint are the period less the setup
-slack, and a hold constraint is the hold slack negated. An output arc is read
-from the view's table at the capacitance that the view gives its pin, and is
-timed with no load on the port, because that is the one load at which the
-table holds exactly the delay that it was written from. Every arc must agree
-within 1 ps.
+The check fails where a late or setup arc of the view is earlier than the
+netlist, or an early or hold arc later, by more than 2 ps. The view's tables
+are linear between their load points, which the driver's delay is not quite,
+so the two can differ slightly at the pin's capacitance. The report lists each
+failing bit and the worst bit of each bus for each kind of arc.
 
-On the views of run P6 the setup and hold arcs agree to 0.01 ps, and the check
-fails on every clock to output arc:
+On the partition's routed database of the r35 build, the views written by
+``flow/abstract.tcl`` before it added the early groups fail at both corners on
+the early arc of all 392 clocked outputs (784 arcs), while every late, setup
+and hold arc is within 0.1 ps:
 
-====== ======================== ========= =========== ===============
-Corner Arc                      View (ps) Timing (ps) Difference (ps)
-====== ======================== ========= =========== ===============
-SS     ``result_valid`` rise    804.84    769.56      35.28
-SS     ``result_valid`` fall    786.91    757.26      29.65
-SS     ``candidate_valid`` rise 750.28    714.96      35.32
-SS     ``candidate_valid`` fall 737.17    709.42      27.75
-FF     ``result_valid`` rise    447.68    432.12      15.56
-FF     ``result_valid`` fall    451.64    436.72      14.92
-FF     ``candidate_valid`` rise 412.60    396.89      15.71
-FF     ``candidate_valid`` fall 409.99    395.97      14.02
-====== ======================== ========= =========== ===============
+====== ================================== ========= ============ =============
+Corner Worst early arc                    View (ps) Netlist (ps) Optimism (ps)
+====== ================================== ========= ============ =============
+SS     ``stat_update`` fall               547.26    511.72       35.54
+SS     ``candidate_position0[12]`` fall   445.77    414.96       30.81
+FF     ``candidate_position0[12]`` fall   274.76    257.61       17.14
+FF     ``candidate_key[221]`` fall        255.02    240.21       14.82
+====== ================================== ========= ============ =============
 
-The view's figure at its pin's 0.70 fF equals the partition's arrival with the
-constraints' 10 fF on the port (804.84 ps for ``result_valid`` rising at SS).
-``flow/abstract.tcl`` reads the constraints with ``set_load 10`` and times the
-design before ``write_timing_model`` sets the load aside, and the delay
-calculation on the read-back SPEF keeps the load of its first run. In the same
-OpenSTA, ``set_load 0`` after a report left 10.70 fF on the output buffer and
-804.84 ps at the port. The top then adds its own load to the partition's
-10 fF, so it sees the partition's outputs about 35 ps late at SS, which is
-pessimistic for setup, and about 15 ps late at FF, which can hide a hold miss
-of that size on a path from a partition into the top. A view written in the
-check's own session, with ``set_load`` left out too, passed with every arc
-within 0.01 ps. ``flow/abstract.tcl`` now leaves out ``set_load`` as well as the driving
-cells (from commit 92381c3). P6's views written again that way pass the
-check on all twelve arcs at SS and FF (``result_valid`` rising 769.56 ps in
-both the view and the partition's own timing at SS, 432.12 ps at FF).
+The views written with the early groups pass at SS and FF, and no arc of them
+is optimistic by 0.01 ps or more. The top's check has not been run on a top
+database. It was run on a small two-clock case whose block is such a view,
+where it failed on the old view (an early arc 50.1 ps optimistic at SS) and
+passed on the new one.
 
 Faults planted in the hand-off views
 ------------------------------------
 
-Each check was seen to fail on a copy of one of the partition's hand-off views
-with one fault planted:
+Each check was seen to fail on a copy of one of the partition's views with a
+fault planted:
 
 ==================== ========================================== ===========================================
 Check                Fault in the copy                          Result
@@ -523,8 +513,9 @@ Check                Fault in the copy                          Result
                      track (0.048 um) east                      rectangles matched)
 ``netlist_database`` inverter ``_28847_`` removed               ``NETLIST FAIL lookup_pipe lookup_pipe.v``
                                                                 (3 database lines and 2 netlist lines apart)
-``liberty_timing``   rising setup of ``lookup_valid`` at SS     ``LIBERTY FAIL lookup_pipe SS`` (the planted
-                     changed from -8.03 to 12.03 ps             arc 20.06 ps off, beside the four above)
+``liberty_timing``   rising setup of ``lookup_valid`` and late  ``LIBERTY FAIL lookup_pipe SS`` (both planted
+                     rising clock to output of ``result_valid`` arcs 10.00 ps optimistic, no other arc)
+                     10 ps earlier at SS
 ==================== ========================================== ===========================================
 
 The netlist check also failed on a copy whose module was renamed, because

@@ -723,15 +723,15 @@ clock pin of the register nearest the mean clock arrival, as a
 ``-reference_pin``, so the files need nothing outside themselves.
 
 ``make handoff_check LEVEL=...`` holds the views to the layout: the LEF to the
-GDS, both netlists to the database, and, for the partition, the Liberty arcs to
-its own timing (``doc/checks.rst``).
+GDS, both netlists to the database, and the Liberty arcs to the level's own
+timing (``doc/checks.rst``).
 
 ==================================== ====================================================================
 View                                 Checked against
 ==================================== ====================================================================
 GDS                                  signoff's DRC and LVS of the same database
 LEF                                  the GDS, outline and every pin (``make handoff_check``)
-Liberty, SS and FF                   for the partition, its own timing at named port arcs
+Liberty, SS and FF                   the level's own timing, early and late, at every port arc
                                      (``make handoff_check``)
 Liberty, TT                          no check of its own
 Netlist without physical cells       the routed database less its physical cells (``make handoff_check``)
@@ -745,8 +745,10 @@ Pin table                            the recorded pin order of ``constraints/pin
 ``make handoff`` and ``make handoff_check`` were run on P10's final database
 and GDS, the files that P10's sign-off read, and on T34's final database with
 the GDS that the GDS stage of 2ad6429 wrote from it, the files that T34's
-sign-off at 2ad6429 read. Every check of ``make handoff_check`` passes on the
-views of both levels. The rules report fails rule (c) at both levels.
+sign-off at 2ad6429 read. The LEF and netlist checks pass on the views of
+both levels. Those views have no early clock to output groups, and the Liberty
+check of every port arc has not been run on them. The rules report fails
+rule (c) at both levels.
 
 LEF against GDS
 ~~~~~~~~~~~~~~~
@@ -770,19 +772,25 @@ and failed this check with 728 differences::
     lef: 2275 of 2275 pin rectangles have their pin shape and label in the GDS
     LEF PASS connection_table
 
-Liberty against the partition's own timing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Liberty against the level's own timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The check times the routed partition with its extracted parasitics at each
-corner and compares the port arcs that it names, setup and hold at inputs and
-clock to output at outputs, with the Liberty view of that corner. Its report
-lists each arc with both values. On P10's views the largest difference is
-under 0.01 ps on all twelve arcs at SS and at FF, against a tolerance of
-1 ps (``result_valid`` rising 578.69 ps at SS and 336.87 ps at FF). The TT
-view is not compared. Note that the partition's views which the top reads are
-written with no driving cell on the inputs, because the top adds its own port
-buffers, and that the SS view also gives the register insertion delay that the
-top's tree aligns to (305.9 ps in P10).
+Each output of a Liberty view carries two clock to output groups, the late one
+that ``write_timing_model`` writes from the output's latest path and an early
+one, marked ``sdf_cond : "early"``, from its earliest path. OpenSTA and
+OpenROAD take the smaller for hold and the larger for setup. A tool that keeps
+only the first group of a pin and clock sees the late arc alone, which is
+optimistic for hold by the spread of the output's launching registers (up to
+35.5 ps at SS and 17.1 ps at FF on the partition).
+
+The check times the routed level with its extracted parasitics at SS and FF and
+compares every clock arc of the view with it, setup and hold at inputs and
+the late and early clock to output at outputs. It fails where the view is
+optimistic by more than 2 ps. The TT view is not compared. On P10's and T34's
+views it has not been run. Note that the partition's views which the top reads
+are written with no driving cell on the inputs, because the top adds its own
+port buffers, and that the SS view also gives the register insertion delay
+that the top's tree aligns to (305.9 ps in P10).
 
 Netlist against the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -60,10 +60,15 @@ round's extraction and routes in sessions of its own.
 What is closed: RTL, bench (with the insert rates), coverage, mutants,
 equivalence, gate-level simulation, constraints, placement, routing, LVS,
 DRC, IR drop and every other `signoff` group at both levels; the hand-off
-views and their checks at both levels (P10, and T34 with the GDS of 2ad6429;
-`make handoff`, `make handoff_check`, `doc/integration.rst`).
+views with their LEF and netlist checks at both levels (P10, and T34 with the
+GDS of 2ad6429; `make handoff`, `make handoff_check`, `doc/integration.rst`).
 
 What is open (`signoff/pending`):
+
+- The Liberty views of P10 and T34 carry only the late clock to output of each
+  output. `flow/abstract.tcl` now adds the early arc, and the Liberty check
+  compares every port arc early and late at both levels. The views have not
+  been written again from P10 or T34, so their Liberty check is open.
 
 - Rule (c), a three-attempt miss at both levels. In the partition 64 clock
   wires lie off M5 and M6 outside pin access (P10). The lifted guides in the
