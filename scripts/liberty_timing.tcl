@@ -18,7 +18,7 @@ if {$corner ni {SS TT FF}} {
 # Tolerance
 # An output's view is read at the capacitance of its pin, which holds the port's own wire, and the netlist is
 # timed with no load on the port. The view's table is linear between its load points there, which the
-# driver's delay is not quite, so the two can differ by about a picosecond.
+# driver's delay is not quite, and a table that the top reads past its first point carries that error too.
 set tolerance_ps 2.0
 
 # Check the inputs
@@ -164,6 +164,12 @@ foreach clock [all_clocks] {
     set_clock_uncertainty 0 $clock
     foreach source [get_property $clock sources] {
         dict set clocks [get_full_name $source] $clock
+    }
+}
+dict for {key tables} $view {
+    lassign [split $key ,] kind related port
+    if {![dict exists $clocks $related]} {
+        finish FAIL "the $kind arc of $port is related to $related, which no clock of $sdc starts at"
     }
 }
 puts "liberty: $sdc read without drivers, port delays, loads and derates, clocks [lmap clock [all_clocks] {get_name $clock}]"
