@@ -147,6 +147,7 @@ for {set row 0} {$row < [llength $lines]} {incr row} {
     if {[regexp {^    pin\("([^"]+)"\) \{} $line -> name]} continue
     if {$line ne "      timing() \{"} continue
     set end [lsearch -start $row -exact $lines "      \}"]
+    if {$end < 0} { error "abstract: no end to the timing group at line [expr {$row + 1}] of the model" }
     set timing [join [lrange $lines $row $end] \n]
     if {[regexp {timing_type : rising_edge;} $timing]} {
         regexp {related_pin : "([^"]+)";} $timing -> related
