@@ -335,8 +335,10 @@ $(HANDOFF_DIR)/handoff.done: $(STAGE_COMMON) $(call hash,flow/abstract.tcl flow/
 
 # Checks of the hand-off views
 # Every check runs and logs to build/checks, and the target fails at the end if any of them failed. The
-# Liberty is compared with the partition's own timing at SS and FF. Each mode's SDC must leave no endpoint
-# unconstrained on the hand-off netlist, with the partition's views at the top.
+# Liberty is compared with the level's own timing at SS and FF, the top's through the partition views that
+# it was built with. Each mode's SDC must leave no endpoint unconstrained on the hand-off netlist, with the
+# partition's views at the top.
+BLOCK_VIEWS = $(foreach block,$(filter-out fake%,$(BLACK_BOXES)),$(ABSTRACT_DIR)/$(block)_$$corner.lib)
 HANDOFF_VIEWS := $(foreach macro,$(BLACK_BOXES),$(wildcard $(ABSTRACT_DIR)/$(macro)_SS.lib))
 
 handoff_check: $(HANDOFF_DIR)/handoff.done
@@ -348,12 +350,13 @@ handoff_check: $(HANDOFF_DIR)/handoff.done
 		scripts/netlist_database.sh $(DESIGN) $(HANDOFF_DIR)/$$netlist $(LEVEL_DIR)/6_final.odb \
 			$$([ $$netlist = $(DESIGN).v ] || echo physical) 2>&1 | tee $$log.$$netlist.log || status=1; \
 	done; \
-	if [ $(LEVEL) = lookup_pipe ]; then for corner in SS FF; do \
+	for corner in SS FF; do \
 		DESIGN=$(DESIGN) CORNER=$$corner NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SPEF=$(HANDOFF_DIR)/$(DESIGN)_$$corner.spef \
-			LIBERTY=$(HANDOFF_DIR)/$(DESIGN)_$$corner.lib sta -no_splash -exit scripts/liberty_timing.tcl \
+			LIBERTY=$(HANDOFF_DIR)/$(DESIGN)_$$corner.lib BLOCK_LIBERTY="$(BLOCK_VIEWS)" \
+			sta -no_splash -exit scripts/liberty_timing.tcl \
 			2>&1 | grep -v "^Warning" | tee $$log.liberty_$$corner.log || status=1; \
 		tail -n 1 $$log.liberty_$$corner.log | grep -q "^LIBERTY PASS" || status=1; \
-	done; fi; \
+	done; \
 	for mode in $(HANDOFF_MODES); do \
 		DESIGN=$(DESIGN) NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SDC=$(HANDOFF_DIR)/$(DESIGN).$$mode.sdc \
 			VIEWS="$(HANDOFF_VIEWS)" REPORT_DIR=build/checks sta -no_splash -exit scripts/constrained_endpoints.tcl \

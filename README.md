@@ -60,9 +60,8 @@ round's extraction and routes in sessions of its own.
 What is closed: RTL, bench (with the insert rates), coverage, mutants,
 equivalence, gate-level simulation, constraints, placement, routing, LVS,
 DRC, IR drop and every other `signoff` group at both levels; the hand-off
-views at both levels with their LEF and netlist checks and the partition's
-Liberty check (P10, and T34 with the GDS of 2ad6429; `make handoff`,
-`make handoff_check`, `doc/integration.rst`).
+views with their LEF and netlist checks at both levels (P10, and T34 with the
+GDS of 2ad6429; `make handoff`, `make handoff_check`, `doc/integration.rst`).
 
 What is open (`signoff/pending`):
 
@@ -70,17 +69,16 @@ What is open (`signoff/pending`):
   cover their mends, since no top has been built since. The reset assertion
   check holds `insert_ready` to 500 ps and `learn_valid` to 450 ps of `rst_n`
   at SS, and the placement stage drives `rst_n` to `east_reset_sync` by the
-  strong-buffer chain (cece021). The partition's Liberty views carried each
-  output's clock-to-output from its latest path only, so the top timed hold
-  from the latest launching register; the views now carry an early arc from
-  each output's earliest path as well (0c6e3bd). These early tables are the
-  earliest arrivals at the model's load points, which include the port's
-  wire, so they are read at a different load from the late ones; the views'
-  check in the tree still compares two late arcs for the partition only. On
-  P11's routed database the views written before 0c6e3bd are too optimistic
-  on all 784 early arcs, by up to 35.5 ps at SS and 17.1 ps at FF.
-  `make signoff` ends with `make signoff_summary`, which fails unless both
-  levels give SIGNOFF PASS and every own check passes.
+  strong-buffer chain (cece021). The Liberty views carried each output's
+  clock-to-output from its latest path only, so the top timed hold from the
+  latest launching register. `flow/abstract.tcl` now adds an early arc to each
+  output, and the Liberty check compares every port arc early and late, at SS
+  and FF, at both levels. On P11's routed database the views written without
+  the early arc are too optimistic on all 784 early arcs, by up to 35.5 ps at
+  SS and 17.1 ps at FF. The shift constraints hold the scan flops' SE pins
+  rather than the port, and the hand-off check fails on an unconstrained
+  endpoint in either mode. `make signoff` ends with `make signoff_summary`,
+  which fails unless both levels give SIGNOFF PASS and every own check passes.
 - The partition was rebuilt from synthesis at 2ccbf83 as run P11 (45 minutes
   on 12 threads), and `signoff run` without `--record` gives SIGNOFF PASS with
   29 groups and P10's figures, setup +18.7 ps and hold +11.0 ps
