@@ -203,6 +203,69 @@ foreach inst [$block getInsts] {
 }
 puts "place: $repeaters buffers on the reset gating wires"
 
+# Build the east pins' gating beside their pins
+# east_reset_sync stands beside learn_valid, and its output reaches the gates of learn_valid and insert_ready
+# through an inverter, since the flop has only QN. On this stage's first placement at 50d662e a BUFx2 stood
+# between each gate and its port buffer, the gates stood 18 and 29 um from their port buffers, and an INVx1
+# drove both gates. The buffers behind each gate are taken out, the
+# port buffer and the inverter are sized up, the gate stands beside its port buffer and the inverter beside
+# the synchronizer, and these cells and their nets are marked dont-touch further down, so that no later repair
+# lays a buffer on them.
+proc east_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    error "place: net [$net getName] has no driver"
+}
+set east_sync {}
+foreach inst [$block getInsts] {
+    if {![string match {east_reset_sync.stages\\\[1\\\]*} [$inst getName]]} continue
+    if {[regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]} { set east_sync $inst }
+}
+if {$east_sync eq ""} { error "place: no last stage of east_reset_sync" }
+set sync_net [[$east_sync getFirstOutput] getNet]
+set east_cells {}
+foreach port {learn_valid insert_ready} {
+    set port_buffer [[east_driver [[$block findBTerm $port] getNet]] getInst]
+    if {![string match BUF* [[$port_buffer getMaster] getName]]} { error "place: $port has no port buffer" }
+    set taken 0
+    while {1} {
+        set input_net [[$port_buffer findITerm A] getNet]
+        set driver [[east_driver $input_net] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} break
+        set driver_net [[$driver findITerm A] getNet]
+        foreach iterm [$input_net getITerms] {
+            if {[$iterm getInst] eq $driver} continue
+            $iterm disconnect
+            $iterm connect $driver_net
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $input_net
+        incr taken
+    }
+    set gate $driver
+    set inverter {}
+    foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set source [[east_driver [$iterm getNet]] getInst]
+        if {[string match INV* [[$source getMaster] getName]] && [[$source findITerm A] getNet] eq $sync_net} {
+            set inverter $source
+        }
+    }
+    if {$inverter eq ""} { error "place: the gate [$gate getName] of $port takes no inverted east_reset_sync output" }
+    $port_buffer swapMaster [[ord::get_db] findMaster $::env(EAST_PORT_BUFFER)]
+    lassign [$port_buffer getLocation] x y
+    $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] $y
+    lappend east_cells $port_buffer $gate
+    puts "place: $port gated by [$gate getName], $taken buffers taken out before its port buffer"
+}
+if {[[$inverter getMaster] getName] ne $::env(EAST_RESET_INVERTER)} {
+    $inverter swapMaster [[ord::get_db] findMaster $::env(EAST_RESET_INVERTER)]
+}
+lassign [$east_sync getLocation] x y
+$inverter setLocation [expr {$x - [[$inverter getMaster] getWidth]}] $y
+lappend east_cells $inverter
+
 # Swap the cells of the reset assertion paths to SLVT
 # The clear arcs are timed for this search only, so that no other stage repairs the paths from rst_n through
 # the other synchronizers into the synchronous resets, which no check bounds. About 35 cells change, well within
@@ -242,7 +305,12 @@ foreach inst [$block getInsts] {
     foreach net $nets { $net setDoNotTouch 1 }
     incr fixed
 }
-puts "place: $fixed reset buffers and their nets marked dont-touch"
+foreach inst $east_cells {
+    $inst setDoNotTouch 1
+    [[$inst getFirstOutput] getNet] setDoNotTouch 1
+}
+$sync_net setDoNotTouch 1
+puts "place: $fixed reset buffers and their nets marked dont-touch, and [llength $east_cells] cells of the east pins' gating"
 
 # Legalize with padding
 set_padding

@@ -15,7 +15,8 @@ check_constraints
 # the router's credit logic, up to 380 um from the pins, so they are fixed in the rows just inside the pins first.
 # The queue's record release register joins them, because it is meant to stand beside the drain that sets it,
 # and in run T28's first placement the placer pulled it towards the count in the strip (-180.8 ps). So does the
-# drain's reset register, which resets the drain's flops.
+# drain's reset register, which resets the drain's flops. The east reset synchronizer stands beside learn_valid,
+# whose 450 ps bound from rst_n is the tighter of the two pins that it gates.
 set site [dbu 0.054]
 set row_height [dbu 0.27]
 set core [$block getCoreArea]
@@ -77,12 +78,12 @@ foreach {port pattern} [concat {
     insert_ready router.insert_ready$*
     insert_ready router.pin_valid$*
     insert_ready router.reset_local_n$*
-    insert_ready east_reset_sync.stages*
     learn_valid queue.read_pointer$*
     learn_valid queue.entry0_valid$*
     learn_valid queue.entry1_valid$*
     learn_valid queue.record_released$*
     learn_valid queue.reset_drain_n$*
+    learn_valid east_reset_sync.stages*
 } $gated] {
     set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]

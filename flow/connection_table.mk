@@ -54,6 +54,12 @@ export DETOUR_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
 # Each pipe's reset synchronizer drives the gates at its ready and valid pins down the channel beside its
 # partition, with this buffer at the top and the foot of the channel (flow/connection_table.detail_place.tcl).
 export RESET_GATING_BUFFER := BUFx16f_ASAP7_75t_L
+# rst_n stands this far west of the first filter macro east of the clock pin (flow/connection_table.pins.tcl).
+export RESET_PIN_CLEARANCE := 5.0
+# east_reset_sync stands beside learn_valid, and its inverter and the gates of learn_valid and insert_ready are
+# sized and placed beside it and their port buffers (flow/connection_table.detail_place.tcl).
+export EAST_RESET_INVERTER := INVx3_ASAP7_75t_R
+export EAST_PORT_BUFFER := BUFx6f_ASAP7_75t_R
 MIN_ROUTING_LAYER := M2
 TOP_ROUTING_LAYER := M7
 CLOCK_TRUNK_LAYERS := M6 M7

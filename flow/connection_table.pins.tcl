@@ -149,7 +149,28 @@ set clock [lsearch -exact $names clk]
 if {$clock < 0} { error "pins: no clk in the north pin order" }
 spread [lrange $names 0 [expr {$clock - 1}]] north [expr {$centre - $span}] [expr {$centre - 1.0}]
 put_pin clk north $centre
-spread [lrange $names [expr {$clock + 1}] end] north [expr {$centre + 1.0}] [expr {$centre + $span}]
+
+# Place rst_n east of the filter macros
+# rst_n reaches the reset synchronizers of the four pipes along the strip and east_reset_sync in the south-east
+# corner, which gates learn_valid and insert_ready. learn_valid must fall within 450 ps of rst_n at SS, the
+# tightest of the ten bounds, over the longest path, while pipe 0's pins, the farthest the other way, have more
+# than 150 ps to spare. The pin therefore stands just east of the filter macros east of the clock, the macros'
+# halo and RESET_PIN_CLEARANCE beyond the last of them, where its wire drops into the strip beside them. Like
+# the partitions' scan pins, it is taken out of the recorded order of the edge.
+set filter_right {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(FILTER_MACRO)} continue
+    set box [$inst getBBox]
+    if {[um [$box xMin]] > $centre} { lappend filter_right [um [$box xMax]] }
+}
+if {![llength $filter_right]} { error "pins: no $::env(FILTER_MACRO) east of the clock pin" }
+set reset_x [expr {[tcl::mathfunc::max {*}$filter_right] + $::env(MACRO_HALO) + $::env(RESET_PIN_CLEARANCE)}]
+set after [lrange $names [expr {$clock + 1}] end]
+if {[lsearch -exact $after rst_n] < 0} { error "pins: no rst_n after clk in the north pin order" }
+put_pin rst_n north $reset_x
+spread [lsearch -all -inline -not -exact $after rst_n] north [expr {$centre + 1.0}] [expr {$centre + $span}]
+set pin_box [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
+puts [format "pins: rst_n at x %.3f um, east of the filter macros" [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]]
 puts "pins: [llength $names] pins on the north edge"
 incr placed [llength $names]
 
