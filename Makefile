@@ -87,7 +87,7 @@ ROUTE_SETTINGS := $(foreach name,ROUTE_CORNERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS M
 ECO_SETTINGS := ECO_LEAF_DISTANCE_UM=$(ECO_LEAF_DISTANCE_UM) HOLD_TRIM_MARGIN_PS=$(HOLD_TRIM_MARGIN_PS)
 
 .PHONY: all kit synth scan floorplan macros pins taps pdn global_place resize place stitch cts global_route \
-	detail_route eco touchup touchup2 trunk_reroute trunk_local finish gds abstract handoff handoff_check check_floorplan clean_level FORCE
+	detail_route eco touchup touchup2 vt_swap trunk_reroute trunk_local finish gds abstract handoff handoff_check check_floorplan clean_level FORCE
 all: place
 
 # Content stamps
@@ -220,9 +220,9 @@ $(LEVEL_DIR)/eco.done: $(HASH_DIR)/route_settings.sha256 $(HASH_DIR)/eco_setting
 # T30t: setup and hold then passed signoff, where T30 without it missed hold by 9.5 ps); the partition's starts
 # from the repair round, as in run P10. FINISH_SOURCE=eco, touchup, trunk_reroute or trunk_local on make's
 # command line chooses, and TOUCHUP_SOURCE=eco or trunk_local the round's own source.
-FINISH_SOURCE ?= $(if $(filter connection_table,$(LEVEL)),touchup,eco)
+FINISH_SOURCE ?= $(if $(filter connection_table,$(LEVEL)),vt_swap,eco)
 FINISH_DATABASES := touchup=5_4_touchup touchup2=5_5_touchup2 trunk_reroute=5_5_trunk_reroute \
-	trunk_local=5_3_trunk_local
+	trunk_local=5_3_trunk_local vt_swap=5_5_vt_swap
 FINISH_DATABASE := $(or $(patsubst $(FINISH_SOURCE)=%,%,$(filter $(FINISH_SOURCE)=%,$(FINISH_DATABASES))),5_3_eco)
 TOUCHUP_SOURCE ?= eco
 TOUCHUP_DATABASE := $(if $(filter trunk_local,$(TOUCHUP_SOURCE)),5_3_trunk_local,5_3_eco)
@@ -255,6 +255,14 @@ $(LEVEL_DIR)/touchup2.done: $(LEVEL_DIR)/touchup2_repair.done $(STAGE_COMMON) \
 	$(call run_stage,touchup2_route,env $(TOUCHUP2) bash -c 'for attempt in $$(seq $(TOUCHUP_ATTEMPTS)); do \
 		echo "touchup2_route: attempt $$attempt"; $(OPENROAD) flow/touchup_route.tcl; status=$$?; \
 		[ $$status -eq 3 ] || exit $$status; done; echo "touchup2_route: $(TOUCHUP_ATTEMPTS) attempts stopped"; exit 1')
+
+# Threshold-voltage swap on the touch-up round's route
+# Every data cell on a path under the setup margin takes its SLVT twin, which has the same footprint and pins,
+# so the route and its extracted parasitics stand (flow/vt_swap.tcl). The top's final stage starts from it.
+vt_swap: $(LEVEL_DIR)/vt_swap.done
+$(LEVEL_DIR)/vt_swap.done: $(HASH_DIR)/route_settings.sha256 $(LEVEL_DIR)/touchup.done $(STAGE_COMMON) \
+		$(call hash,flow/vt_swap.tcl flow/reroute.tcl $(CLOCK_SCRIPTS))
+	$(call run_stage,vt_swap,$(OPENROAD) flow/vt_swap.tcl)
 
 # Clock trunk reroute on the touch-up round's database
 # The trunk nets that still have wires off the trunk layers are taken up and routed again on guides of the trunk
