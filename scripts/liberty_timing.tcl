@@ -89,12 +89,18 @@ for {set row 0} {$row < [llength $lines]} {incr row} {
     if {![regexp {capacitance : ([-0-9.eE+]+);} [join [lrange $lines $pin_row $row] \n] -> capacitance]} {
         finish FAIL "no capacitance on pin $name"
     }
+    # A constraint group may hold one edge only, as the top's rst_n has for its release to apb_clk
+    set edges 0
     foreach edge {rise fall} {
         set table [expr {$kind eq "output" ? "cell_$edge" : "${edge}_constraint"}]
-        if {![regexp "$table\\(\[^)\]*\\) \\\{(\[^\}\]*)\\\}" $timing -> content] ||
-            ![regexp {values\("([^"]*)"\)} $content -> values]} {
-            finish FAIL "no $table in the $type group of $name"
+        if {![regexp "$table\\(\[^)\]*\\) \\\{(\[^\}\]*)\\\}" $timing -> content]} {
+            if {$kind eq "output"} { finish FAIL "no $table in the $type group of $name" }
+            continue
         }
+        if {![regexp {values\("([^"]*)"\)} $content -> values]} {
+            finish FAIL "no values in the $table of the $type group of $name"
+        }
+        incr edges
         set loads {}
         regexp {index_1\("([^"]*)"\)} $content -> loads
         if {$kind ne "output" && $loads ne ""} {
@@ -103,6 +109,9 @@ for {set row 0} {$row < [llength $lines]} {incr row} {
         set value [table_value [split [string map {" " ""} $loads] ,] [split [string map {" " ""} $values] ,] $capacitance]
         set entries [expr {[dict exists $view $kind,$related,$name $edge] ? [dict get $view $kind,$related,$name $edge] : {}}]
         dict set view $kind,$related,$name $edge [linsert $entries end $value]
+    }
+    if {!$edges} {
+        finish FAIL "no rise_constraint or fall_constraint in the $type group of $name"
     }
 }
 if {![dict size $view]} {
@@ -179,10 +188,12 @@ puts "liberty: $sdc read without drivers, port delays, loads and derates, clocks
 # constraint are the period less the setup slack, an early clock to output delay is the hold slack, and a hold
 # constraint is the hold slack negated.
 set measured {}
+set excepted {}
 dict for {related clock} $clocks {
     set period [get_property $clock period]
     set inputs {}
     set outputs {}
+    set needs {}
     dict for {key tables} $view {
         lassign [split $key ,] kind arc_clock port
         if {$arc_clock ne $related} continue
@@ -191,28 +202,67 @@ dict for {related clock} $clocks {
         } else {
             lappend inputs $port
         }
+        # An output's arcs need both path delays, a setup arc the late one and a hold arc the early one, at the
+        # edges that the view gives. An input without a hold arc may have no early path, as rst_n has none
+        # under its hold false path.
+        foreach delay [dict get {output {max min} setup max hold min} $kind] {
+            foreach edge [dict keys $tables] { dict set needs $port,$delay,$edge 1 }
+        }
     }
     set inputs [lsort -unique $inputs]
+    set outputs [lsort -unique $outputs]
     foreach port [concat $inputs $outputs] {
         if {[get_ports -quiet $port] eq ""} {
             finish FAIL "the netlist has no port $port of the view"
         }
     }
-    if {[llength $inputs]} { set_input_delay 0 -clock $clock [get_ports $inputs] }
-    if {[llength $outputs]} { set_output_delay 0 -clock $clock [get_ports $outputs] }
-    foreach port [concat $inputs $outputs] {
-        foreach delay {max min} {
-            foreach edge {rise fall} {
-                set slack [get_property [get_ports $port] slack_${delay}_$edge]
-                if {![string is double -strict $slack] || abs($slack) > 1e20} {
-                    finish FAIL "no $delay path through $port ($edge) from or to [get_name $clock]"
+    # The outputs are timed first and the inputs after, each with no delay on the other side, so that a path
+    # from an input straight to an output, which no clock arc of the view holds, is timed in neither. At the
+    # top test_mode and the APB inputs reach outputs so, and timed together they gave arcs up to 10 ns off.
+    foreach side {outputs inputs} {
+        set ports [set $side]
+        if {![llength $ports]} continue
+        if {$side eq "inputs"} {
+            set_input_delay 0 -clock $clock [get_ports $ports]
+        } else {
+            set_output_delay 0 -clock $clock [get_ports $ports]
+        }
+        foreach port $ports {
+            foreach delay {max min} {
+                foreach edge {rise fall} {
+                    if {![dict exists $needs $port,$delay,$edge]} continue
+                    # Only paths launched and captured by this clock count, as the view's arcs hold them
+                    if {$side eq "inputs"} {
+                        set ends [find_timing_paths -${edge}_from [get_ports $port] -to $clock -path_delay $delay \
+                            -group_path_count 1 -endpoint_path_count 1]
+                    } else {
+                        set ends [find_timing_paths -from $clock -${edge}_to [get_ports $port] -path_delay $delay \
+                            -group_path_count 1 -endpoint_path_count 1]
+                    }
+                    if {![llength $ends]} {
+                        finish FAIL "no $delay path through $port ($edge) from or to [get_name $clock]"
+                    }
+                    set end [lindex $ends 0]
+                    if {[$end is_path_delay]} {
+                        # A set_max_delay or set_min_delay bounds the path, not the clock, so the view's arc
+                        # and the period cannot be compared
+                        dict set excepted $related,$port 1
+                        continue
+                    }
+                    set slack [get_property $end slack]
+                    if {![string is double -strict $slack] || abs($slack) > 1e20} {
+                        finish FAIL "no $delay slack through $port ($edge) from or to [get_name $clock]"
+                    }
+                    dict set measured $related,$port,$delay,$edge $slack
                 }
-                dict set measured $related,$port,$delay,$edge $slack
             }
         }
+        if {$side eq "inputs"} {
+            unset_input_delay -clock $clock [get_ports $ports]
+        } else {
+            unset_output_delay -clock $clock [get_ports $ports]
+        }
     }
-    if {[llength $inputs]} { unset_input_delay -clock $clock [get_ports $inputs] }
-    if {[llength $outputs]} { unset_output_delay -clock $clock [get_ports $outputs] }
     dict set clocks $related [list $clock $period]
     puts "liberty: [get_name $clock] timed at [llength $inputs] inputs and [llength $outputs] outputs"
 }
@@ -221,12 +271,15 @@ dict for {related clock} $clocks {
 # A late arc fails where the view is earlier than the netlist, an early arc where it is later. A setup
 # constraint is a late arc and a hold constraint an early one.
 set failures 0
+set compared 0
 set worst {}
 dict for {key tables} $view {
     lassign [split $key ,] kind related port
+    if {[dict exists $excepted $related,$port]} continue
+    incr compared
     lassign [dict get $clocks $related] clock period
     set bus [regsub {\[[0-9]+\]$} $port {}]
-    foreach edge {rise fall} {
+    foreach edge [dict keys $tables] {
         set values [dict get $tables $edge]
         if {$kind eq "output"} {
             set arcs [list late [tcl::mathfunc::max {*}$values] \
@@ -260,7 +313,10 @@ foreach group [lsort [dict keys $worst]] {
     puts [format "liberty: %s worst %-5s of %-22s %-28s %-4s view %8.2f ps, netlist %8.2f ps, optimism %6.2f ps" \
         $corner $arc $bus $port $edge $library $netlist $optimism]
 }
+if {[dict size $excepted]} {
+    puts "liberty: not compared, bounded by a path delay exception: [lsort [dict keys $excepted]]"
+}
 if {$failures} {
     finish FAIL "$failures arcs more than $tolerance_ps ps optimistic"
 }
-finish PASS "[dict size $view] port arcs, none more than $tolerance_ps ps optimistic"
+finish PASS "$compared port arcs, none more than $tolerance_ps ps optimistic"
