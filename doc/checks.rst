@@ -412,8 +412,10 @@ On the final netlists and SPEF of run T20 (signoff outputs of T20 and P6) the
 check fails on all eight pins, the worst being ``lookup3_ready`` at 1,084.2 ps
 (807.5 ps to the clear pin, 114.3 ps to the output, 63.5 ps to the gate and
 98.9 ps to the pin). In T20 the synchronizers stood below the partitions and
-``rst_n`` reached them through repair buffers. A run takes about 4 minutes on
-one thread.
+``rst_n`` reached them through repair buffers. On the final netlists and SPEF
+of runs T35 and P11 it passes, the worst pin being ``learn_valid`` at
+431.4 ps of 450 (277.8 ps to the clear pin, 70.4 ps to the output, 18.0 ps to
+the gate and 65.3 ps to the pin). A run takes about 4 minutes on one thread.
 
 ``reset_estimate.tcl`` times the same ten paths on a stage database before
 routing is done, so that a change to the reset wires can be judged at
@@ -423,7 +425,13 @@ placement and a globally routed one from its guides, except the nets whose
 guides the routing stages lifted to M6 and M7, which have no vias in their
 guides and are estimated from placement at the trunk layers' RC. Its last line
 is ``RESET_ESTIMATE PASS`` or ``RESET_ESTIMATE FAIL``. On run T26's global
-route it fails with ``result2_valid`` at 661.8 ps.
+route it fails with ``result2_valid`` at 661.8 ps. ``PARASITICS=placement``
+with ``WIRE_RC="0.013 0.204 0.013 0.204"`` estimates every wire at the RC
+that extraction gave the lifted M6 wire (run T26). So estimated, the first
+placement of run T35 at 50d662e, where ``rst_n`` stood beside ``clk`` and
+``east_reset_sync`` beside ``insert_ready``, fails on ``learn_valid`` at
+521.3 ps and ``insert_ready`` at 514.1 ps. The placement of 8c8b0b9 passes,
+with ``learn_valid`` at 429.5 ps and ``insert_ready`` at 433.2 ps.
 
 Hand-off views
 --------------
@@ -477,11 +485,19 @@ handoff_check`` passes as ``BLOCK_LIBERTY``.
 
 The constraints are read as the view's own session reads them, without the
 driving cells, port delays, loads and derates, which ``write_timing_model``
-leaves out of the view. Each port of a clock then gets a delay of 0 to that
-clock's ideal edge, and the uncertainty is set to 0. A late clock to output
-delay and a setup constraint are the period less the setup slack, an early
-clock to output delay is the hold slack, and a hold constraint is the hold
-slack negated. An output's arcs are read from the view's tables at the
+leaves out of the view. For each clock the outputs with an arc of that clock
+get a delay of 0 to its ideal edge and are timed, and then the inputs alone,
+so that a path from an input straight to an output, which no clock arc
+holds, is timed in neither. Each arc is read from the worst path that its
+own clock launches (an output) or captures (an input), so that a path that
+another clock launches into the port under a crossing bound does not count.
+The uncertainty is set to 0. A late clock to output delay and a setup
+constraint are the period less the setup slack, an early clock to output
+delay is the hold slack, and a hold constraint is the hold slack negated. A
+port whose worst path is bounded by ``set_max_delay`` or ``set_min_delay``
+rather than by the clock is not compared and is listed as such: at the top
+these are ``rst_n`` and ``apb_rst_n``. A constraint group may give one edge
+only, as ``rst_n``'s group to ``apb_clk`` does, and only that edge is read. An output's arcs are read from the view's tables at the
 capacitance that the view gives its pin, which is the wire of the port's net,
 and are timed with no load on the port. Where an output has two clock to
 output groups, the larger is its late arc and the smaller its early one, as
@@ -493,7 +509,7 @@ are linear between their load points, which the driver's delay is not quite,
 so the two can differ slightly at the pin's capacitance. The report lists each
 failing bit and the worst bit of each bus for each kind of arc.
 
-On the partition's routed database of the r35 build, the views written by
+On the partition's routed database of run P11, the views written by
 ``flow/abstract.tcl`` before it added the early groups fail at both corners on
 the early arc of all 392 clocked outputs (784 arcs), while every late, setup
 and hold arc is within 0.1 ps:
@@ -508,10 +524,17 @@ FF     ``candidate_key[221]`` fall        255.02    240.21       14.82
 ====== ================================== ========= ============ =============
 
 The views written with the early groups pass at SS and FF, and no arc of them
-is optimistic by 0.01 ps or more. The top's check has not been run on a top
-database. It was run on a small two-clock case whose block is such a view,
-where it failed on the old view (an early arc 50.1 ps optimistic at SS) and
-passed on the new one.
+is optimistic by 0.01 ps or more.
+
+On the top's hand-off netlist and SPEF of run T35, linked with P11's views,
+the top's views pass at SS and FF with 3,148 port arcs compared. The top's
+views written from the same database by the ``flow/abstract.tcl`` of 2ccbf83,
+which carry the latest clock to output alone, fail on 576 early arcs at each
+corner, by up to 232.0 ps at SS (``lookup1_ready`` rising) and 106.9 ps at FF.
+Before the check timed outputs and inputs apart and per clock (194f81e), it
+stopped on ``rst_n``'s one-edge group, and then failed the new views on 43
+arcs of paths that no clock arc holds, such as ``test_mode`` straight to
+``lookup0_ready``.
 
 Unconstrained endpoints
 -----------------------
@@ -535,8 +558,8 @@ case analysis. It shows at the scan input of the register after it, whose data
 then arrives from an unclocked launch. For that reason the check counts the
 scan inputs apart.
 
-The check was run on the partition's routed netlist and the top's scan
-netlist of the current layout run, with the shift SDC as read and as
+The check was run on the partition's routed netlist of run P11 and on a top
+scan netlist placed on P11's views, with the shift SDC as read and as
 OpenROAD's ``write_sdc`` writes it in the hand-off. With ``scan_enable`` held
 at its port it fails at both levels, and with the value held at the scan
 flops' SE pins it passes:
@@ -553,7 +576,9 @@ Level                Case on ``scan_enable`` Unconstrained endpoints Scan inputs
 The top was linked with a partition view written from the stitched placed
 partition, because the views of the unstitched placement have no arc to
 ``scan_out``, which leaves the 32 scan outputs of the partitions' chains
-unconstrained in either mode. The functional SDC passes at both levels.
+unconstrained in either mode. The functional SDC passes at both levels. In
+``make handoff_check`` on the hand-off views of runs P11 and T35 it passes in
+both modes at both levels.
 
 Faults planted in the hand-off views
 ------------------------------------

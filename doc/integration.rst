@@ -6,15 +6,18 @@ Andijan-CT is delivered as one hard block, ``connection_table``, with its four
 each serving four ingress pipes. This page is for you if you place the block in
 the chip, route to it and feed it clock, reset, power and test.
 
-Every figure names the run that gave it (``runs/runs.rst``). Partition figures
-are from run P10, whose routed database the hand-off views are written from
-and whose sign-off passed. Top figures are from run T34, which was built from
-synthesis at commit 792671a on P10's views, with its GDS written again at
-2ad6429. The filter, queue, bank and version macros have typical timing views
-only, so every timing figure that passes through them is an estimate, and so
-are power and IR drop. Both levels are signed off (P10 at 792671a, T34 at
-2ad6429), and no release has been made (``signoff/pending`` and the README
-list what is open).
+Every figure names the run that gave it (``runs/runs.rst``). The hand-off
+views are written from the routed databases of run P11 (the partition, built
+from synthesis at 2ccbf83) and run T35 (the top, built on P11's views and
+finished at 5b105d6), both signed off with ``signoff --record`` at 5b105d6.
+Figures named for the earlier runs P10 and T34 were not measured again on P11
+and T35. P11 has P10's cell count, area, setup and hold. T35 has T34's die,
+partition places and IR drop; on its north edge only ``rst_n`` and
+``scan_out[39:32]`` stand elsewhere. The filter, queue,
+bank and version macros have typical timing views only, so every timing
+figure that passes through them is an estimate, and so are power and IR drop.
+No release has been made (``signoff/pending`` and the README list what is
+open).
 
 Outline and placement
 ---------------------
@@ -199,8 +202,10 @@ Top, north edge
 
 The recorded order of the north edge is ``scan_enable``, ``test_mode``,
 ``scan_in``, ``clk``, ``rst_n``, ``scan_out``. Chains 0 to 31 are taken out of
-it and placed above their partitions, so from west to east the edge reads as
-follows (run T34).
+it and placed above their partitions, and ``rst_n`` is taken out and placed
+just east of the filter macros, where its path to the reset synchronizer of
+the east pins is shortest without leaving the other pipes' bounds. From west
+to east the edge reads as follows (run T35).
 
 ========================== ===== ====== ===== ======================
 Port                       Width Dir    Layer x (um)
@@ -213,8 +218,8 @@ Port                       Width Dir    Layer x (um)
 ``test_mode``              1     in     M5    302.076
 ``scan_in[39:32]``         8     in     M5    302.508 to 305.292
 ``clk``                    1     in     M5    306.492
-``rst_n``                  1     in     M5    307.692
-``scan_out[39:32]``        8     out    M5    308.172 to 311.292
+``scan_out[39:32]``        8     out    M5    307.740 to 311.244
+``rst_n``                  1     in     M5    363.660
 ``scan_in[23:16]``         8     in     M5    386.604 to 389.580
 ``scan_out[23:16]``        8     out    M5    390.012 to 393.036
 ``scan_in[31:24]``         8     in     M5    541.980 to 544.956
@@ -757,15 +762,13 @@ Rules report                         zero violations of each manufacturability r
 Pin table                            the recorded pin order of ``constraints/pin_order.tcl``
 ==================================== ====================================================================
 
-``make handoff`` and ``make handoff_check`` were run on P10's final database
-and GDS, the files that P10's sign-off read, and on T34's final database with
-the GDS that the GDS stage of 2ad6429 wrote from it, the files that T34's
-sign-off at 2ad6429 read. The LEF and netlist checks pass on the views of
-both levels. Those views have no early clock to output groups, and the Liberty
-check of every port arc has not been run on them. Their shift SDCs were
-written from constraints that held ``scan_enable`` at its port, which the
-unconstrained-endpoint check fails at both levels (``doc/checks.rst``). The
-rules report fails rule (c) at both levels.
+``make handoff`` and ``make handoff_check`` were run on P11's and T35's final
+databases and GDS, the files that their sign-off at 5b105d6 read. The LEF,
+netlist, Liberty and unconstrained-endpoint checks pass at both levels; the
+Liberty check compares 1,284 port arcs of the partition's views and 3,148 of
+the top's at SS and FF, and does not compare ``rst_n`` and ``apb_rst_n``,
+whose paths ``set_max_delay`` bounds. The rules report fails rule (c) at both
+levels.
 
 LEF against GDS
 ~~~~~~~~~~~~~~~

@@ -666,6 +666,20 @@ uncertainty, the output delays leave 570 ps to ``lookupN_ready`` and 520 ps to
 ``resultN_valid`` for the synchronizer's clock to output, some 240 um of wire,
 the gates and the port buffer.
 
+``rst_n`` reaches the five reset synchronizers' clear pins over a chain of
+BUFx16f buffers along the synchronizers' row, from a hub below the port, with
+repeaters about every 160 um. The chain and its nets are dont-touch and the
+routing stages lift them onto M6 and M7. ``east_reset_sync`` gates
+``learn_valid`` and ``insert_ready`` and stands in the rows just inside the
+``learn_valid`` pin, since that pin's bound of 450 ps from ``rst_n`` is the
+tightest of the ten and its path the longest; the chain turns down the east
+column to it. Its inverter and the two gates stand beside it and beside their
+port buffers, with no buffer between a gate and its port buffer, and they are
+dont-touch. ``rst_n`` stands on the north edge just east of the filter
+macros, rather than beside ``clk``, which shortens the path to the south-east
+corner by about 55 um and lengthens that to pipe 0, whose bound leaves the
+most to spare.
+
 A top register whose data comes from one partition pin, directly or through
 one gate, or whose output reaches only partition pins, is an interface
 register. The interface registers are grouped by partition and port prefix

@@ -430,8 +430,8 @@ and routing overflow are given once the run reaches the stage that makes them.
      - 4,684
    * - P11
      - lookup_pipe
-     - synthesis to GDS at 2ccbf83 on 12 threads (make gds LEVEL=lookup_pipe, 45 minutes)
-     - GDS, signoff without record: SIGNOFF PASS (29 groups passed)
+     - synthesis to GDS at 2ccbf83 on 12 threads (make gds LEVEL=lookup_pipe, 45 minutes); views, hand-off and recorded signoff at 50d662e
+     - GDS, signoff recorded at 50d662e: SIGNOFF PASS (28 groups passed), hand-off checks pass
      - +18.7 (signoff)
      - 0
      - +11.0 at FF (signoff)
@@ -670,6 +670,18 @@ and routing overflow are given once the run reaches the stage that makes them.
      - clean, 0 router violations
      - 40,095
      - 5,555
+   * - T35
+     - connection_table
+     - from synthesis on P11's views written at 50d662e; first placement at 50d662e, then from the pins stage at 8c8b0b9 (rst_n east of the filter macros, east reset path beside learn_valid), SLVT swap stage at 5b105d6; 12 threads
+     - GDS, make signoff: SIGNOFF PASS recorded (29 groups); own checks fail on rule (c), skew across the hierarchy (103.2 ps) and flat hold at SS (-3.4 ps)
+     - +16.9 (signoff)
+     - 0
+     - +7.0 at FF (signoff)
+     - 0
+     - clean, 0 router violations
+     - 32,017 own placed cells (signoff)
+     - 5,299
+
 Records
 -------
 
@@ -694,6 +706,10 @@ Records
   regions, the clock paths of the interface paths, the touch-up rounds and the
   split of wide leaf nets, the arbiter's grant copies, the touch-up round's estimates,
   its leaf split and the registered grant.
-* :doc:`lookup_pipe-closure` (P4 to P10L2): the partition's second route and
+* :doc:`connection_table-checks` (T35): the reset assertion of the east
+  pins, the views' early clock-to-output arcs and their check at both levels,
+  shift mode under the new constraints, the SLVT swap on the routed top, and
+  the summary of ``make signoff``.
+* :doc:`lookup_pipe-closure` (P4 to P11): the partition's second route and
   signoff, the repair round on the routed database, the P5 misses fixed
   at their causes, the shorter partition tree, and rule (c) in the partition.
