@@ -103,6 +103,10 @@ What is open (`signoff/pending`):
   frozen RTL keeps it.
 - The local trunk pass with the route-guided reroute (P10L2, T34L) is not in
   the default flow; putting it there needs a run of both levels at one commit.
+  It stays in the tree as `make trunk_local TRUNK_REROUTE_GUIDES=route`, run
+  at 614af4a (P10L2) and 33044ed (T34L), and so does the second touch-up
+  round (`make touchup2`, T31u at 5e031db); none of them is part of the
+  default flow, `make signoff` or CI.
 
 Own checks on T35 and P11 (`make signoff` at 5b105d6): scan shift,
 four-state reset, partition crossings, the reset assertion (`learn_valid`
