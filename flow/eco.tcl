@@ -140,15 +140,51 @@ set moved_leaves [move_far_leaves $::env(ECO_LEAF_DISTANCE_UM)]
 # The estimates of the tree stage put the top's registers 65 ps early and the partitions' clock pins 58 ps late
 # against the extracted run T19, so the partitions' registers came about 140 ps ahead of the top's. Delay
 # buffers go one at a time ahead of each partition's clock pin, in the strip beside it, until the partition's
-# registers come within half a step of the top's mean. The tree stage's chain procedures are not used here,
-# because they estimate every net again and would drop the extracted parasitics.
+# registers come within half a step of the top's registers at its tap. The tree stage's chain procedures are
+# not used here, because they estimate every net again and would drop the extracted parasitics.
+#
+# Each buffer is the one of CLOCK_BUFFERS that brings the partition nearest its tap while two bounds hold, and
+# none is laid where no size improves on the pin without it:
+# - the transition at the clock pin stays within PARTITION_CLOCK_SLEW_PS at every corner. The partition's
+#   views give its insertion delay for the edge they were written with, where the tree's own pin buffer gives
+#   about 42 ps at SS. A BUFx4 driving the pin gave 84 ps in the flow and 90.1 ps in signoff's extraction of
+#   run T35, whose flat timing then clocked that partition's registers later than its view, and lost 11.5 ps
+#   of hold on its inputs against signoff through the view.
+# - every partition's registers, from the view's earliest to its latest, stay within CLOCK_SKEW_BUDGET_PS of
+#   the earliest and the latest register of the top and of the partitions aligned before it. Aligned to its
+#   tap alone, pipe 1 of run T35 was clocked 42.2 ps after the other partitions, and the registers across the
+#   hierarchy spread over 103.2 ps at SS against the 100 ps of the specification.
 if {[has_setting PARTITION_MASTER]} {
     source $::env(FLOW_DIR)/connection_table.clock.tcl
     set core_clock [get_clocks $::env(PARTITION_CLOCK)]
-    set latency [partition_latency $core_clock]
+    set file [open $::env(PARTITION_CLOCK_REPORT)]
+    set text [read $file]
+    close $file
+    if {![regexp "$::env(PARTITION_CLOCK) registers: \[0-9\]+ pins, arrival min (\[0-9.\]+) mean (\[0-9.\]+) max (\[0-9.\]+)" \
+        $text -> latency_min latency latency_max]} {
+        error "eco: no register arrivals for $::env(PARTITION_CLOCK) in $::env(PARTITION_CLOCK_REPORT)"
+    }
     set values [register_arrivals $core_clock]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set earliest [lindex $values 0]
+    set latest [lindex $values end]
+    set budget $::env(CLOCK_SKEW_BUDGET_PS)
+    set slew_limit $::env(PARTITION_CLOCK_SLEW_PS)
     set step $::env(CLOCK_DELAY_STEP_PS)
+    puts [format "eco: the top's registers at %.1f to %.1f ps, the partition's view %.1f to %.1f ps after its pin" \
+        $earliest $latest $latency_min $latency_max]
+
+    # How far a partition clocked from its pin lies outside the skew budget, and its pin's transition
+    proc skew_excess {pin_arrival} {
+        upvar earliest earliest latest latest latency_min latency_min latency_max latency_max budget budget
+        set low [expr {min($earliest, $pin_arrival + $latency_min)}]
+        set high [expr {max($latest, $pin_arrival + $latency_max)}]
+        return [expr {$high - $low - $budget}]
+    }
+    proc pin_slew {pin} {
+        return [get_property $pin slew_max_rise]
+    }
+
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} continue
         set iterm [$inst findITerm clk]
@@ -164,25 +200,46 @@ if {[has_setting PARTITION_MASTER]} {
             insert_buffer -buffer_cell [lindex $::env(CLOCK_BUFFERS) 0] -net [get_nets -of_objects $pin] \
                 -load_pins $pin -location [list [um $pin_x] [um $y]] -buffer_name clkeco_[$inst getName]_$added \
                 -net_name clkeco_[$inst getName]_$added
-            incr added
-
-            # Take a buffer out again that leaves a tap's partition further from its registers
-            # A BUFx4 driving the partition's pin adds about 40 ps, and on run T23's tree estimates one of them
-            # took pipe 1 from 14.8 ps early to 28.7 ps late.
-            if {$branch ne "NULL" && abs($here - $latency - [pin_arrival $iterm]) > $error} {
-                set buffer [[[$iterm getNet] getFirstOutput] getInst]
+            set buffer [[[$iterm getNet] getFirstOutput] getInst]
+            set best ""
+            foreach cell $::env(CLOCK_BUFFERS) {
+                replace_cell [$buffer getName] $cell
+                set arrival [pin_arrival $iterm]
+                set offset [expr {abs($here - $latency - $arrival)}]
+                set slew [pin_slew $pin]
+                set excess [skew_excess $arrival]
+                puts [format "eco: %s ahead of %s/clk: clocked at %.1f ps, %.1f ps from its tap, transition %.1f ps, %.1f ps over the skew budget" \
+                    $cell [$inst getName] $arrival $offset $slew $excess]
+                if {$slew > $slew_limit || $excess > 0 || $offset >= $error} continue
+                if {$best eq "" || $offset < [lindex $best 1]} { set best [list $cell $offset] }
+            }
+            if {$best eq ""} {
+                # No size brings the partition nearer its tap within the bounds: the buffer comes out again
                 set input [[$buffer findITerm A] getNet]
                 set output [$iterm getNet]
                 $iterm disconnect
                 odb::dbInst_destroy $buffer
                 odb::dbNet_destroy $output
                 $iterm connect $input
-                incr added -1
                 break
             }
+            replace_cell [$buffer getName] [lindex $best 0]
+            incr added
         }
-        puts [format "eco: %d buffers ahead of %s/clk, clocked at %.1f ps, its registers at about %.1f ps, the top's at %.1f ps" \
-            $added [$inst getName] [pin_arrival $iterm] [expr {[pin_arrival $iterm] + $latency}] $here]
+        set arrival [pin_arrival $iterm]
+        set earliest [expr {min($earliest, $arrival + $latency_min)}]
+        set latest [expr {max($latest, $arrival + $latency_max)}]
+        puts [format "eco: %d buffers ahead of %s/clk, clocked at %.1f ps with a transition of %.1f ps, its registers at about %.1f ps, the top's at %.1f ps" \
+            $added [$inst getName] $arrival [pin_slew $pin] [expr {$arrival + $latency}] $here]
+        if {[pin_slew $pin] > $slew_limit} {
+            error [format "eco: %s/clk has a transition of %.1f ps, over the %.1f ps that the partition's views allow" \
+                [$inst getName] [pin_slew $pin] $slew_limit]
+        }
+    }
+    puts [format "eco: registers across the hierarchy at about %.1f to %.1f ps, %.1f ps apart against a budget of %.1f ps" \
+        $earliest $latest [expr {$latest - $earliest}] $budget]
+    if {$latest - $earliest > $budget} {
+        error "eco: the partitions' registers lie outside the skew budget"
     }
 }
 
