@@ -413,9 +413,9 @@ check fails on all eight pins, the worst being ``lookup3_ready`` at 1,084.2 ps
 (807.5 ps to the clear pin, 114.3 ps to the output, 63.5 ps to the gate and
 98.9 ps to the pin). In T20 the synchronizers stood below the partitions and
 ``rst_n`` reached them through repair buffers. On the final netlists and SPEF
-of runs T35 and P11 it passes, the worst pin being ``learn_valid`` at
-431.4 ps of 450 (277.8 ps to the clear pin, 70.4 ps to the output, 18.0 ps to
-the gate and 65.3 ps to the pin). A run takes about 4 minutes on one thread.
+of runs T36 and P11 it passes, the worst pin being ``learn_valid`` at
+417.7 ps of 450 (264.0 ps to the clear pin, 70.4 ps to the output, 18.0 ps to
+the gate and 65.4 ps to the pin). A run takes about 4 minutes on one thread.
 
 ``reset_estimate.tcl`` times the same ten paths on a stage database before
 routing is done, so that a change to the reset wires can be judged at
@@ -526,9 +526,9 @@ FF     ``candidate_key[221]`` fall        255.02    240.21       14.82
 The views written with the early groups pass at SS and FF, and no arc of them
 is optimistic by 0.01 ps or more.
 
-On the top's hand-off netlist and SPEF of run T35, linked with P11's views,
-the top's views pass at SS and FF with 3,148 port arcs compared. The top's
-views written from the same database by the ``flow/abstract.tcl`` of 2ccbf83,
+On the top's hand-off netlist and SPEF of runs T35 and T36, linked with P11's
+views, the top's views pass at SS and FF with 3,148 port arcs compared. The
+top's views written from T35's database by the ``flow/abstract.tcl`` of 2ccbf83,
 which carry the latest clock to output alone, fail on 576 early arcs at each
 corner, by up to 232.0 ps at SS (``lookup1_ready`` rising) and 106.9 ps at FF.
 Before the check timed outputs and inputs apart and per clock (194f81e), it
@@ -577,7 +577,7 @@ The top was linked with a partition view written from the stitched placed
 partition, because the views of the unstitched placement have no arc to
 ``scan_out``, which leaves the 32 scan outputs of the partitions' chains
 unconstrained in either mode. The functional SDC passes at both levels. In
-``make handoff_check`` on the hand-off views of runs P11 and T35 it passes in
+``make handoff_check`` on the hand-off views of runs P11 and T36 it passes in
 both modes at both levels.
 
 Faults planted in the hand-off views

@@ -635,10 +635,10 @@ proposed here and are not yet in the specification or the flow.
        ``result3_valid`` at 408.4 ps on T28 and 433.0 ps on T34. The check
        did not then hold ``insert_ready`` and ``learn_valid``, which
        ``east_reset_sync`` gates. It holds them to 500 and 450 ps since
-       cece021, and on T35, with ``rst_n`` east of the filter macros and the
+       cece021, and on T36, with ``rst_n`` east of the filter macros and the
        east reset path built beside ``learn_valid`` (8c8b0b9), the worst of
-       the ten pins is ``learn_valid`` at 431.4 ps of 450
-       (``runs/connection_table-checks.rst``).
+       the ten pins is ``learn_valid`` at 417.7 ps of 450
+       (``runs/connection_table-skew.rst``).
    * - X2
      - Branches of the same cell kinds, balanced at SS, part at FF by their
        wire. On P6's gated clock paths the cell delay at FF is 0.548 of its

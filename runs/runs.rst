@@ -681,6 +681,17 @@ and routing overflow are given once the run reaches the stage that makes them.
      - clean, 0 router violations
      - 32,017 own placed cells (signoff)
      - 5,299
+   * - T36
+     - connection_table
+     - T35's route, then the repair round with the partitions' clock pins held to the skew budget and a transition bound, touch-up round, SLVT swap and final stage at 058310b; 12 threads
+     - GDS, make signoff at 058310b: SIGNOFF PASS recorded (29 groups); every own check passes but rule (c) (210 wires)
+     - +17.1 (signoff)
+     - 0
+     - +9.7 at FF (signoff)
+     - 0
+     - clean, 0 router violations
+     - 31,944 own placed cells (signoff)
+     - 5,291
 
 Records
 -------
@@ -710,6 +721,9 @@ Records
   pins, the views' early clock-to-output arcs and their check at both levels,
   shift mode under the new constraints, the SLVT swap on the routed top, and
   the summary of ``make signoff``.
+* :doc:`connection_table-skew` (T36): the partitions' clock pins held to the
+  skew budget and a transition bound in the repair round, and the skew across
+  the hierarchy and flat hold closed.
 * :doc:`lookup_pipe-closure` (P4 to P11): the partition's second route and
   signoff, the repair round on the routed database, the P5 misses fixed
   at their causes, the shorter partition tree, and rule (c) in the partition.

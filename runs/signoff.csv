@@ -19,19 +19,19 @@ connection_table,bench_insert_rate_merged_pipe3,0.572
 connection_table,bench_learn_beat_rate,1
 connection_table,bench_lookup_latency_cycles,9
 connection_table,bench_lookup_rate,1
-connection_table,cell_area_um2,5298.69
+connection_table,cell_area_um2,5290.62
 connection_table,core_area_um2,197524
 connection_table,die_area_um2,199613
 connection_table,excepted_endpoints,372
 connection_table,exceptions,18
-connection_table,hold_slack_ns,0.006967
+connection_table,hold_slack_ns,0.009656
 connection_table,max_delays_ns,11
 connection_table,period_ns,1
-connection_table,power_mw,462.665
-connection_table,setup_slack_ns,0.016872
+connection_table,power_mw,462.696
+connection_table,setup_slack_ns,0.017129
 connection_table,synth_cells,22502
 connection_table,timed_endpoints,37192
-connection_table,wire_length_um,775446
+connection_table,wire_length_um,776347
 lookup_pipe,bench_cycles,7255
 lookup_pipe,bench_insert_rate_blocking,0.285
 lookup_pipe,bench_insert_rate_distinct_four,0.571

@@ -9,9 +9,9 @@ a 64-record learn queue that drains to the control plane, which answers with
 inserts and deletes. The block is four hardened `lookup_pipe` partitions under
 the `connection_table` top, with 47 SRAM macros.
 
-![connection_table after its final stage, run T35](runs/pictures/connection_table_routed.png)
+![connection_table after its final stage, run T36](runs/pictures/connection_table_routed.png)
 
-The picture is the top of run T35 after its final stage (supply nets hidden,
+The picture is the top of run T36 after its final stage (supply nets hidden,
 written by `scripts/routed_picture.tcl` at 0.5 um a pixel): the four
 `lookup_pipe` partitions in a row along the south edge with the port buffer
 rows below them, the 77 um strip along the north with the six filter macros
@@ -26,15 +26,15 @@ signoff/NAME.toml --record`, in both modes, from one `make signoff` run:
 
 | Level | Run | Built at | `signoff --record` |
 |---|---|---|---|
-| `lookup_pipe` | P11 | 2ccbf83 from synthesis; views at 50d662e | SIGNOFF PASS, 28 groups passed (at 50d662e and at 5b105d6) |
-| `connection_table` | T35 | 8c8b0b9 from the pins stage (first stages at 50d662e), SLVT swap and final stages at 5b105d6 | SIGNOFF PASS, 29 groups passed (at 5b105d6) |
+| `lookup_pipe` | P11 | 2ccbf83 from synthesis; views at 50d662e; repair round, final stages and views run again at 058310b, byte for byte the same databases | SIGNOFF PASS, 28 groups passed (at 50d662e, 5b105d6 and 058310b) |
+| `connection_table` | T36 | T35's route (8c8b0b9 from the pins stage, first stages at 50d662e), then from the repair round on at 058310b | SIGNOFF PASS, 29 groups passed (at 058310b) |
 
-`make signoff` itself ends with a non-zero status, because own checks fail:
-rule (c) at both levels, the skew across the hierarchy and flat hold at SS
-(below). The partition gives setup +18.7 ps at SS and hold +11.0 ps at FF.
-The top gives setup +16.9 ps at SS, hold +7.0 ps at FF, port skew 18.4 ps,
-clock pin slew 50.0 ps at TT, and the drop 2.32% on VDD and 1.84% on VSS
-(`runs/connection_table-checks.rst`, run T35). Earlier runs are in
+`make signoff` at 058310b itself ends with a non-zero status, because one
+own check fails: rule (c) at both levels (below). The partition gives setup
++18.7 ps at SS and hold +11.0 ps at FF. The top gives setup +17.1 ps at SS,
+hold +9.7 ps at FF, port skew 23.0 ps at FF (func), clock pin slew 53.9 ps at
+TT, and the drop 2.32% on VDD and 1.84% on VSS (`runs/connection_table-skew.rst`,
+run T36). Earlier runs are in
 `runs/runs.rst`.
 
 RTL freeze: the RTL is frozen at 792671a. A later RTL change needs a reason
@@ -75,20 +75,13 @@ What is open (`signoff/pending`):
   the flow, a reroute of the offending nets (P7) and the local trunk pass with
   the reroute guided along each net's own route (P10L2, 47 wires, timing
   unchanged, not in the default flow) did not close it. At the top 184 wires
-  lie off M6 and M7 (T35; T34 225). The lifted guides, the trunk reroute
+  lie off M6 and M7 (T36; T35 184, T34 225). The lifted guides, the trunk reroute
   (T30r, 173 to 108 wires, 27.4 ps of setup lost) and the local trunk pass
   (T31c, 232 to 138) did not close it; on T34's repair round the local pass
   with the route-guided reroute left 142 (T34L). Reserved tracks and padding
   are clean at both levels.
-- Skew across the hierarchy: 103.2 ps at SS over 27,457 flops against 100 ps
-  (T35, own check; T34 79.2 ps). Pipe 1's flops are clocked 42.2 ps after the
-  other pipes', behind a BUFx4 that the repair round put ahead of `pipe1/clk`.
-- Flat timing misses hold at SS by 3.4 ps on 2 paths from `lookup1_vip` into
-  pipe 1's intake register, in both modes, which signoff passes at +8.1 ps
-  through the partition's view (T35, own check). Flat hold passes at FF
-  (+4.2 ps), where T34 missed by 4.7 ps; setup passes flat at +7.2 ps at SS.
-- Cells: the four partitions and the top place about 153,700 cells against
-  the requirements' about 103,000 (P11 30,429 each, T35 32,017). The
+- Cells: the four partitions and the top place 153,660 cells against
+  the requirements' about 103,000 (P11 30,429 each, T36 31,944). The
   specification's level table gives the breakdown by kind
   (`scripts/cell_kinds.tcl`).
 - Mutants at the top: 86.7% (26 of 30) against 85%. The survivors cannot be
@@ -108,43 +101,44 @@ What is open (`signoff/pending`):
   round (`make touchup2`, T31u at 5e031db); none of them is part of the
   default flow, `make signoff` or CI.
 
-Own checks on T35 and P11 (`make signoff` at 5b105d6): scan shift,
+Own checks on T36 and P11 (`make signoff` at 058310b): scan shift,
 four-state reset, partition crossings, the reset assertion (`learn_valid`
-431.4 ps of 450, `insert_ready` 444.9 ps of 500, `result3_valid` 425.5 ps of
-550), the SLVT share (top 3.4%, 1,097 of 32,017 cells; partition 0%),
-utilization (54.4%) and the hand-off checks of both levels pass; flat timing
-passes at FF and misses hold by 3.4 ps at SS; the skew across the hierarchy
-fails at 103.2 ps; the rules report fails rule (c) at both levels.
+417.7 ps of 450, `insert_ready` 431.4 ps of 500, `result3_valid` 411.1 ps of
+550), the SLVT share (top 3.4%, 1,075 of 31,944 cells; partition 0%),
+utilization (54.4%), flat timing in both modes at SS and FF (setup +13.2 ps
+at SS, hold +14.5 ps at SS and +1.7 ps at FF), the skew across the hierarchy
+(73.9 ps of 100) and the hand-off checks of both levels pass; the rules
+report fails rule (c) at both levels.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | setup +18.7 ps at SS, hold +11.0 ps at FF (signoff) | P11 |
-| Core clock, top | 1.0 GHz at SS | setup +16.9 ps at SS, hold +7.0 ps at FF (signoff); flat across the hierarchy setup +7.2 ps at SS, hold -3.4 ps at SS on 2 paths and +4.2 ps at FF (own check) | T35 |
+| Core clock, top | 1.0 GHz at SS | setup +17.1 ps at SS, hold +9.7 ps at FF (signoff); flat across the hierarchy setup +13.2 ps at SS, hold +14.5 ps at SS and +1.7 ps at FF (own check) | T36 |
 | Lookup rate | 1 per pipe per cycle | 1.0 (`bench_lookup_rate`) | signoff bench, P8 |
 | Lookup latency | at most 11 cycles | 9 (`bench_lookup_latency_cycles`) | signoff bench, P8 |
 | Learn beat rate | one beat per cycle | 1.0 (`bench_learn_beat_rate`) | signoff bench at 6d7c707 |
 | Insert rates | as in the specification | every rate within its allowance, for example 1/7 per pipe for distinct buckets and 1 per cycle over four pipes for merged updates (`bench_insert_rate_*`) | signoff bench, P8 |
-| Coverage | 90% of lines and branches | top 99.6% and 99.5%, partition 100% and 100% | signoff coverage, T35; P11 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 86.7% and 95% in control; partition 30 of 30 and 19 of 20 | signoff mutants, T35; P10 |
-| Die area | 31,500 um2 partition, 200,000 um2 top | 31,244.5 um2; 199,613 um2 (672.912 x 296.64 um) | P11, T35 |
+| Coverage | 90% of lines and branches | top 99.6% and 99.5%, partition 100% and 100% | signoff coverage, T36; P11 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 86.7% and 95% in control; partition 30 of 30 and 19 of 20 | signoff mutants, T36; P10 |
+| Die area | 31,500 um2 partition, 200,000 um2 top | 31,244.5 um2; 199,613 um2 (672.912 x 296.64 um) | P11, T36 |
 | Cells, partition | about 22,000 as placed | 30,429 routed, without fill and taps (22,235 logic cells and flops) | P10, P11 |
-| Cells, top own | about 15,000 | 32,017 placed (signoff); about 153,700 for the block against about 103,000 | T35 |
+| Cells, top own | about 15,000 | 31,944 placed (signoff); 153,660 for the block against about 103,000 | T36 |
 | Macros | 47 | 47 (4 x 9 + 11) | P8, T25 |
 | Partition utilization | 52% at start, 65% routed | 54.4% routed (own check) | P10 |
 | Partition insertion delay | at most 350 ps at SS, spread at most 50 ps | 305.8 ps, 284.3 to 329.4 ps (view report) | P8 |
-| SLVT share | at most 35% | partition 0%, top 3.4% (1,097 of 32,017 cells, own check) | P11, T35 |
-| IR drop | 0.5% partition, 2.5% top | partition 0.390%; top VDD 2.32% at pipe 0's pins and VSS 1.84% | P11, T35 |
-| Port skew | 50 ps | partition 22.5 ps; top 18.4 ps at SS (func) | P11, T35 |
-| Skew across hierarchy | 100 ps | 103.2 ps at SS over 27,457 flops, a miss (own check; T34 79.2 ps) | T35 |
-| Reset assertion | `lookupN_ready` 600 ps, `resultN_valid` 550 ps, `insert_ready` 500 ps, `learn_valid` 450 ps of `rst_n` at SS | `learn_valid` 431.4 ps, `insert_ready` 444.9 ps, `result3_valid` 425.5 ps (own check) | T35 |
-| Manufacturability rules | zero violations | reserved tracks and padding clean at both levels; clock wires off the trunk layers: 64 (partition), 184 (top) | P11, T35 |
-| DRC and LVS | clean | clean at both levels | P11, T35 |
-| North strip | no overflow | no overflow at global route, 0 router violations | T35 |
+| SLVT share | at most 35% | partition 0%, top 3.4% (1,075 of 31,944 cells, own check) | P11, T36 |
+| IR drop | 0.5% partition, 2.5% top | partition 0.390%; top VDD 2.32% at pipe 0's pins and VSS 1.84% | P11, T36 |
+| Port skew | 50 ps | partition 22.5 ps; top 23.0 ps at FF (func) | P11, T36 |
+| Skew across hierarchy | 100 ps | 73.9 ps at SS over 27,457 flops (own check) | T36 |
+| Reset assertion | `lookupN_ready` 600 ps, `resultN_valid` 550 ps, `insert_ready` 500 ps, `learn_valid` 450 ps of `rst_n` at SS | `learn_valid` 417.7 ps, `insert_ready` 431.4 ps, `result3_valid` 411.1 ps (own check) | T36 |
+| Manufacturability rules | zero violations | reserved tracks and padding clean at both levels; clock wires off the trunk layers: 64 (partition), 210 (top) | P11, T36 |
+| DRC and LVS | clean | clean at both levels | P11, T36 |
+| North strip | no overflow | no overflow at global route, 0 router violations | T35, T36 |
 
 The runs are described in `runs/lookup_pipe-closure.rst` (P4 to P11),
-`runs/connection_table-checks.rst` (T35), `runs/connection_table-tree.rst`
+`runs/connection_table-skew.rst` (T36), `runs/connection_table-checks.rst` (T35), `runs/connection_table-tree.rst`
 (T21 to T34) and `runs/connection_table-release.rst` (T20), and
 every run in `runs/runs.rst`. `runs/signoff.csv` holds the figures of each
 level's last `signoff --record`.
@@ -183,7 +177,8 @@ give SIGNOFF PASS and every own check passes.
 The top takes 12 threads (`flow/connection_table.mk`). Run T35 took about
 105 minutes from the pins stage to GDS: 8 in global placement, 9 in the tree
 stage, 25 in detailed routing, 32 in the repair round and 20 in the touch-up
-round; the partition took 45 minutes from synthesis on 12 threads (P11).
+round; T36, from T35's route, took 31 minutes in the repair round and 36 in
+the touch-up round, whose route needed a second attempt. The partition took 45 minutes from synthesis on 12 threads (P11).
 `signoff` on the top takes 25 to 45 minutes, most of it in DRC.
 
 ## Tools
