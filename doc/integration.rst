@@ -8,10 +8,12 @@ the chip, route to it and feed it clock, reset, power and test.
 
 Every figure names the run that gave it (``runs/runs.rst``). The hand-off
 views are written from the routed databases of run P11 (the partition, built
-from synthesis at 2ccbf83) and run T35 (the top, built on P11's views and
-finished at 5b105d6), both signed off with ``signoff --record`` at 5b105d6.
-Figures named for the earlier runs P10 and T34 were not measured again on P11
-and T35. P11 has P10's cell count, area, setup and hold. T35 has T34's die,
+from synthesis at 2ccbf83) and run T36 (the top, built on P11's views, T35's
+route taken from the repair round on at 058310b), both signed off with
+``signoff --record`` at 058310b.
+Figures named for the earlier runs P10, T34 and T35 were not measured again on P11
+and T36. P11 has P10's cell count, area, setup and hold. T36 keeps T35's
+placement and pins, and T35 has T34's die,
 partition places and IR drop; on its north edge only ``rst_n`` and
 ``scan_out[39:32]`` stand elsewhere. The filter, queue,
 bank and version macros have typical timing views only, so every timing
@@ -693,11 +695,9 @@ get no case, so the setup and hold arcs of the partition's view at that pin
 stay timed. If you time the block with your own shift constraints, hold the
 value at the scan flops in the same way.
 
-In T34 the shift mode met its constraints at every corner (signoff), with its
-worst setup slack +584.5 ps at SS and +5.14 ns on the path from ``apb_rst_n``
-through that bypass to ``apb_pready``. Those constraints held ``scan_enable``
-at its port. Neither level's shift mode has been judged by signoff on a routed
-layout with the present constraints.
+In P11 and T36 the shift mode meets its constraints at every corner
+(signoff), the top's worst setup slack being +612.9 ps at SS and +5.19 ns on
+the path from ``apb_rst_n`` through that bypass to ``apb_pready``.
 
 Hand-off views
 --------------
