@@ -59,7 +59,8 @@ What is closed: RTL, bench (with the insert rates), coverage, mutants,
 equivalence, gate-level simulation, constraints in both modes, placement,
 routing, LVS, DRC, IR drop and every other `signoff` group at both levels;
 the reset assertion of all ten ready and valid pins (worst `learn_valid`
-431.4 ps of 450 at SS); the hand-off views of both levels with their LEF,
+417.7 ps of 450 at SS); the skew across the hierarchy (73.9 ps of 100 at SS)
+and flat timing across the hierarchy at SS and FF in both modes (T36); the hand-off views of both levels with their LEF,
 netlist, Liberty and unconstrained-endpoint checks (`make handoff`,
 `make handoff_check`, `doc/integration.rst`). The Liberty views carry an
 early clock-to-output arc for each output, and their check compares every
